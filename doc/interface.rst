@@ -133,7 +133,7 @@ Bits       Field       Meaning
 =========  ==========  ==============================================================
 
 Subbands at and above ``nsb`` read 0.
-When no hypothesis was eligible, the header has ``found`` clear, precoder, rank, CQI and rate zero, and both subband words carry zero CQIs.
+When no hypothesis was eligible, the header has ``found`` clear, precoder, rank, CQI and rate zero and ``nsb`` as active for the report, and both subband words carry zero CQIs.
 
 Computation
 -----------
@@ -149,7 +149,7 @@ For a layer SINR ``x`` and the active beta ``b_c`` of CQI ``c``, both in 1/16 dB
 
 ``E`` is the fixed table of 97 unsigned 16-bit entries ``E[k] = round(65535 * exp(-10^((k/2 - 32)/10)))``, ``k`` = 0 to 96, that is ``exp(-10^(u/10))`` on a 0.5 dB grid from -32 dB to +16 dB.
 ``round`` takes halves away from zero.
-``y`` is ``exp(-SINR/beta)`` in the linear domain as a fraction of 65536.
+``y`` is ``exp(-SINR/beta)`` in the linear domain, scaled by 65535, and is compared with sums of the 16-bit threshold values on the same scale.
 
 Wideband CQI
 ~~~~~~~~~~~~
@@ -209,7 +209,7 @@ The latency of a hypothesis is counted in rising edges of ``clk`` from the edge 
 It is at most 14 for every hypothesis, whatever the traffic.
 
 ``sinr_ready`` may be low in the cycle after any accepted word.
-It is low for one cycle after a word of a hypothesis of rank above ``LANE_GROUPS`` (the rank of the hypothesis's first word), and it is low while a copy, a bank or FIFO room, or a subband pass slot is awaited.
+A word of a hypothesis of rank ``r`` (the rank of the hypothesis's first word) takes ``ceil(r / LANE_GROUPS)`` lane slots, and ``sinr_ready`` is low for the ``ceil(r / LANE_GROUPS) - 1`` cycles after it. It is also low while a copy, a bank or FIFO room, or a subband pass slot is awaited.
 A source that offers words back to back sees a full report of 64 hypotheses over 18 subbands, any mix of ranks, take at most 2,500 cycles from its first accepted word to its last report word, including the pass of the report before it.
 
 Reset
@@ -218,7 +218,7 @@ Reset
 The block has one clock and one reset.
 ``rst_n`` passes through a two-stage synchronizer, so a reset is seen at the second rising edge at which ``rst_n`` is low (edge ``a``).
 From edge ``a + 1`` ``sinr_ready`` and ``res_valid`` are low and ``res_data`` is zero, and from edge ``a + 2`` every control register holds its reset value.
-Words accepted up to edge ``a + 1`` and results not sent by then are lost, and the shadow and active tables return to their reset values.
+Words accepted up to edge ``a + 1`` and results not sent by then are lost, and the shadow tables return to their reset values, which the copy after reset loads into the active set.
 ``rst_n`` must stay low for at least four rising edges, with ``clk`` running.
 After ``rst_n`` rises, ``sinr_ready`` rises within 30 cycles, once the reset tables are copied, and the first word offered is taken at the first edge at which ``sinr_ready`` is high.
 Nothing outside the block is reset by it.

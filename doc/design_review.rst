@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row
+below is a fault shown by a failing case, with its fix and the bench run or flow check that fails if the fault comes
+back. R9 to R12 were found by reading the plan again after the first fixes. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Report ``k`` ends with a one-word rank-1 hypothesis at edge 0, and the first word of report ``k + 1`` is
+       accepted at edge 1 because a registered ready cannot see bit 62 in time. That word waits for the table copy,
+       the copy waits for the pass of report ``k``, and the pass waits for every accepted word to enter the lanes.
+       Nothing moves again.
+     - serious
+     - The ready register's next state is decoded from the word at the pins. The copy is made only when no report is
+       open and no pass is pending, and no SINR word is accepted while a copy is owed after a report's end or a
+       configuration word outside a report (R9). Configuration words are accepted whenever ready is high.
+     - boundaries run, back-to-back full reports with none and with one configuration word between them, and a
+       one-word report between two full ones
+   * - R2
+     - Report ``k`` in bank 0 has its winner at word 0. A one-word report ``k + 1`` follows, then report ``k + 2``
+       writes bank 0 word 0 at edge 4, before the pass of report ``k`` reads it at edge 12. The bank was checked only
+       at the end of report ``k + 2``.
+     - serious
+     - The bank is checked at the last word of the previous report, before the next report's first word can be
+       accepted.
+     - short run, three short reports reusing banks with every subband CQI checked
+   * - R3
+     - ``rst_n`` falls 200 ps after edge ``n`` while valid and ready are high. Ready is a synchronously reset flop, so
+       it is still high at ``n + 1``, the transfer completes into logic that is being reset, and the word is lost
+       without the source knowing.
+     - serious
+     - ``sinr_ready`` and ``res_valid`` are forced low one edge after reset is seen and stay low while the control
+       logic is in reset. The clock runs during reset, which lasts at least four edges, and clock-gate enables are
+       forced on. The first form of this fix cleared the ports asynchronously and was replaced (R10).
+     - reset run, reset between edges in mid-traffic and an access in the first cycle after reset, and the four-state
+       simulation after reset
+   * - R4
+     - ECO 2. A code-4 word restricting rank 4 arrives at hypothesis 20 of 64, and hypotheses 21 to 63 are searched
+       without rank 4. With bitmap 0001 and a rank-1 first hypothesis, that hypothesis wins if the load sits outside
+       the gate, and the report keeps the previous report's best if it sits inside.
+     - serious
+     - Shadow and active bitmap (eight flops, reset to zero) copied with the other tables. The running best has a
+       valid bit set by the first eligible hypothesis, and the report with no eligible hypothesis is defined.
+     - B1 runs with ECO 2 (planned), a mid-report code-4 word, a restricted first hypothesis and every hypothesis
+       restricted
+   * - R5
+     - Rank-4 words back to back behind a registered ready and a two-entry skid buffer. An accepted word waits two
+       cycles for the lanes, and results load at edge 14 with no reserve left.
+     - serious
+     - No skid buffer. The ready decode stops acceptance for one edge after a rank 3 or 4 word, so no accepted word
+       waits.
+     - rank4 run, sustained rank 4 and a rank 1 and 4 mix with every latency asserted
+   * - R6
+     - Report A (8 hypotheses over 10 subbands, winner rank 4) and report B from the next edge. B's first result
+       leaves at about edge 23 and A's report words at about edge 42, and no word said which report it belonged to.
+     - serious
+     - Every output word carries its report's bank bit. A report's results all precede its header, which may follow
+       the next report's first results.
+     - short run, the scoreboard matching words to reports by the bank bit
+   * - R7
+     - Back-to-back reports of 12 rank-1 hypotheses over one subband need 15 output cycles each and arrive every 13.
+       The 8-word report FIFO gains two words a report and overflows at the fifth.
+     - serious
+     - A report's first word is accepted only while the FIFO has room for the words of every ended report plus one
+       more report.
+     - fifo run, twenty such reports with every report word checked
+   * - R8
+     - A macro turned by 90 degrees. All 139 signal pins of ``fakeram_256x64`` lie on M4 along one 42 um edge, and
+       turned, that edge runs along the M4 tracks so that no track reaches the pins. The FinFET macro must also keep
+       its gate direction.
+     - serious
+     - Macros in R0 or MY only, in one row along the south edge as five mirrored pairs whose pin edges face 14 um
+       channels, with the logic band to the north.
+     - floorplan check in CI (orientation of every macro), and the first detailed route with every macro pin
+       connected (planned)
+   * - R9
+     - A configuration word accepted inside a report stops ``sinr_ready`` until the copy, but the copy can only be
+       made after that report ends. The report never ends.
+     - serious
+     - SINR words are held after a configuration word only when no report is open. Inside a report the stream goes
+       on, and the copy follows the report's last word and its pass.
+     - boundaries run, a configuration word inside a report
+   * - R10
+     - Reset asserted asynchronously drops ``sinr_ready``, ``res_valid`` and the clock-gate enables at any time in the
+       cycle. The neighbouring blocks and the gates sample the change on a path that no constraint covers.
+     - serious
+     - Assertion is synchronized too, by two flops without asynchronous clear. The ports go low one edge after reset
+       is seen and the control registers reset on the edge after that.
+     - reset run, and the sign-off timing of the reset path
+   * - R11
+     - A hypothesis cut short by the report-end bit sums fewer terms but is still tested against ``r * nsb * T``. It
+       passes a higher CQI than its data support and can win the report.
+     - serious
+     - A hypothesis with any error bit set is ineligible. The report with no eligible hypothesis is defined.
+     - malformed run, an early report end with the best CQI and a report with no eligible hypothesis
+   * - R12
+     - A rank-4 hypothesis whose last word is tagged rank 1. The ready decode reads rank 1 and leaves ready high,
+       while the lane feed still gives the word two slots by the held rank. The next hypothesis's word finds its
+       lane slot taken.
+     - serious
+     - The ready decode uses bits 55:54 only for a hypothesis's first word. Later words use the held rank.
+     - malformed run, a rank change on a last word followed by a correct rank-1 hypothesis
+   * - m1
+     - The clock-gate test pin had two sources, ``scan_mode`` in the port list and ``scan_en`` in the clocking.
+     - minor
+     - ``scan_en`` drives the test pins. The layout constraints leave ``scan_en`` free so that shift paths get hold
+       repair.
+     - shift-mode sign-off, timing of the registers behind the gates
+   * - m2
+     - Report FIFO pointers and lane tags sit behind clock gates that are idle during reset, so their synchronous
+       reset never reaches them and they stay unknown.
+     - minor
+     - Clock-gate enables are forced on during reset.
+     - four-state simulation after reset, no control output unknown
+   * - m3
+     - With ``nsb`` 18, subband index 20 in place of 17 merges two hypotheses when hypotheses are closed on the
+       index, and every later result shifts.
+     - minor
+     - A hypothesis closes after ``nsb`` words. Index, tag and rank mismatches are flagged in the result word, bit 62
+       closes the open hypothesis, and subband counts outside 1 to 18 are ignored.
+     - malformed run
+   * - m4
+     - The report time left out the previous report's pass (up to 36 lane cycles) and the tail after the last word,
+       and gave 2,360 cycles instead of about 2,400.
+     - minor
+     - Derived edge by edge in Specification, section Throughput.
+     - workload run, report cycles figure
+   * - m5
+     - An LVT clock tree with one gate level lands near 345 ps on this platform, which the first insertion target
+       did not allow for.
+     - minor
+     - Target of 350 ps, SLVT clock buffers allowed within the SLVT share, gates at the slice branch roots.
+     - clock skew and insertion script after the tree (planned)

@@ -1,0 +1,445 @@
+Elmvale-CSI specification
+=========================
+
+Elmvale-CSI picks the rank, precoder and CQI for one downlink carrier group of a 5G handset modem, and the modem
+carries two of them. A channel-state report holds up to 64 hypotheses, each a rank and a precoder, over up to 18
+subbands. For every hypothesis the block maps each layer SINR to ``exp(-SINR/beta)`` for all 15 CQI candidates, sums
+the terms over layers and subbands, and takes the highest CQI whose sum meets its threshold. That CQI's spectral
+efficiency times the rank is the hypothesis's rate. The hypothesis with the highest rate wins the report, and its SINRs
+are read back from SRAM to give one CQI per subband.
+
+The block is one flat ASAP7 design at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) with about 50,000 instances and ten
+256x64 SRAM macros. Ports, word formats, arithmetic, error handling and the ordering seen at the ports are fixed in the
+Interface document and are not repeated here. Figures are for ``LANE_GROUPS`` = 2 unless a formula is given. Every
+figure in this document is an estimate or a derivation until the run that measures it is recorded, and the status of
+each one is listed at the end.
+
+Units
+-----
+
+We build the datapath as 15 CQI slices. Slice ``c`` contains the ``LANE_GROUPS`` exponential lanes of CQI ``c``, its
+log accumulator and its active beta and threshold. A lane therefore feeds only the accumulator next to it. The only
+wide nets that cross the slice array are the broadcast of the layer SINRs (12 bits per lane group, 24 bits at two
+groups) and the 15 wideband pass bits going to the rate search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 48 12
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells
+   * - Ingress and parser
+     - ``ingress``, ``reset_sync``
+     - West input register, ready decode, word decode, hypothesis and report counters, error flags, shadow tables
+       and the copy to the active set
+     - 3,000
+   * - SINR buffer
+     - ``sinr_buffer``, ``sram_256x64``, ``lane_feed``
+     - Two banks of five macros, write pipeline, read-back select, and the lane feed register where stream and
+       read-back words meet
+     - 1,500
+   * - Exponential lanes
+     - ``exp_lane`` (30)
+     - ``u = x - beta``, clamp, fixed table with linear interpolation, 16-bit output
+     - 24,000
+   * - Log accumulators
+     - ``log_accumulator`` (15)
+     - Wideband sum over layers and subbands, subband sum over layers, threshold compares
+     - 10,500
+   * - Rate search
+     - ``rate_search``
+     - Priority encode of the pass bits, spectral efficiency times rank, running best, result word
+     - 1,500
+   * - Subband pass and output
+     - ``subband_pass``
+     - Pass queue and read scheduling, subband CQI encode and packing, report FIFO, output arbiter and the east
+       output registers
+     - 2,500
+
+The cell counts are estimates (43,000 in total) and give way to the counts of the first synthesis.
+``cqi_slice`` groups the lanes, the accumulator and the active registers of one CQI, and ``clock_gate`` wraps the
+integrated clock-gate cell. The top module is ``elmvale_csi``.
+
+The exponential table is the same constant in every lane. It is generated, and its generator is kept with the RTL.
+We form ``T_c * nsb`` once, when the tables are copied, so that the wideband limit of a rank ``r`` hypothesis is a shift
+and add of that product.
+
+The configuration registers are listed below. The shadow set is written by configuration words and the active set
+is what the datapath computes with.
+
+============================  ============  ===================  =================================
+Register                      Unit          Size                 After reset
+============================  ============  ===================  =================================
+shadow beta                   ingress       15 x 12 bits         0
+shadow threshold              ingress       15 x 16 bits         0
+shadow spectral efficiency    ingress       15 x 16 bits         0
+shadow subband count          ingress       5 bits               18
+shadow changed                ingress       1 bit                1, so the reset tables are copied
+active subband count          ingress       5 bits               loaded by the copy
+active beta                   each slice    12 bits              loaded by the copy
+active threshold              each slice    16 bits              loaded by the copy
+active ``T_c * nsb``          each slice    21 bits              loaded by the copy
+active spectral efficiency    rate search   15 x 16 bits         loaded by the copy
+============================  ============  ===================  =================================
+
+Pipeline
+--------
+
+Edges are counted from the edge that accepts a hypothesis's last word (edge 0). A word of rank up to ``LANE_GROUPS``
+takes one lane slot. A rank 3 or 4 word takes two, with layers 0 and 1 in the first and layers 2 and 3 in the second.
+The table follows a rank 3 or 4 last word, which is the slowest case.
+
+====  ==============================================================  ======================
+Edge  Stage                                                           Unit
+====  ==============================================================  ======================
+0     word accepted into the west input register                      ingress
+1     decode, SRAM write register                                     ingress, SINR buffer
+2     first slot loaded at the lane feed and broadcast to the slices  lane feed
+3     subtract and clamp of the first slot, second slot loaded        lanes
+4     table read of the first slot                                    lanes
+5     interpolation of the first slot                                 lanes
+6     wideband accumulate of the first slot                           accumulators
+7     wideband accumulate of the second slot                          accumulators
+8     threshold compare in each slice                                 accumulators
+9     pass bits at the rate search, priority encode                   rate search
+10    spectral efficiency times rank                                  rate search
+11    running-best compare and select, result word                    rate search
+12    output register at the east pins                                output
+====  ==============================================================  ======================
+
+The second slot runs through the lanes one edge behind the first (edges 4 to 6). When the last word is rank 1 or 2
+there is no second slot, the compare is made at edge 7 and the result reaches the pins at edge 11. The worst case is
+therefore 12 edges against the 14 allowed. We keep the two spare edges for wire stages that placement may call for,
+most likely on the SINR broadcast across the slice array or on the pass bits into the rate search. A stage added there
+must be added to the subband pass schedule as well.
+
+The wideband accumulate is a three-input add (the sum and two lane outputs) and the running-best compare and select
+is one 18-bit compare with its select. Both close in one cycle and are not split, because the next slot of the same
+hypothesis or the next hypothesis needs their result on the following edge.
+
+Ready rules
+-----------
+
+No accepted word ever waits for the lanes. ``sinr_ready`` is a register at the west pins, and its next state is
+decoded from the word at the pins (``sinr_valid`` and bits 63, 62 and 55:54) and from the block's state. It is low for
+the next edge in these cases:
+
+- The word accepted now belongs to a hypothesis of rank above ``LANE_GROUPS``, and its second slot needs the next
+  edge. Bits 55:54 are decoded only for a hypothesis's first word. Later words use the rank held from it, so a
+  changed rank tag cannot take a lane slot from the next hypothesis.
+- The word accepted now is a report's last word and the next report cannot start yet. Its bank may still wait for a
+  pass, the report FIFO may lack room, or the shadow tables may have changed and need the copy first.
+- The word accepted now is a configuration word and no report is open. The stream then stays stopped until the copy
+  is done.
+- The subband pass needs the lane slot two edges ahead.
+- Reset is seen, or the tables have not been copied since reset.
+
+A configuration word accepted inside an open report never stops the stream. Its change waits in the shadow tables
+until that report and its pass are finished.
+
+Throughput
+----------
+
+At two groups a rank 1 or 2 word takes one lane cycle and a rank 3 or 4 word takes two. The worst report is 64 rank-4
+hypotheses over 18 subbands, 1,152 words. It also lends lane slots to the pass of the report before it, which
+reads the previous winner's 18 words at two slots each. The report's last word is accepted at edge ``L``, and the
+schedule after it follows the pipeline above and the pass below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - Part
+     - Cycles
+     - Edge reached
+   * - Lane slots of the first 1,151 words, two each
+     - 2,302
+     -
+   * - Previous report's pass, 18 words of two slots
+     - 36
+     -
+   * - Idle slots where the stream stops for that pass and restarts, at most
+     - 2
+     -
+   * - Last word of the report accepted
+     -
+     - ``L`` = 2,340
+   * - Last word through the lanes and the rate search, winner known
+     - 11
+     - ``L + 11``
+   * - Pass queued, first read address, macro access, two read-back stages
+     - 6
+     - ``L + 17``
+   * - Pass slots of the winner, first to last
+     - 35
+     - ``L + 52``
+   * - Lanes, subband accumulate and compare of the last pass slot
+     - 5
+     - ``L + 57``
+   * - Subband CQI encode, packing and FIFO write
+     - 2
+     - ``L + 59``
+   * - Output register, plus one cycle lost to a result of the next report
+     - 2
+     - ``L + 61``
+   * - Last report word
+     -
+     - 2,401
+
+The header leaves at about ``L + 13`` and subband word 0 at about ``L + 42``, so subband word 1 is the last. The
+worst report thus takes about 2,401 cycles against the 2,500 allowed, a margin of 99 cycles (4%). Ranks 1 and 2
+halve the lane time, and a mix of ranks falls between.
+
+With one group a rank-4 word takes four slots, and the lane time alone is 1,152 x 4 = 4,608 cycles, so one group misses
+the target. It is acceptable only if synthesis shows the design far over size. Three groups give no gain at rank 4,
+because such a word still takes two slots, and help only rank 3.
+
+Memories and ordering
+---------------------
+
+The buffer has two banks of five ``sram_256x64`` macros. A bank holds 1,280 words, enough for a full report of 1,152.
+Report ``k`` is written to bank ``k mod 2``, and word ``w`` of a report goes to macro ``w / 256`` at address
+``w mod 256``. The rate search keeps the first word number of the best hypothesis (11 bits), so the pass reads
+``nsb`` consecutive words, which may cross into the next macro. Words of a 65th or later hypothesis are not written.
+
+Reports overlap. Report ``k + 1`` streams into the other bank while report ``k`` waits for its pass or runs it. Report
+``k + 2`` reuses bank ``k mod 2``, so its first word is accepted only after the pass of report ``k`` has read that bank.
+We decide this at the last word of report ``k + 1``, before any word of report ``k + 2`` can be accepted or written. A
+macro therefore never sees a read and a write in the same cycle.
+
+The pass shares the lanes with the stream and has priority over it. It is scheduled ahead, so that ``sinr_ready`` is
+already low for the pass's slots and every accepted word still takes its slots on the fixed schedule. Each lane
+stage carries a tag for stream or pass. Pass slots use only the subband accumulators, and the wideband accumulators of
+the next report's open hypothesis hold their value through them. A report with no eligible hypothesis has no pass,
+and its three report words follow its last result.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+There is one active set of tables. The shadow set is copied into it only when no report is open and no pass is waiting
+or running, which includes the pass's last compare, because the pass reads the active beta and thresholds. The copy
+walks CQI 1 to 15 on a bus from the ingress to the slices and the rate search and takes at most 20 cycles. A report is
+therefore always computed with the tables that were active at its first word.
+
+When the tables change between two full reports, the next report waits for the previous pass to finish (about
+``L + 57``) and for the copy, and its first word is accepted at about ``L + 75`` instead of a cycle or two after
+``L``. This does not count against the report time, which starts at the first accepted word.
+
+Result port and report FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east port carries one word a cycle. Hypothesis results have priority, because they carry the 14-cycle bound, and
+the three report words of each report wait in an 8-word FIFO. The ingress admits a report's first word only when the
+FIFO has room for the words still owed by every ended report plus the three words of one more report. At most 8 words
+are then ever owed or queued, so the FIFO cannot overflow. With back-to-back reports of 12 rank-1 hypotheses over one
+subband (15 output words every 13 cycles) this rule is what holds the stream.
+
+Clocks, reset and test
+----------------------
+
+Clock
+~~~~~
+
+The block has one clock, ``clk``. The constraints call it ``core_clk`` in the functional mode (943 ps) and ``scan_clk``
+in the shift mode (10 ns). The macro clock pins are hung on the register tree after clock tree synthesis. At SS the
+insertion delay must be at most 350 ps and the skew between the port registers at the west and east edges at most
+30 ps. An LVT tree with one gate level is expected to come to about 345 ps on this platform, so SLVT clock buffers are
+allowed within the SLVT share.
+
+Clock gates are placed at the root of each slice's lane and accumulator branch, at the configuration registers and at
+the report FIFO. Each gate's test pin is driven by ``scan_en``, and its enable is forced on while ``rst`` is high, so
+the registers behind it take the reset. The constraints used by the layout flow leave ``scan_en`` free, so that shift
+paths get hold repair, and the sign-off modes set it by case analysis.
+
+Reset
+~~~~~
+
+Both the assertion and the release of ``rst_n`` are synchronized. ``rst_n`` feeds a two-flop synchronizer without
+asynchronous clear (``reset_sync``), whose output ``reset_seen`` goes high at the second edge at which ``rst_n`` is low
+(edge ``a``). From it:
+
+- The next state of ``sinr_ready`` and ``res_valid`` is forced low, so both are low from edge ``a + 1`` and
+  ``res_data`` is zero.
+- A third, ordinary flop gives ``rst``, the synchronous reset of every control register, and every control register
+  holds its reset value from edge ``a + 2``.
+- The clock-gate enables are forced on by ``rst``.
+
+This changes the first version of the plan, in which ``rst_n`` cleared the synchronizer asynchronously. That version
+dropped ``sinr_ready`` and ``res_valid`` at an arbitrary time in the cycle, and the neighbouring blocks would have
+sampled the change on an untimed path. Now every path from the synchronizer output is an ordinary timed path, and only
+``rst_n`` into the first flop is asynchronous. As before, ``clk`` must run during reset and ``rst_n`` must stay low for
+at least four edges. The port-level behaviour is given in Interface, section Reset.
+
+Datapath registers (SINR pipelines, sums, active tables) have no reset. The active tables get their reset values from
+the copy that runs before ``sinr_ready`` first rises. In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives
+``reset_seen`` and ``rst`` directly.
+
+Scan
+~~~~
+
+The block has full scan in eight chains of equal length, about 600 flops each, from ``scan_in[i]`` to ``scan_out[i]``
+on the north edge. Every flop is on a chain except the two synchronizer flops. Plain flops are swapped for SDFH after
+the floorplan and the chains are stitched by location after the first global placement. SDFH has only a QN output, so
+every stage inverts and the shift simulation expects each bit inverted once per flop it passes. Shift runs at 100 MHz.
+``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+
+Floorplan
+---------
+
+The core is sized from the area it must hold at the starting utilization of 46%, counted as standard cells, taps and
+macros over the core area at the floorplan.
+
+=====================================================  ============
+Item                                                   Area (um2)
+=====================================================  ============
+standard cells, about 43,000 at two groups             5,500
+taps, about 4,000 of 0.108 x 0.27 um                   120
+macros, 10 x 16.72 x 42 um                             7,020
+total                                                  12,640
+core at 46%                                            27,500
+=====================================================  ============
+
+At 2.5 to 1 the core is ``sqrt(27,500 / 2.5)`` = 105 um tall and 262 um wide. These figures rest on the estimated
+cell area. The outline is recomputed from the cell area of the first synthesis and frozen at RTL freeze, and this table
+is updated then.
+
+Macro row
+~~~~~~~~~
+
+All ten macros stand in one row along the south edge, in R0 or MY only. They are never turned by 90 degrees. Their
+signal pins lie on M4 along one 42 um edge, which turned would run along the M4 tracks with no track reaching the pins,
+and the FinFET macro must keep its gate direction. The macros form
+five mirrored pairs whose pin edges face a shared channel of about 14 um. Bank 0 is the west five and bank 1 the east
+five, so the middle pair holds one macro of each bank.
+
+- Ten macros of 16.72 um and five 14 um channels make 237 um. With the gaps between pairs the row is about 240 um
+  long, which leaves about 11 um at each end of the 262 um core.
+- Each channel carries the 276 signal wires of its pair (64 read, 64 write, 8 address and 2 control per macro). Its
+  14 um give about 390 vertical tracks on M3, 290 on M5 and 220 on M7 before straps, and its rows get taps.
+- The five read buses of a bank come up their channels and are combined by an AND-OR select into one 64-bit bus,
+  which is registered at the lane feed above the middle of the row. This path has no latency bound and may take a
+  second cycle.
+
+Logic band
+~~~~~~~~~~
+
+The logic band is the north 62 um of the core over its whole length (105 um less the 42 um row and about 1 um of
+halo). The 15 slices sit as a 5 by 3 array in the middle of the band. Lanes and accumulators are about 80% of the
+cells, or 4,400 um2. At a local density near 50% the array needs about 8,800 um2, roughly 140 um of the band's length.
+
+- The lane feed register, where the ingress and read-back paths meet, sits above the middle of the macro row.
+- The rate search sits at the east side of the array.
+- The ingress, parser and shadow tables sit at the west end beside the west pins, and the result port and output
+  registers at the east end beside the east pins.
+- Four clusters of about 25 spare gates with tied inputs sit near the parser and the rate search, with placement
+  room left around them for the ECOs.
+
+Pins
+~~~~
+
+========  ===========================================================  =====
+Edge      Pins                                                         Count
+========  ===========================================================  =====
+west      ``sinr_valid``, ``sinr_ready``, ``sinr_data`` in bit order   66
+east      ``res_valid``, ``res_data`` in bit order                     49
+north     ``clk`` at the centre, ``rst_n``, ``scan_en``,               20
+          ``scan_mode``, ``scan_in``, ``scan_out``
+========  ===========================================================  =====
+
+West and east pins stay within the logic band, which gives an average pitch of about 0.9 um on the west edge. The pin
+order is a committed file of the layout scripts.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 to M7 straps, and M8 and M9 straps that are the block's supply pins. M5 straps over
+each macro tie up its M4 supply pins. Signals stay on M1 to M7.
+
+The static drop may be at most 2% of the supply on each rail, 14 mV at the 0.7 V typical corner at which it is
+computed. With each macro taken at 3.5 mW, the macros draw 35 mW and the logic an expected 20 to 30 mW, so 55 to 65 mW
+or 79 to 93 mA flows through each rail. The resistance from the M9 pins to the farthest load must then stay under
+about 0.15 ohm per rail. More than half of the current is drawn by the macros in the south 42 um, so the M9 straps
+must cover the macro row at least as densely as the band. The 3.5 mW for each macro is a fixed allowance, not a
+measured figure.
+
+Timing budgets
+--------------
+
+Setup is checked at SS with 5% OCV on cells and nets and 28 ps of uncertainty, so a register-to-register path has
+915 ps before derating. Hold is checked at SS and FF with 8 ps of uncertainty. Port budgets count from the mean clock
+arrival at the registers, so the insertion delay does not eat into them. The SRAM has only a typical timing view. Its
+218 ps clock-to-output and 50 ps setup are derated by 10% to 240 ps and 55 ps, and every figure that rests on them is
+an estimate.
+
+=============================================  ==============  =========================================
+Path                                           Budget (ps)     Note
+=============================================  ==============  =========================================
+register to register                           915             less 5% OCV
+``sinr_*`` input pin to input register         535             943 - 380 - 28, includes the ready decode
+``sinr_ready`` register to pin                 535             380 ps outside the block
+``res_*`` register to pin                      445             470 ps outside the block
+SRAM output to lane feed register              675             915 - 240, second cycle allowed
+write and address register to SRAM input       860             915 - 55
+north inputs and outputs                       535 and 445     held by case analysis, or asynchronous
+shift mode, every port                         3,000           inputs and outputs, 10 ns clock
+=============================================  ==============  =========================================
+
+The tightest west path is the ready decode, which goes from the ``sinr_data`` pins through the decode of bits 63, 62
+and 55:54 to the ``sinr_ready`` register in 535 ps. The reset path from the third synchronizer flop to every control
+register is an ordinary full-cycle path with a large fanout and is timed at sign-off. The 50 ps SRAM hold time is
+likely to need hold buffers on the macro inputs at FF.
+
+Vt mix
+~~~~~~
+
+Flops and the clock tree are LVT, and LVT is used wherever timing allows. SLVT goes on critical paths and on clock
+buffers where the insertion target needs it, for at most 28% of all cells. The project's own script measures the
+share, because sign-off does not.
+
+ECOs
+----
+
+After netlist freeze A0 is signed off, and two functional ECOs give the B1 stepping. Each is a script on the routed
+database before it, with its RTL change kept as a patch that is applied to a copy. The clock tree, outline and pins stay
+frozen, each ECO adds or moves at most 200 cells, and new flops join existing clock leaves and scan chains. Each has its
+own sign-off configuration with the same limits, a frozen table against its start database, and an equivalence proof
+against the changed RTL.
+
+- ECO 1 changes only the running-best compare in ``rate_search``. A tie on rate goes to the lower rank, then to the
+  lower precoder index, where A0 keeps the earlier hypothesis. The best's rank and precoder are already registers, so
+  the change is a comparator of about 8 bits and a few gates on the select. It sits on the one-cycle running-best loop,
+  so its slack is checked first, and it waits for link-level approval.
+- ECO 2 adds configuration code 4, a 4-bit rank-restriction bitmap with one bit for each rank. The bitmap is held as a
+  shadow and an active copy (eight new flops, reset to zero) and copied with the other tables, so a report never sees
+  a bitmap change that arrives after its first word. A hypothesis of a restricted rank is ineligible, so it still gives
+  its result word but cannot become the best. The running best already has a valid bit that is cleared at a report's
+  start and set by the first eligible hypothesis, so a restricted first hypothesis cannot win. A report in which no
+  hypothesis is eligible gives the report words defined in Interface, section Result words.
+
+The spare gates near the parser serve ECO 2's decode of code 4, and those near the rate search serve both changes to
+the running-best update.
+
+Figures and status
+------------------
+
+No figure below has been measured yet.
+
+==============================================  ===============  ==========================
+Figure                                          Target           Estimate
+==============================================  ===============  ==========================
+report cycles, worst full report                2,500            2,401
+result latency                                  14 cycles        12
+utilization at the floorplan                    46%              46% by construction
+clock insertion delay at SS                     350 ps           345 ps
+skew between west and east port registers       30 ps
+SLVT share of cells                             28%
+static IR drop per rail                         2%
+cells added or moved by each ECO                200
+instances                                       about 50,000     43,000 cells, then scan,
+                                                                 tree, hold buffers and taps
+==============================================  ===============  ==========================
+
+The testbench's workload run prints the report cycles and the result latency. Utilization, skew, insertion delay, SLVT
+share, scan chains and the ECO cell counts are measured by the project's own scripts.
