@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+SCAN_OUTPUTS = "scan_out"
+
+
+def drop_output(text, top, port):
+    """Turn an output of the top module into a plain wire, as the reference lacks it."""
+    header = re.search(r"^module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S | re.M)
+    if not header:
+        sys.exit(f"no module {top} in the netlist")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    if port not in ports:
+        return text
+    kept = ", ".join(name for name in ports if name != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    declaration = re.compile(r"^(\s*)output(\s*(\[[^\]]*\])?\s*%s\s*;)" % re.escape(port), re.M)
+    text, count = declaration.subn(r"\1wire\2", text, count=1)
+    if count != 1:
+        sys.exit(f"no output declaration of {port}")
+    return text
+
+
+def swap_one_gate(text):
+    """Turn one NAND2 on a net of the result port, or else the first NAND2, into a NOR2."""
+    for match in re.finditer(r"^(\s*)NAND2x1_ASAP7_75t_(L|SL)(\s+\S+\s*\()", text, re.M):
+        body = text[match.end():text.index(");", match.end())]
+        if "res_data" in body or "res_valid" in body:
+            break
+    else:
+        match = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(L|SL)(\s+\S+\s*\()", text, re.M)
+    if not match:
+        sys.exit("no NAND2 gate to change")
+    name = match.group(3).strip().rstrip("(").strip()
+    print(f"changed {name} from NAND2 to NOR2")
+    return text[:match.start()] + match.group(1) + f"NOR2x1_ASAP7_75t_{match.group(2)}" + match.group(3) + text[match.end():]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lay out an equivalence job of the RTL against one netlist.")
+    parser.add_argument("--top", default="elmvale_csi")
+    parser.add_argument("--reference", required=True, help="RTL reference and its .boxes file beside it")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", help="stage folder of the synthesis run, as hints")
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--clock", action="append", help="a clock input, once for each (clk unless given)")
+    parser.add_argument("--work", required=True, help="folder of the job, with no symbolic link on its path")
+    parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--swap-gate", action="store_true", help="change one gate, to see the check fail")
+    args = parser.parse_args()
+    clocks = args.clock or ["clk"]
+
+    work = Path(args.work)
+    if work.resolve() != work.absolute():
+        sys.exit(f"{work} lies behind a symbolic link")
+    inputs = work / "in"
+    if inputs.exists():
+        shutil.rmtree(inputs)
+    inputs.mkdir(parents=True)
+
+    # INPUTS
+    reference = Path(args.reference)
+    shutil.copy(reference, inputs / "reference.v")
+    shutil.copy(f"{reference}.boxes", inputs / "reference.v.boxes")
+
+    netlist = drop_output(Path(args.netlist).read_text(), args.top, SCAN_OUTPUTS)
+    if args.swap_gate:
+        netlist = swap_one_gate(netlist)
+    (inputs / "netlist.v").write_text(netlist)
+
+    if args.stages:
+        shutil.copytree(args.stages, inputs / "stages")
+
+    # JOB
+    # Where the reference holds an x, the netlist may give any value there.
+    findings = Path(f"{reference}.findings")
+    named = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()} if findings.exists() else set()
+    golden_x = "dont_care" if named & {"x", "undriven", "full_case", "parallel_case"} else "free"
+
+    def quoted(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    lines = [
+        "input_paths:",
+        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(Path(lib).resolve() for lib in args.liberty)}",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"clock: {quoted(clocks)}",
+        "constants: {scan_en: 0}",
+        f"budget_wall_s: {args.wall}",
+        f"threads: {args.threads}",
+        "report_json: 'report.json'",
+        "log_file: 'equiv.log'",
+    ]
+    if args.stages:
+        lines.append("hints: ['in/stages']")
+    (work / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
