@@ -1,0 +1,108 @@
+# LAYOUT THROUGH PLACEMENT
+
+SYNTH_NETLIST ?= build/synth/elmvale_csi.v
+FLOW_SDC ?= constraints/flow.sdc
+LAYOUT_DIR ?= build/layout
+LAYOUT_CORES ?= 8
+PICTURE_EXE ?= openroad
+
+LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/elmvale_csi/base
+LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs/asap7/elmvale_csi/base
+LAYOUT_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram_256x64.lef
+
+# The platform's own list bars the scan flops, and the command line is the only place that
+# overrides it. DFFHQx4 has no scan twin, so it stays barred, and the RVT cells have no LEF here.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx* DFFL* DHL* DLL*
+
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	NUM_CORES=$(LAYOUT_CORES) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
+	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+
+.PHONY: place layout-floorplan layout-place layout-timing layout-audit layout-check layout-check-fails \
+	layout-clean
+
+# NETLIST AND FLOORPLAN SETTINGS
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
+	mkdir -p $(@D)
+	python3 flow/floorplan.py --config flow/config.mk --netlist $(SYNTH_NETLIST) \
+		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --out $@
+
+# The flow holds the copied netlist old and does not follow its hooks, so a new netlist, new
+# constraints or a changed layout script start the layout afresh.
+$(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(FLOW_SDC) $(wildcard flow/*)
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	touch $@
+
+LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_DIR)/floorplan.mk \
+	$(LAYOUT_DIR)/inputs.stamp
+
+# STAGES
+layout-floorplan: $(LAYOUT_INPUTS)
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set, see tools/tools.mk"; exit 1; }
+	$(LAYOUT_MAKE) floorplan
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan \
+		RUN_LOG_NAME_STEM=2_floorplan_def
+
+layout-place: layout-floorplan
+	$(LAYOUT_MAKE) place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_def
+
+place: layout-place
+
+$(PLACED_DEF): layout-place
+
+layout-timing: layout-place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_timing
+
+# The audit fails on a loose supply pin, a broken grid or an illegal macro. Constraint gaps are
+# left to the early sign-off run on the placed DEF.
+layout-audit: layout-place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/audit.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_audit
+
+# CHECK AND PICTURE
+layout-check: layout-place
+	python3 scripts/check_floorplan.py --config flow/config.mk --settings $(LAYOUT_DIR)/floorplan.mk \
+		--pin-order flow/pin_order.txt --floorplan $(LAYOUT_FLOORPLAN_DEF) \
+		--placed $(PLACED_DEF) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+doc/placed.png: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LAYOUT_LEFS)' PICTURE_DEF=$< PICTURE_FILE=$@ \
+		$(PICTURE_EXE) -exit -no_init flow/picture.tcl
+
+# The check must fail on a turned macro, a broken scan chain and two pins out of order.
+layout-check-fails: layout-place
+	mkdir -p $(LAYOUT_DIR)/bad
+	sed -E -e '0,/(fakeram_256x64 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N /s//\1 E /' \
+		-e '0,/ SI \)/s// D )/' $(PLACED_DEF) > $(LAYOUT_DIR)/bad/3_place.def
+	sed -e 's/ sinr_data\[0\]$$/ sinr_data[1]/; t' -e 's/ sinr_data\[1\]$$/ sinr_data[0]/' \
+		flow/pin_order.txt > $(LAYOUT_DIR)/bad/pin_order.txt
+	! python3 scripts/check_floorplan.py --config flow/config.mk --settings $(LAYOUT_DIR)/floorplan.mk \
+		--pin-order $(LAYOUT_DIR)/bad/pin_order.txt --floorplan $(LAYOUT_FLOORPLAN_DEF) \
+		--placed $(LAYOUT_DIR)/bad/3_place.def $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,145 @@
+# SPARE GATE CLUSTERS
+# Two clusters go beside the parser and two beside the rate search, each into the emptiest
+# 10 um window of the logic band within 20 um of the logic that it serves, so that an ECO
+# finds room there.
+# Gates keep their inputs tied low and are dont_touch. The flops are left free and clocked,
+# because the clock tree builder stops at a dont_touch sink.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set gate_mix {NAND2x1 6 NOR2x1 6 INVx1 5 AOI21x1 3 AOI22x1 2}
+set flops_per_cluster 3
+set bin [ord::microns_to_dbu 2.0]
+set window 5
+set reach 10
+
+set clock_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set band_row [expr { ([ord::microns_to_dbu [lindex $::env(LOGIC_BAND) 0]] - [$core yMin]) / $bin + 1 }]
+
+# PLACED AREA IN 2 UM BINS
+set columns [expr { [$core dx] / $bin + 1 }]
+set rows [expr { [$core dy] / $bin + 1 }]
+set usage [lrepeat [expr { $columns * $rows }] 0.0]
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } { continue }
+  set box [$inst getBBox]
+  set column [expr { (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin }]
+  set row [expr { (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin }]
+  if { $column < 0 || $row < 0 || $column >= $columns || $row >= $rows } { continue }
+  set index [expr { $row * $columns + $column }]
+  lset usage $index [expr { [lindex $usage $index] + double([$box dx]) * [$box dy] }]
+}
+
+proc centroid { block pattern } {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      set box [$inst getBBox]
+      incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 930 "no instance matches $pattern"
+  }
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+# EMPTIEST WINDOWS NEAR EACH TARGET
+set sites {}
+foreach {side pattern} [list parser $::env(SPARE_PARSER) rate $::env(SPARE_RATE)] {
+  lassign [centroid $block $pattern] target_x target_y
+  set center_column [expr { ($target_x - [$core xMin]) / $bin }]
+  set center_row [expr { ($target_y - [$core yMin]) / $bin }]
+  set candidates {}
+  for { set column [expr { $center_column - $reach }] } { $column <= $center_column + $reach } { incr column } {
+    for { set row [expr { $center_row - $reach }] } { $row <= $center_row + $reach } { incr row } {
+      if { $column - $window / 2 < 0 || $row - $window / 2 < $band_row
+           || $column + $window / 2 >= $columns || $row + $window / 2 >= $rows } { continue }
+      set area 0.0
+      for { set i [expr { $column - $window / 2 }] } { $i <= $column + $window / 2 } { incr i } {
+        for { set j [expr { $row - $window / 2 }] } { $j <= $row + $window / 2 } { incr j } {
+          set area [expr { $area + [lindex $usage [expr { $j * $columns + $i }]] }]
+        }
+      }
+      # Each bin of distance from the target costs as much as 0.2 um2 of placed cells.
+      set distance [expr { hypot($column - $center_column, $row - $center_row) }]
+      lappend candidates [list [expr { $area + $distance * $bin * $bin * 0.05 }] $column $row]
+    }
+  }
+  set chosen {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate score column row
+    set apart 1
+    foreach other $chosen {
+      if { abs($column - [lindex $other 0]) < $window && abs($row - [lindex $other 1]) < $window } {
+        set apart 0
+      }
+    }
+    if { $apart } {
+      lappend chosen [list $column $row]
+    }
+    if { [llength $chosen] == 2 } { break }
+  }
+  foreach site $chosen index {0 1} {
+    lappend sites [list $side$index {*}$site]
+  }
+}
+
+# CLUSTERS
+foreach site $sites {
+  lassign $site name column row
+  set x [expr { [$core xMin] + $column * $bin }]
+  set y [expr { [$core yMin] + $row * $bin }]
+  set gates {}
+  foreach {cell count} $gate_mix {
+    for { set i 0 } { $i < $count } { incr i } {
+      lappend gates [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] spare_${name}_[llength $gates]]
+    }
+  }
+
+  set ties {}
+  set tie_nets {}
+  for { set i 0 } { $i <= [llength $gates] / 4 } { incr i } {
+    set tie [odb::dbInst_create $block $tie_master spare_${name}_tie$i]
+    set net [odb::dbNet_create $block spare_${name}_low$i]
+    [$tie findITerm L] connect $net
+    lappend ties $tie
+    lappend tie_nets $net
+  }
+  set index 0
+  foreach gate $gates {
+    set net [lindex $tie_nets [expr { $index / 4 }]]
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $net
+      }
+    }
+    incr index
+  }
+  foreach inst [concat $gates $ties] {
+    $inst setDoNotTouch 1
+  }
+
+  for { set i 0 } { $i < $flops_per_cluster } { incr i } {
+    set flop [odb::dbInst_create $block $flop_master spare_${name}_flop$i]
+    foreach pin {D SI SE} {
+      [$flop findITerm $pin] connect [lindex $tie_nets end]
+    }
+    [$flop findITerm CLK] connect $clock_net
+    lappend gates $flop
+  }
+
+  foreach inst [concat $gates $ties] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 931 "spare cluster $name: [llength $gates] cells at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+global_connect
