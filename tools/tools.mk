@@ -36,13 +36,13 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+$(SYNTH_NETLIST): $(call content_stamp,synth,LANE_GROUPS=$(LANE_GROUPS) $(SYNTH_INPUTS))
 	$(call synthesize,$(LANE_GROUPS),$(SYNTH_DIR))
 
 # One build for each size that the architecture allows, for the size record.
 synth-sizes: $(foreach groups,1 2 3,$(BUILD)/synth/groups_$(groups)/$(TOP).v)
 
-$(BUILD)/synth/groups_%/$(TOP).v: $(SYNTH_INPUTS)
+$(BUILD)/synth/groups_%/$(TOP).v: $(call content_stamp,synth_sizes,$(SYNTH_INPUTS))
 	$(call synthesize,$*,$(@D))
 
 # CELL COUNT
@@ -58,7 +58,7 @@ EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
 EQUIV_WALL ?= 3600
 EQUIV_REFERENCE = $(SYNTH_DIR)/reference.v
 
-$(EQUIV_REFERENCE): $(RTL)
+$(EQUIV_REFERENCE): $(call content_stamp,reference,LANE_GROUPS=$(LANE_GROUPS) $(RTL))
 	mkdir -p $(@D)
 	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(LIBERTY),--lib $(lib)) -G LANE_GROUPS=$(LANE_GROUPS) \
 		--remove-port scan_out --findings $@.findings -o $@ $(RTL)
