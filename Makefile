@@ -9,6 +9,12 @@ THREADS ?= 8
 CONFIG := signoff/elmvale_csi.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a fresh checkout, whose
+# files all carry new dates, redoes no stage whose inputs are unchanged.
+STAMP_DIR := $(BUILD)/stamps
+content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
+
 include tools/tools.mk
 include flow/flow.mk
 

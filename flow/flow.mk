@@ -38,18 +38,18 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(call content_stamp,layout_sdc,$(FLOW_SDC))
 	mkdir -p $(@D)
 	cp $< $@
 
-$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
+$(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(call content_stamp,floorplan,flow/floorplan.py flow/config.mk)
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --config flow/config.mk --netlist $(SYNTH_NETLIST) \
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --out $@
 
 # The flow holds the copied netlist old and does not follow its hooks, so a new netlist, new
 # constraints or a changed layout script start the layout afresh.
-$(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(FLOW_SDC) $(wildcard flow/*)
+$(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(call content_stamp,layout,$(FLOW_SDC) $(wildcard flow/*))
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
 	touch $@
