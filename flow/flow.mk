@@ -40,7 +40,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(call content_stamp,layout_sdc,$(FLOW_SDC))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_SDC) $@
 
 $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(call content_stamp,floorplan,flow/floorplan.py flow/config.mk)
 	mkdir -p $(@D)
