@@ -17,13 +17,15 @@ content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: help cases model-test check-lock bench mutants coverage early ci signoff clean
+.PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 
 help:
 	@echo "make ci          the landing checks (bench, mutants, placement, equivalence, early sign-off)"
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
+	@echo "make layout      clock tree, routing, fill and GDS, after placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command"
 
 # TEST VECTORS
@@ -37,14 +39,74 @@ model-test:
 check-lock:
 	signoff lock
 
+# The run's name is its output folder, and SIGNOFF_ARGS holds its options. A run that leaves any
+# check failed fails here, whatever its verdict line says.
+define signoff_run
+	mkdir -p $(BUILD)/signoff
+	set -o pipefail; signoff run $(CONFIG) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) 2>&1 \
+		| tee $(BUILD)/signoff/$(1).log
+	! grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$(1).log
+endef
+
+bench: SIGNOFF_ARGS = --only lock,design,bench
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(call signoff_run,bench)
 
+mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 8
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(call signoff_run,mutants)
 
+early: SIGNOFF_ARGS = --early $(PLACED_DEF)
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(call signoff_run,early)
+
+# WHOLE SIGN-OFF
+# Every stage is built first, so that a clean checkout is signed off from its own sources. The
+# project's own checks run after the command, whether it passed or not.
+SIGNOFF_CORES ?= 8
+
+signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES)
+signoff-run:
+	$(call signoff_run,elmvale_csi)
+
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONSTRAINT CHECK ON THE PLACED DESIGN
+# Fails on an unconstrained endpoint, an unclocked register or loop, and on a constraint that
+# matches nothing (the timer's warning STA-0xxx ... not found).
+layout-constraints: layout-place
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_constraints
+	! grep -E '^\[?WARNING (STA|ORD)-[0-9]+.*(not found|matches nothing)' $(LAYOUT_LOGS)/3_place_constraints.log
+
+# The check must fail on flow constraints that lose the east output budgets and name a missing pin.
+layout-constraints-fails: layout-place
+	mkdir -p $(LAYOUT_DIR)/bad
+	grep -v 'east_outputs$$' $(FLOW_SDC) > $(LAYOUT_DIR)/bad/flow.sdc
+	echo 'set_false_path -to [get_pins u_no_such_register/D]' >> $(LAYOUT_DIR)/bad/flow.sdc
+	! $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/check_constraints.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_constraints_bad FLOW_SDC=$(abspath $(LAYOUT_DIR)/bad/flow.sdc)
+	grep -E 'WARNING (STA|ORD)-[0-9]+.*not found' $(LAYOUT_LOGS)/3_place_constraints_bad.log
+
+# PLACED NETLIST AND ITS EQUIVALENCE
+PLACED_NETLIST = $(LAYOUT_RESULTS)/3_place.v
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) LAYOUT_STAGE=3_place \
+		RUN_LOG_NAME_STEM=3_place_netlist
+
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST)
+
+# LANDING CHECKS
+CI_STEPS = model-test mutants synth place layout-audit layout-constraints layout-check equiv-placed early
+
+ci:
+	python3 scripts/run_steps.py $(CI_STEPS)

@@ -1,0 +1,138 @@
+# PROJECT CHECKS
+# Each NAME-fails target passes only when NAME fails on a damaged copy, for the reason that the damage
+# should give.
+
+include tools/sim.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_TIMER ?= $(PNR_EXE)
+CHECK_DEF ?= $(PLACED_DEF)
+SCAN_REPORT ?= $(LAYOUT_REPORTS)/scan_chains.txt
+SRAM_MODEL = tb/models/fakeram_256x64.sv
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+OWN_CHECKS += scan-shift scan-shift-fails reset-known reset-known-fails vt-mix vt-mix-fails clock-tree \
+	clock-tree-fails
+
+.PHONY: scan-shift scan-shift-fails reset-known reset-known-rtl reset-known-netlist reset-known-fails vt-mix \
+	vt-mix-fails clock-latency clock-tree clock-tree-fails
+
+# CELL MODELS
+# The kit has simulation models of its RVT cells only. The L and SL cells have the same functions, so
+# their models are the RVT ones renamed.
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(CHECKS_DIR)/cells/L.v $(CHECKS_DIR)/cells/SL.v
+
+$(CHECKS_DIR)/cells/%.v:
+	mkdir -p $(@D)
+	test -n "$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)"
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODEL_DIR)/asap7sc7p5t_*.v $(CELL_MODEL_DIR)/empty.v > $@
+
+# SCAN SHIFT
+# The layout netlist comes from CHECK_DEF, the placed DEF unless given (the routed one once it exists),
+# and the chain lengths from the scan report of the same layout.
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+
+scan-shift: $(CELL_MODELS)
+	@test -f $(CHECK_DEF) && test -f $(SCAN_REPORT) \
+		|| { echo "FAIL scan shift: no $(CHECK_DEF) or $(SCAN_REPORT)"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(SCAN_DIR)/layout.v \
+		$(CHECK_TIMER) -exit -no_init scripts/def_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+		|| { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+	awk 'NF == 2 { count[$$1]++ } END { for (chain in count) print "+length" chain "=" count[chain] }' \
+		$(SCAN_REPORT) > $(SCAN_DIR)/lengths.f
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_DIR)/layout.v tb/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call simulate,scan_shift_tb,$(SCAN_DIR)/files.f $(SCAN_DIR)/lengths.f,$(SCAN_DIR)/sim.log)
+
+# Flops at the same place in chains 0 and 1 trade scan inputs, which keeps every length.
+scan-shift-fails: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_swapped
+	python3 scripts/swap_scan_links.py --def $(CHECK_DEF) --scan-report $(SCAN_REPORT) \
+		--out $(CHECKS_DIR)/scan_swapped/layout.def
+	$(CHECKS_MAKE) scan-shift CHECK_DEF=$(CHECKS_DIR)/scan_swapped/layout.def \
+		SCAN_DIR=$(CHECKS_DIR)/scan_swapped > $(CHECKS_DIR)/scan_swapped/check.log 2>&1; \
+		status=$$?; grep '^FAIL' $(CHECKS_DIR)/scan_swapped/check.log; \
+		test $$status -ne 0 && grep -q '^FAIL scan shift: chain [01] ' $(CHECKS_DIR)/scan_swapped/check.log
+
+# RESET IN FOUR STATES
+# Words: design name, sources.
+define reset_known
+	mkdir -p $(CHECKS_DIR)/reset_$(1)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(2) tests/reset_known_tb.sv +design=$(1) \
+		> $(CHECKS_DIR)/reset_$(1)/files.f
+	$(call simulate,reset_known_tb,$(CHECKS_DIR)/reset_$(1)/files.f,$(CHECKS_DIR)/reset_$(1)/sim.log)
+endef
+
+reset-known: reset-known-rtl reset-known-netlist
+
+reset-known-rtl: $(CELL_MODELS)
+	$(call reset_known,rtl,$(RTL))
+
+reset-known-netlist: $(CELL_MODELS) $(SYNTH_NETLIST)
+	$(call reset_known,netlist,$(SYNTH_NETLIST))
+
+# The res_valid register loses its reset term in a copy of the RTL.
+RESET_BAD_DIR ?= $(CHECKS_DIR)/reset_damaged
+
+reset-known-fails: $(CELL_MODELS)
+	mkdir -p $(RESET_BAD_DIR)
+	sed 's/res_valid <= !reset_seen && (/res_valid <= (/' rtl/subband_pass.sv > $(RESET_BAD_DIR)/subband_pass.sv
+	grep -q 'res_valid <= (res_strobe' $(RESET_BAD_DIR)/subband_pass.sv
+	$(CHECKS_MAKE) reset-known-rtl CHECKS_DIR=$(RESET_BAD_DIR) \
+		RTL="$(patsubst rtl/subband_pass.sv,$(RESET_BAD_DIR)/subband_pass.sv,$(RTL))" \
+		> $(RESET_BAD_DIR)/check.log 2>&1; \
+		status=$$?; grep 'FAIL' $(RESET_BAD_DIR)/check.log; \
+		test $$status -ne 0 && grep -q 'FAIL reset (rtl): .* res_valid' $(RESET_BAD_DIR)/check.log
+
+# VT MIX
+VT_MAX_PERCENT = 28
+
+vt-mix:
+	python3 scripts/check_vt_mix.py --def $(CHECK_DEF) --max-percent $(VT_MAX_PERCENT)
+
+vt-mix-fails:
+	mkdir -p $(CHECKS_DIR)/vt_damaged
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) \
+		> $(CHECKS_DIR)/vt_damaged/layout.def
+	python3 scripts/check_vt_mix.py --def $(CHECKS_DIR)/vt_damaged/layout.def --max-percent $(VT_MAX_PERCENT) \
+		> $(CHECKS_DIR)/vt_damaged/check.log; \
+		status=$$?; cat $(CHECKS_DIR)/vt_damaged/check.log; \
+		test $$status -ne 0 && grep -q '^FAIL Vt mix: [0-9]* SLVT' $(CHECKS_DIR)/vt_damaged/check.log
+
+# CLOCK TREE AT THE SLOW CORNER
+# Timed on the routed DEF with the sign-off run's SPEF. Before routing, give CLOCK_DEF the clock tree
+# stage's DEF and an empty CLOCK_SPEF, and the wires are estimated.
+CLOCK_DEF ?= $(BUILD)/layout/final.def
+CLOCK_SPEF ?= $(BUILD)/signoff/elmvale_csi/parasitics/SS.spef
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_LIBS = $(LIBERTY) $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+INSERTION_LIMIT_PS = 350
+SKEW_LIMIT_PS = 30
+
+clock-latency:
+	@test -f $(CLOCK_DEF) || { echo "FAIL clock tree: no $(CLOCK_DEF)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "FAIL clock tree: no $(CLOCK_SPEF)"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_LEFS='$(LAYOUT_LEFS)' CLOCK_LIBS='$(CLOCK_LIBS)' CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+		CLOCK_SDC=constraints/func.sdc CLOCK_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		CLOCK_REPORT=$(CLOCK_DIR)/latency.txt $(CHECK_TIMER) -exit -no_init scripts/clock_latency.tcl \
+		> $(CLOCK_DIR)/timer.log 2>&1 || { tail -5 $(CLOCK_DIR)/timer.log; exit 1; }
+
+clock-tree: clock-latency
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt \
+		--max-insertion-ps $(INSERTION_LIMIT_PS) --max-skew-ps $(SKEW_LIMIT_PS)
+
+# A skew limit a tenth of a picosecond under the figure, and a report with one line cut short.
+clock-tree-fails: clock-latency
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --max-insertion-ps 1000000 \
+		--max-skew-ps 1000000 | sed -nE 's/.* skew ([0-9.]+) ps .*/\1/p' > $(CLOCK_DIR)/skew.txt
+	test -s $(CLOCK_DIR)/skew.txt
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --max-insertion-ps 1000000 \
+		--max-skew-ps $$(awk '{ print $$1 - 0.1 }' $(CLOCK_DIR)/skew.txt) > $(CLOCK_DIR)/tightened.log; \
+		status=$$?; head -1 $(CLOCK_DIR)/tightened.log; \
+		test $$status -ne 0 && grep -q '^FAIL clock tree: insertion' $(CLOCK_DIR)/tightened.log
+	sed '2s/ [^ ]*$$//' $(CLOCK_DIR)/latency.txt > $(CLOCK_DIR)/damaged.txt
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/damaged.txt \
+		--max-insertion-ps $(INSERTION_LIMIT_PS) --max-skew-ps $(SKEW_LIMIT_PS) | tee $(CLOCK_DIR)/damaged.log; \
+		test $${PIPESTATUS[0]} -ne 0 && grep -q 'unparsed line' $(CLOCK_DIR)/damaged.log
