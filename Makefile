@@ -106,7 +106,8 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST)
 
 # LANDING CHECKS
-CI_STEPS = model-test mutants synth place layout-audit layout-constraints layout-check equiv-placed early
+CI_STEPS = model-test mutants synth place layout-audit layout-constraints layout-check scan-shift reset-known \
+	vt-mix equiv-placed early
 
 ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
