@@ -3,7 +3,7 @@ Interface
 
 Elmvale-CSI takes one channel-state report at a time on a 64-bit valid/ready stream at its west edge and gives one result word for each hypothesis, then three report words, on a 48-bit valid-only stream at its east edge.
 Everything here is seen at the ports, and the testbench and the reference model are written from it.
-All numbers are for ``LANE_GROUPS`` = 2 unless a formula in ``LANE_GROUPS`` is given.
+All numbers are for ``LANE_GROUPS`` = 3, the built size, unless a formula in ``LANE_GROUPS`` is given.
 
 Ports
 -----
@@ -210,7 +210,8 @@ It is at most 14 for every hypothesis, whatever the traffic.
 
 ``sinr_ready`` may be low in the cycle after any accepted word.
 A word of a hypothesis of rank ``r`` (the rank of the hypothesis's first word) takes ``ceil(r / LANE_GROUPS)`` lane slots, and ``sinr_ready`` is low for the ``ceil(r / LANE_GROUPS) - 1`` cycles after it. It is also low while a copy, a bank or FIFO room, or a subband pass slot is awaited.
-A source that offers words back to back sees a full report of 64 hypotheses over 18 subbands, any mix of ranks, take at most 2,500 cycles from its first accepted word to its last report word, including the pass of the report before it.
+A source that offers words back to back sees a full report of 64 hypotheses over 18 subbands take at most the sum of its words' lane slots plus 196 cycles from its first accepted word to its last report word, which covers the pass of the report before it and its own pass and report words.
+For 64 rank-4 hypotheses (2,304 lane slots) this is the limit of 2,500 cycles.
 
 Reset
 -----
@@ -224,3 +225,4 @@ After ``rst_n`` rises, ``sinr_ready`` rises within 30 cycles, once the reset tab
 Nothing outside the block is reset by it.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` resets the control registers directly.
+With ``scan_mode`` high and ``scan_en`` low the block otherwise works as in functional operation.
