@@ -1,5 +1,5 @@
 # ARGUMENTS
-set options [dict create -lane_groups 2 -sdc constraints/flow.sdc -stages ""]
+set options [dict create -lane_groups 3 -sdc constraints/flow.sdc -stages ""]
 while {[string match -* [lindex $argv 0]]} {
     dict set options [lindex $argv 0] [lindex $argv 1]
     set argv [lrange $argv 2 end]

@@ -5,7 +5,7 @@ SIM ?= /usr/local/bin/poppy
 EQUIV ?= /usr/local/bin/eqcheck
 
 BUILD ?= build
-LANE_GROUPS ?= 2
+LANE_GROUPS ?= 3
 TOP ?= elmvale_csi
 RTL ?= $(if $(wildcard design.json),\
 	$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),\
