@@ -1,7 +1,8 @@
 // CQI slice holding the lanes, the accumulator and the active tables of one CQI.
 module cqi_slice #(
   parameter int CQI         = 1,
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 3,
+  parameter bit LOCAL_COPY  = 1'b1   // register the feed bus on arrival
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -46,23 +47,60 @@ module cqi_slice #(
     threshold_nsb <= cfg_tnsb;
   end
 
-  // SLOT CONTROL PIPELINE
-  // Only the valid bits take the reset, because the other fields matter only
-  // while their valid bit is set.
+  // LOCAL FEED COPY
+  // The feed bus crosses the whole slice array, so the slice registers it on
+  // arrival and the lanes start from this copy one edge later.
   logic                        lane_clk;
   logic                        lane_enable;
-  logic [3:1]                  slot_valid;
-  logic [3:1]                  slot_pass;
-  logic [3:1]                  slot_first;
-  logic [3:1]                  slot_last;
-  logic [3:1][1:0]             slot_rank;
-  logic [3:1][LANE_GROUPS-1:0] slot_use;
-  logic                        check_valid;
-  logic                        check_pass;
-  logic [1:0]                  check_rank;
+  logic                        local_valid;
+  logic                        local_pass;
+  logic                        local_first;
+  logic                        local_last;
+  logic [1:0]                  local_rank;
+  logic [LANE_GROUPS-1:0]      local_use;
+  logic [12*LANE_GROUPS-1:0]   local_sinr;
+
+  if (LOCAL_COPY) begin : g_local_copy
+    always_ff @(posedge lane_clk) begin
+      if (rst) begin
+        local_valid <= 1'b0;
+      end else begin
+        local_valid <= feed_valid;
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      local_pass <= feed_pass;
+      local_first <= feed_first;
+      local_last <= feed_last;
+      local_rank <= feed_rank;
+      local_use <= feed_use;
+      local_sinr <= feed_sinr;
+    end
+  end else begin : g_feed_direct
+    assign local_valid = feed_valid;
+    assign local_pass = feed_pass;
+    assign local_first = feed_first;
+    assign local_last = feed_last;
+    assign local_rank = feed_rank;
+    assign local_use = feed_use;
+    assign local_sinr = feed_sinr;
+  end
+
+  // SLOT CONTROL PIPELINE
+  // Only the valid bits take the reset, because the other fields matter only
+  // while their valid bit is set. The accumulator takes the fields at stage 2
+  // and registers its own controls alongside the lane outputs.
+  logic [2:1]                  slot_valid;
+  logic [2:1]                  slot_pass;
+  logic [2:1]                  slot_first;
+  logic [2:1]                  slot_last;
+  logic [2:1][1:0]             slot_rank;
+  logic [2:1][LANE_GROUPS-1:0] slot_use;
+  logic                        accumulator_busy;
 
   // The gate is held open during reset so that the valid bits behind it clear.
-  assign lane_enable = rst || feed_valid || slot_valid != '0 || check_valid;
+  assign lane_enable = rst || feed_valid || local_valid || slot_valid != '0 || accumulator_busy;
 
   clock_gate u_lane_gate (
     .clk_in      (clk),
@@ -74,21 +112,17 @@ module cqi_slice #(
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       slot_valid <= '0;
-      check_valid <= 1'b0;
     end else begin
-      slot_valid <= {slot_valid[2:1], feed_valid};
-      check_valid <= slot_valid[3] && slot_last[3];
+      slot_valid <= {slot_valid[1], local_valid};
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    slot_pass <= {slot_pass[2:1], feed_pass};
-    slot_first <= {slot_first[2:1], feed_first};
-    slot_last <= {slot_last[2:1], feed_last};
-    slot_rank <= {slot_rank[2:1], feed_rank};
-    slot_use <= {slot_use[2:1], feed_use};
-    check_pass <= slot_pass[3];
-    check_rank <= slot_rank[3];
+    slot_pass <= {slot_pass[1], local_pass};
+    slot_first <= {slot_first[1], local_first};
+    slot_last <= {slot_last[1], local_last};
+    slot_rank <= {slot_rank[1], local_rank};
+    slot_use <= {slot_use[1], local_use};
   end
 
   // LANES
@@ -97,7 +131,7 @@ module cqi_slice #(
   for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_lane
     exp_lane u_lane (
       .clk       (lane_clk),
-      .sinr      (feed_sinr[12*g +: 12]),
+      .sinr      (local_sinr[12*g +: 12]),
       .beta      (beta),
       .exp_value (lane_value[16*g +: 16])
     );
@@ -108,16 +142,17 @@ module cqi_slice #(
     .LANE_GROUPS (LANE_GROUPS)
   ) u_accumulator (
     .clk           (lane_clk),
-    .add_valid     (slot_valid[3]),
-    .add_pass      (slot_pass[3]),
-    .add_first     (slot_first[3]),
-    .add_use       (slot_use[3]),
+    .rst           (rst),
+    .slot_valid    (slot_valid[2]),
+    .slot_pass     (slot_pass[2]),
+    .slot_first    (slot_first[2]),
+    .slot_last     (slot_last[2]),
+    .slot_rank     (slot_rank[2]),
+    .slot_use      (slot_use[2]),
     .lane_value    (lane_value),
-    .check_valid   (check_valid),
-    .check_pass    (check_pass),
-    .check_rank    (check_rank),
     .threshold     (threshold),
     .threshold_nsb (threshold_nsb),
+    .busy          (accumulator_busy),
     .wb_pass       (wb_pass),
     .sb_pass       (sb_pass)
   );

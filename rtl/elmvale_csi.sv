@@ -1,6 +1,6 @@
 // Rank, precoder and CQI selection engine for one downlink carrier group.
 module elmvale_csi #(
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +20,12 @@ module elmvale_csi #(
 
   // Scan chains are stitched into the netlist after placement.
   assign scan_out = 8'd0;
+
+  // The slices register the feed bus on arrival, which costs one edge of
+  // latency. With one lane group a rank 4 word takes four slots and its
+  // result already leaves at edge 14, so the copy is left out there, where
+  // the broadcast is only 12 bits wide.
+  localparam bit LOCAL_COPY = LANE_GROUPS > 1;
 
   // RESET
 
@@ -140,7 +146,8 @@ module elmvale_csi #(
   logic [1:0]  pass_rank;
 
   lane_feed #(
-    .LANE_GROUPS (LANE_GROUPS)
+    .LANE_GROUPS (LANE_GROUPS),
+    .LOCAL_COPY  (LOCAL_COPY)
   ) u_lane_feed (
     .clk               (clk),
     .rst               (rst),
@@ -182,7 +189,8 @@ module elmvale_csi #(
   for (genvar c = 1; c <= 15; c++) begin : g_slice
     cqi_slice #(
       .CQI         (c),
-      .LANE_GROUPS (LANE_GROUPS)
+      .LANE_GROUPS (LANE_GROUPS),
+      .LOCAL_COPY  (LOCAL_COPY)
     ) u_slice (
       .clk        (clk),
       .rst        (rst),

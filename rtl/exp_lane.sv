@@ -62,23 +62,42 @@ module exp_lane
   end
 
   // TABLE READ
+  // The interpolation is y = level - floor(step * fraction / 8), which is
+  // ~(~level + floor(step * fraction / 8)) on 16 bits. The rows of
+  // 8 * ~level + step * fraction are brought to a sum and a carry vector
+  // here, so the last stage holds one add. The carry vector is zero in bits
+  // 2:0, so the low sum bits never carry and both vectors keep bits 18:3.
   logic [15:0] level;
   logic [11:0] step;
-  logic [2:0]  fraction;
+  logic [18:0] level_row;
+  logic [18:0] product_rows [3];
+  logic [18:0] product_sum;
+  logic [18:0] product_carry;
+  logic [15:0] table_sum;
+  logic [11:0] table_carry;  // bits 14:3 of the carry vector
+
+  assign level = LEVEL_TABLE[grid_index];
+  assign step  = STEP_TABLE[grid_index];
+
+  assign level_row = {~level, 3'b000};
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      product_rows[b] = grid_fraction[b] ? 19'(step) << b : '0;
+    end
+  end
+
+  assign product_sum   = product_rows[0] ^ product_rows[1] ^ product_rows[2];
+  assign product_carry = 19'(product_rows[0] & product_rows[1] | (product_rows[0] | product_rows[1]) & product_rows[2]) << 1;
 
   always_ff @(posedge clk) begin
-    level <= LEVEL_TABLE[grid_index];
-    step <= STEP_TABLE[grid_index];
-    fraction <= grid_fraction;
+    table_sum   <= 16'((level_row ^ product_sum ^ product_carry) >> 3);
+    table_carry <= 12'((level_row & product_sum | (level_row | product_sum) & product_carry) >> 2);
   end
 
   // INTERPOLATE
-  logic [11:0] step_scaled;
-
-  assign step_scaled = 12'((15'(step) * 15'(fraction)) >> 3);
-
   always_ff @(posedge clk) begin
-    exp_value <= level - 16'(step_scaled);
+    exp_value <= ~(table_sum + 16'(table_carry));
   end
 
 endmodule

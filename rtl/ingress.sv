@@ -1,6 +1,6 @@
 // West input port, word parser, shadow configuration tables and their copy.
 module ingress #(
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -322,20 +322,29 @@ module ingress #(
   // SHADOW TABLES
 
   logic        table_clk;
+  logic        table_reset;
   logic [11:0] shadow_beta [1:15];
   logic [15:0] shadow_thr  [1:15];
   logic [15:0] shadow_se   [1:15];
   logic [4:0]  shadow_nsb;
 
+  // The tables take the reset one edge late from a register of their own,
+  // which keeps their 670 flops off the reset net from the pins. No table
+  // write can come that early, because sinr_ready rises only after the copy
+  // that follows reset.
+  always_ff @(posedge clk) begin
+    table_reset <= rst;
+  end
+
   clock_gate u_table_gate (
     .clk_in      (clk),
-    .enable      (table_write || rst),
+    .enable      (table_write || table_reset),
     .test_enable (scan_en),
     .clk_out     (table_clk)
   );
 
   always_ff @(posedge table_clk) begin
-    if (rst) begin
+    if (table_reset) begin
       for (int c = 1; c <= 15; c++) begin
         shadow_beta[c] <= 12'd0;
         shadow_thr[c]  <= 16'd0;
@@ -362,13 +371,25 @@ module ingress #(
 
   // TABLE COPY
   // The copy walks CQI 1 to 15, one entry a cycle, and the subband count
-  // changes with the last entry. The threshold is registered before its
-  // product with the subband count, so the bus runs two cycles behind.
+  // changes with the last entry. The product of the threshold and the
+  // subband count is registered as a sum and a carry vector, and their add
+  // is split over the next two edges, low half first, so the bus runs three
+  // cycles behind.
 
   logic [3:0]  copy_cqi;
   logic        stage_valid;
   logic [3:0]  stage_cqi;
   logic [15:0] stage_thr;
+  logic [20:0] product_sum;
+  logic [20:1] product_carry;
+  logic [20:0] stage_product_sum;
+  logic [20:1] stage_product_carry;
+  logic        late_valid;
+  logic [3:0]  late_cqi;
+  logic [15:0] late_thr;
+  logic [11:0] late_product_low;     // bits 10:0 and the carry into bit 11
+  logic [9:0]  late_product_sum;     // bits 20:11
+  logic [9:0]  late_product_carry;
   logic [15:0] copy_thr;
   logic [11:0] copy_beta;
   logic [15:0] copy_se;
@@ -378,11 +399,13 @@ module ingress #(
       dirty       <= 1'b1;
       copy_busy   <= 1'b0;
       stage_valid <= 1'b0;
+      late_valid  <= 1'b0;
       cfg_load    <= 1'b0;
     end else begin
       dirty       <= dirty_after && !copy_start;
       stage_valid <= copy_busy;
-      cfg_load    <= stage_valid;
+      late_valid  <= stage_valid;
+      cfg_load    <= late_valid;
       if (copy_start) begin
         copy_busy <= 1'b1;
       end else if (copy_busy && copy_cqi == 4'd15) begin
@@ -407,21 +430,43 @@ module ingress #(
       if (copy_cqi == 4'(c)) begin
         copy_thr = shadow_thr[c];
       end
-      if (stage_cqi == 4'(c)) begin
+      if (late_cqi == 4'(c)) begin
         copy_beta = shadow_beta[c];
         copy_se   = shadow_se[c];
       end
     end
   end
 
+  // The true product stays below 2^21, so no carry is lost at the top.
+  always_comb begin
+    logic [20:0] row;
+    logic [20:0] carry_in;
+
+    product_sum = 21'(copy_thr) & {21{shadow_nsb[0]}};
+    carry_in    = 21'({copy_thr, 1'b0}) & {21{shadow_nsb[1]}};
+    for (int b = 2; b < 5; b++) begin
+      row           = (21'(copy_thr) << b) & {21{shadow_nsb[b]}};
+      product_carry = 20'(product_sum & carry_in | (product_sum | carry_in) & row);
+      product_sum   = product_sum ^ carry_in ^ row;
+      carry_in      = {product_carry, 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage_cqi <= copy_cqi;
-    stage_thr <= copy_thr;
-    cfg_cqi   <= stage_cqi;
-    cfg_thr   <= stage_thr;
-    cfg_tnsb  <= stage_thr * shadow_nsb;
-    cfg_beta  <= copy_beta;
-    cfg_se    <= copy_se;
+    stage_cqi           <= copy_cqi;
+    stage_thr           <= copy_thr;
+    stage_product_sum   <= product_sum;
+    stage_product_carry <= product_carry;
+    late_cqi            <= stage_cqi;
+    late_thr            <= stage_thr;
+    late_product_low    <= 12'(stage_product_sum[10:0]) + 12'({stage_product_carry[10:1], 1'b0});
+    late_product_sum    <= stage_product_sum[20:11];
+    late_product_carry  <= stage_product_carry[20:11];
+    cfg_cqi             <= late_cqi;
+    cfg_thr             <= late_thr;
+    cfg_tnsb            <= {late_product_sum + late_product_carry + 10'(late_product_low[11]), late_product_low[10:0]};
+    cfg_beta            <= copy_beta;
+    cfg_se              <= copy_se;
     if (copy_busy && copy_cqi == 4'd15) begin
       nsb      <= shadow_nsb;
       nsb_last <= shadow_nsb - 5'd1;

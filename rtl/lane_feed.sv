@@ -1,6 +1,7 @@
 // Lane feed register that splits stream and pass words into lane slots.
 module lane_feed #(
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 3,
+  parameter bit LOCAL_COPY  = 1'b1   // the slices register the feed bus on arrival
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -49,7 +50,7 @@ module lane_feed #(
   localparam int MAX_SLOTS  = (4 + LANE_GROUPS - 1) / LANE_GROUPS;
   localparam int COUNT_BITS = MAX_SLOTS > 2 ? 2 : 1;
   localparam int INFO_BITS  = 25;
-  localparam int DELAY      = 5;  // feed register to the registered slice compare
+  localparam int DELAY      = LOCAL_COPY ? 6 : 5;  // feed register to the registered slice compare
 
   function automatic logic [2:0] slots_of(input logic [1:0] rank);
     return 3'((int'(rank) + LANE_GROUPS) / LANE_GROUPS);

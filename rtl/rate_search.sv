@@ -56,9 +56,11 @@ module rate_search (
   end
 
   // PRIORITY ENCODE
-  logic [3:0]  highest_cqi;
+  // The highest passing CQI is registered one-hot, so that it selects its
+  // spectral efficiency without a decoder in front of the rate multiply.
+  logic [15:1] highest_pass;
   logic        encode_valid;
-  logic [3:0]  encode_cqi;
+  logic [15:1] encode_select;
   logic [5:0]  encode_precoder;
   logic [1:0]  encode_rank;
   logic [3:0]  encode_err;
@@ -67,11 +69,12 @@ module rate_search (
   logic        encode_bank;
 
   always_comb begin
-    highest_cqi = '0;
-    for (int c = 1; c <= 15; c++) begin
-      if (wb_pass[c]) begin
-        highest_cqi = 4'(c);
-      end
+    logic higher;
+
+    higher = 1'b0;
+    for (int c = 15; c >= 1; c--) begin
+      highest_pass[c] = wb_pass[c] && !higher;
+      higher = higher || wb_pass[c];
     end
   end
 
@@ -84,7 +87,7 @@ module rate_search (
   end
 
   always_ff @(posedge clk) begin
-    encode_cqi <= highest_cqi;
+    encode_select <= highest_pass;
     encode_precoder <= hyp_precoder;
     encode_rank <= hyp_rank;
     encode_err <= hyp_err;
@@ -95,6 +98,7 @@ module rate_search (
 
   // RATE
   logic [15:0] se_selected;
+  logic [3:0]  encode_cqi;
   logic [17:0] rate_next;
   logic        rate_valid;
   logic [17:0] rate_value;
@@ -108,10 +112,10 @@ module rate_search (
 
   always_comb begin
     se_selected = '0;
+    encode_cqi = '0;
     for (int c = 1; c <= 15; c++) begin
-      if (encode_cqi == 4'(c)) begin
-        se_selected = se_table[c];
-      end
+      se_selected = se_selected | se_table[c] & {16{encode_select[c]}};
+      encode_cqi = encode_cqi | 4'(c) & {4{encode_select[c]}};
     end
   end
 

@@ -1,6 +1,6 @@
 // Subband pass over the winner's words, report words and the east output port.
 module subband_pass #(
-  parameter int LANE_GROUPS = 2
+  parameter int LANE_GROUPS = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -78,13 +78,25 @@ module subband_pass #(
   assign win_entry = {win_found, win_precoder, win_rank, win_cqi, win_rate, win_addr, win_bank};
   assign {head_found, head_precoder, head_rank, head_cqi, head_rate, head_addr, head_bank} = queue_entry[0];
 
+  // The next value is formed in full, and pass_hold below is written in
+  // every state, because a hold that is left to the register's enable under
+  // exclusive conditions gives an x in the equivalence reference.
+  logic [1:0] queue_valid_next;
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    if (win_strobe && !finish) begin
+      queue_valid_next = {queue_valid[0], 1'b1};
+    end else if (finish && !win_strobe) begin
+      queue_valid_next = {1'b0, queue_valid[1]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= 2'b00;
-    end else if (win_strobe && !finish) begin
-      queue_valid <= {queue_valid[0], 1'b1};
-    end else if (finish && !win_strobe) begin
-      queue_valid <= {1'b0, queue_valid[1]};
+    end else begin
+      queue_valid <= queue_valid_next;
     end
   end
 
@@ -135,6 +147,7 @@ module subband_pass #(
       pass_done    <= 1'b0;
     end else begin
       read_request <= 1'b0;
+      pass_hold    <= 1'b0;
       pass_done    <= finish;
       case (state)
         IDLE: begin
@@ -145,10 +158,10 @@ module subband_pass #(
         end
         READ: begin
           if (pace == '0 && reads_left == 5'd0) begin
-            state     <= COLLECT;
-            pass_hold <= 1'b0;
-          end else if (pace == '0) begin
-            read_request <= 1'b1;
+            state <= COLLECT;
+          end else begin
+            pass_hold    <= 1'b1;
+            read_request <= pace == '0;
           end
         end
         COLLECT: begin
