@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
-LANE_GROUPS ?= 2
+LANE_GROUPS ?= 3
 THREADS ?= 8
 CONFIG := signoff/elmvale_csi.toml
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
