@@ -32,7 +32,9 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
      - serious
      - The bank is checked at the last word of the previous report, before the next report's first word can be
        accepted.
-     - short run, three short reports reusing banks with every subband CQI checked
+     - short run, three short reports reusing banks with every subband CQI checked, and the full reports of the
+       workload, boundaries and rank4 runs, whose winners sit in every macro of both banks and eight times across a
+       macro boundary, so that a lost write shows in the subband CQIs (coverage asserted by the model test)
    * - R3
      - ``rst_n`` falls 200 ps after edge ``n`` while valid and ready are high. Ready is a synchronously reset flop, so
        it is still high at ``n + 1``, the transfer completes into logic that is being reset, and the word is lost
@@ -41,8 +43,8 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
      - ``sinr_ready`` and ``res_valid`` are forced low one edge after reset is seen and stay low while the control
        logic is in reset. The clock runs during reset, which lasts at least four edges, and clock-gate enables are
        forced on. The first form of this fix cleared the ports asynchronously and was replaced (R10).
-     - reset run, reset between edges in mid-traffic and an access in the first cycle after reset, and the four-state
-       simulation after reset
+     - reset run, reset between edges in mid-traffic and an access in the first cycle after reset, then a reset with
+       ``scan_mode`` high followed by the same traffic, and the four-state simulation after reset
    * - R4
      - ECO 2. A code-4 word restricting rank 4 arrives at hypothesis 20 of 64, and hypotheses 21 to 63 are searched
        without rank 4. With bitmap 0001 and a rank-1 first hypothesis, that hypothesis wins if the load sits outside
@@ -133,7 +135,8 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
        and gave 2,360 cycles instead of about 2,400.
      - minor
      - Derived edge by edge in Specification, section Throughput.
-     - workload run, report cycles figure
+     - every run with full reports checks each one against its lane slots plus 196 cycles and against 2,500, and the
+       workload run prints the report cycles figure
    * - m5
      - An LVT clock tree with one gate level lands near 345 ps on this platform, which the first insertion target
        did not allow for.

@@ -10,16 +10,16 @@ are read back from SRAM to give one CQI per subband.
 
 The block is one flat ASAP7 design at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) with about 50,000 instances and ten
 256x64 SRAM macros. Ports, word formats, arithmetic, error handling and the ordering seen at the ports are fixed in the
-Interface document and are not repeated here. Figures are for ``LANE_GROUPS`` = 2 unless a formula is given. Every
-figure in this document is an estimate or a derivation until the run that measures it is recorded, and the status of
-each one is listed at the end.
+Interface document and are not repeated here. Figures are for ``LANE_GROUPS`` = 3, the built size, unless a formula
+is given. Every figure in this document is an estimate or a derivation until the run that measures it is recorded, and
+the status of each one is listed at the end.
 
 Units
 -----
 
 We build the datapath as 15 CQI slices. Slice ``c`` contains the ``LANE_GROUPS`` exponential lanes of CQI ``c``, its
 log accumulator and its active beta and threshold. A lane therefore feeds only the accumulator next to it. The only
-wide nets that cross the slice array are the broadcast of the layer SINRs (12 bits per lane group, 24 bits at two
+wide nets that cross the slice array are the broadcast of the layer SINRs (12 bits per lane group, 36 bits at three
 groups) and the 15 wideband pass bits going to the rate search.
 
 .. list-table::
@@ -29,42 +29,47 @@ groups) and the 15 wideband pass bits going to the rate search.
    * - Unit
      - Modules
      - Function
-     - Cells
+     - Flops
    * - Ingress and parser
      - ``ingress``, ``reset_sync``
      - West input register, ready decode, word decode, hypothesis and report counters, error flags, shadow tables
        and the copy to the active set
-     - 3,000
+     - 1,077
    * - SINR buffer
      - ``sinr_buffer``, ``sram_256x64``, ``lane_feed``
      - Two banks of five macros, write pipeline, read-back select, and the lane feed register where stream and
        read-back words meet
-     - 1,500
+     - 384
+   * - CQI slices
+     - ``cqi_slice`` (15)
+     - Local copy of the feed bus, slot control, active beta and thresholds
+     - 1,680
    * - Exponential lanes
-     - ``exp_lane`` (30)
+     - ``exp_lane`` (45)
      - ``u = x - beta``, clamp, fixed table with linear interpolation, 16-bit output
-     - 24,000
+     - 2,430
    * - Log accumulators
      - ``log_accumulator`` (15)
-     - Wideband sum over layers and subbands, subband sum over layers, threshold compares
-     - 10,500
+     - Wideband sum over layers and subbands, subband sum over layers, both in carry-save form, and their threshold
+       tests
+     - 1,575
    * - Rate search
      - ``rate_search``
      - Priority encode of the pass bits, spectral efficiency times rank, running best, result word
-     - 1,500
+     - 408
    * - Subband pass and output
      - ``subband_pass``
      - Pass queue and read scheduling, subband CQI encode and packing, report FIFO, output arbiter and the east
        output registers
-     - 2,500
+     - 643
 
-The cell counts are estimates (43,000 in total) and give way to the counts of the first synthesis.
-``cqi_slice`` groups the lanes, the accumulator and the active registers of one CQI, and ``clock_gate`` wraps the
-integrated clock-gate cell. The top module is ``elmvale_csi``.
+The flop counts are those of the three-group synthesis, which gave 41,555 cells and 8,197 flops in all (run record Size
+by lane groups). Only the flops can be counted by unit, because synthesis flattens the logic. ``clock_gate`` wraps the
+integrated clock-gate cell, and the top module is ``elmvale_csi``.
 
 The exponential table is the same constant in every lane. It is generated, and its generator is kept with the RTL.
 We form ``T_c * nsb`` once, when the tables are copied, so that the wideband limit of a rank ``r`` hypothesis is a shift
-and add of that product.
+of that product, or for rank 3 a shift and an add that the accumulator folds into its start value.
 
 The configuration registers are listed below. The shadow set is written by configuration words and the active set
 is what the datapath computes with.
@@ -87,37 +92,77 @@ active spectral efficiency    rate search   15 x 16 bits         loaded by the c
 Pipeline
 --------
 
-Edges are counted from the edge that accepts a hypothesis's last word (edge 0). A word of rank up to ``LANE_GROUPS``
-takes one lane slot. A rank 3 or 4 word takes two, with layers 0 and 1 in the first and layers 2 and 3 in the second.
-The table follows a rank 3 or 4 last word, which is the slowest case.
+Edges are counted from the edge that accepts a hypothesis's last word (edge 0). A word takes
+``ceil(r / LANE_GROUPS)`` lane slots, where ``r`` is its hypothesis's rank, and slot ``k`` carries layers
+``k * LANE_GROUPS`` and up. At three groups a word of rank 1 to 3 takes one slot, and a rank-4 word takes two, with
+layers 0 to 2 in the first and layer 3 in the second. The table follows a rank-4 last word, which is the slowest case.
 
 ====  ==============================================================  ======================
 Edge  Stage                                                           Unit
 ====  ==============================================================  ======================
 0     word accepted into the west input register                      ingress
 1     decode, SRAM write register                                     ingress, SINR buffer
-2     first slot loaded at the lane feed and broadcast to the slices  lane feed
-3     subtract and clamp of the first slot, second slot loaded        lanes
-4     table read of the first slot                                    lanes
-5     interpolation of the first slot                                 lanes
-6     wideband accumulate of the first slot                           accumulators
-7     wideband accumulate of the second slot                          accumulators
-8     threshold compare in each slice                                 accumulators
-9     pass bits at the rate search, priority encode                   rate search
-10    spectral efficiency times rank                                  rate search
-11    running-best compare and select, result word                    rate search
-12    output register at the east pins                                output
+2     first slot at the lane feed, broadcast to the slices            lane feed
+3     local copy of the feed in each slice, second slot at the feed   slices, lane feed
+4     subtract and clamp of the first slot                            lanes
+5     table read, interpolation rows compressed to two vectors        lanes
+6     interpolation add                                               lanes
+7     accumulate of the first slot                                    accumulators
+8     accumulate of the second slot                                   accumulators
+9     sign compare in each slice                                      accumulators
+10    pass bits at the rate search, priority encode                   rate search
+11    spectral efficiency times rank                                  rate search
+12    running-best compare and select, result word                    rate search
+13    output register at the east pins                                output
 ====  ==============================================================  ======================
 
-The second slot runs through the lanes one edge behind the first (edges 4 to 6). When the last word is rank 1 or 2
-there is no second slot, the compare is made at edge 7 and the result reaches the pins at edge 11. The worst case is
-therefore 12 edges against the 14 allowed. We keep the two spare edges for wire stages that placement may call for,
-most likely on the SINR broadcast across the slice array or on the pass bits into the rate search. A stage added there
-must be added to the subband pass schedule as well.
+The second slot runs through the slices one edge behind the first. When the last word has rank 3 or lower there is no
+second slot, the compare is made at edge 8 and the result reaches the pins at edge 12. The worst case is therefore 13
+edges against the 14 allowed. One spare edge remains for a wire stage that placement may call for, most likely on the
+pass bits into the rate search. A stage added in the slices must be added to the subband pass schedule and to the
+hypothesis delay line in the lane feed as well.
 
-The wideband accumulate is a three-input add (the sum and two lane outputs) and the running-best compare and select
-is one 18-bit compare with its select. Both close in one cycle and are not split, because the next slot of the same
-hypothesis or the next hypothesis needs their result on the following edge.
+The table read forms ``y = E[i] - floor(step * f / 8)`` as the inverse of ``~E[i] + floor(step * f / 8)``. It reduces
+the row of the inverted level and the three rows of ``step * f`` to a sum and a carry vector, so that the
+interpolation stage holds a single 16-bit add. The priority encode registers the highest passing CQI one-hot, which
+selects its spectral efficiency by an AND-OR with no decoder in front of the rank multiply.
+
+Local feed copy
+~~~~~~~~~~~~~~~
+
+The lane feed register sits above the middle of the macro row, and its 36 SINR bits and the slot controls go to all 15
+slices. The SINR bits alone reach 15 x 3 x 12 = 540 lane inputs. With the subtract and clamp in the same stage this path
+could not meet 943 ps. The register and the fan-out take about 266 ps and the wire across the array, about 300 um,
+another 100 to 150 ps, while the subtract and clamp needs about 730 ps. Each slice therefore registers the feed bus on
+arrival, and its lanes start from that local copy one edge later. The copy takes one of the two edges that the plan kept
+spare in the latency budget.
+
+With one lane group the copy is left out (parameter ``LOCAL_COPY``). A rank-4 word then takes four slots and its result
+already leaves at edge 14, and the broadcast is only 12 bits wide.
+
+Carry-save accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accumulator keeps its value as a sum vector and a carry vector, so the one-cycle accumulate has no carry
+propagation. Each used lane output enters as one row of full adders. A hypothesis passes CQI ``c`` when its sum ``S``
+is at most the limit ``L``, which is ``r * nsb * T_c`` for the wideband test and ``r * T_c`` for a subband. We
+therefore start the pair at ``-(L + 1)`` on the first slot of a hypothesis, or of a subband word in the pass, and after
+the last slot it holds ``S - L - 1``. The test passes exactly when that value is negative.
+
+- ``-(L + 1)`` is the bit inverse of ``L``, and the start value needs no adder. For rank 3 the start is the inverse of
+  ``4 T`` in the sum vector and ``T`` in the carry vector.
+- The compare forms only the sign of sum plus carry, from the top bit of each vector and the carry into the top bit.
+  That carry is set when the lower bits of the sum exceed the inverse of the lower bits of the carry, which is a
+  magnitude compare rather than a full add.
+- The wideband pair is 24 bits wide and counts modulo ``2^24``. With at most 72 terms of 16 bits and a limit below
+  ``2^23``, ``S - L - 1`` stays within 24-bit two's complement. The subband pair, with at most four terms, is 19 bits.
+
+Carry-save addition and two's complement negation by bit inversion are described in Serial-Data Computation in VLSI,
+section 2.5, Numerical principles of serial-data additive operations.
+
+The accumulate and the running-best compare and select each close in one cycle and are not split, because the next
+slot of the same hypothesis or the next hypothesis needs their result on the following edge. The running-best compare
+is one 18-bit compare with its select.
 
 Ready rules
 -----------
@@ -142,10 +187,11 @@ until that report and its pass are finished.
 Throughput
 ----------
 
-At two groups a rank 1 or 2 word takes one lane cycle and a rank 3 or 4 word takes two. The worst report is 64 rank-4
-hypotheses over 18 subbands, 1,152 words. It also lends lane slots to the pass of the report before it, which
-reads the previous winner's 18 words at two slots each. The report's last word is accepted at edge ``L``, and the
-schedule after it follows the pipeline above and the pass below.
+At three groups a word of rank 1 to 3 takes one lane slot and a rank-4 word takes two. The worst report is still 64
+rank-4 hypotheses over 18 subbands, 1,152 words and 2,304 lane slots. It also lends lane slots to the pass of the
+report before it, which reads the previous winner's 18 words at up to two slots each. The pass sequencer stops the
+stream five edges before its first slot, which can leave one slot idle, and lets the stream restart right behind its
+last slot. The report's last word is accepted at edge ``L``, and the schedule after it follows the pipeline above.
 
 .. list-table::
    :header-rows: 1
@@ -160,41 +206,56 @@ schedule after it follows the pipeline above and the pass below.
    * - Previous report's pass, 18 words of two slots
      - 36
      -
-   * - Idle slots where the stream stops for that pass and restarts, at most
-     - 2
+   * - Idle slot before that pass, at most
+     - 1
      -
    * - Last word of the report accepted
      -
-     - ``L`` = 2,340
-   * - Last word through the lanes and the rate search, winner known
-     - 11
-     - ``L + 11``
-   * - Pass queued, first read address, macro access, two read-back stages
-     - 6
-     - ``L + 17``
+     - ``L`` = 2,339
+   * - Last word through the slices and the rate search, winner known
+     - 12
+     - ``L + 12``
+   * - Winner queued, pass started, first read address registered
+     - 3
+     - ``L + 15``
+   * - Macro enable register, macro access, read-back select register
+     - 3
+     - ``L + 18``
+   * - First pass slot at the lane feed
+     - 1
+     - ``L + 19``
    * - Pass slots of the winner, first to last
      - 35
-     - ``L + 52``
-   * - Lanes, subband accumulate and compare of the last pass slot
+     - ``L + 54``
+   * - Local copy, lanes, subband accumulate and compare of the last pass slot
+     - 6
+     - ``L + 60``
+   * - Subband CQI stored, header and two subband words written to the FIFO
      - 5
-     - ``L + 57``
-   * - Subband CQI encode, packing and FIFO write
-     - 2
-     - ``L + 59``
-   * - Output register, plus one cycle lost to a result of the next report
-     - 2
-     - ``L + 61``
+     - ``L + 65``
+   * - Output register
+     - 1
+     - ``L + 66``
+   * - One cycle lost to a result of the next report, at most
+     - 1
+     - ``L + 67``
    * - Last report word
      -
-     - 2,401
+     - 2,406
 
-The header leaves at about ``L + 13`` and subband word 0 at about ``L + 42``, so subband word 1 is the last. The
-worst report thus takes about 2,401 cycles against the 2,500 allowed, a margin of 99 cycles (4%). Ranks 1 and 2
-halve the lane time, and a mix of ranks falls between.
+The header leaves at ``L + 64`` and the subband words at ``L + 65`` and ``L + 66``. The worst report thus takes about
+2,406 cycles against the 2,500 allowed, a margin of 94 cycles (4%). For any mix of ranks the previous pass and its idle
+slot add at most 37 cycles and the tail after the last word at most 67. The last word's own slots are part of the tail,
+so a full report ends within its lane slots plus 103 cycles, against the allowance of 196 in Interface, section Timing.
+The table assumes a rank-4 winner, and a winner of rank 3 or lower shortens its own pass by 18 cycles. A report of ranks
+1 to 3 thus has 1,152 lane slots and takes at most about 1,237 cycles.
 
-With one group a rank-4 word takes four slots, and the lane time alone is 1,152 x 4 = 4,608 cycles, so one group misses
-the target. It is acceptable only if synthesis shows the design far over size. Three groups give no gain at rank 4,
-because such a word still takes two slots, and help only rank 3.
+The workload run of the testbench (commit 39b72a2) confirms the schedule. Its rank-4 report followed a rank-1 winner,
+whose pass takes 18 slots, and took 2,302 + 18 + 1 + 66 = 2,387 cycles. The first report of the rank4 run has no pass
+before it and took 2,302 + 66 = 2,368 cycles. The longest result latency in both runs is 13 edges.
+
+Two groups give the same lane time for a rank-4 report and take two slots for a rank-3 word. With one group a rank-4
+word takes four slots and the lane time alone is 1,152 x 4 = 4,608 cycles, so one group misses the target.
 
 Memories and ordering
 ---------------------
@@ -219,13 +280,19 @@ Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
 There is one active set of tables. The shadow set is copied into it only when no report is open and no pass is waiting
-or running, which includes the pass's last compare, because the pass reads the active beta and thresholds. The copy
-walks CQI 1 to 15 on a bus from the ingress to the slices and the rate search and takes at most 20 cycles. A report is
+or running, which includes the pass's last compare, because the pass reads the active beta and thresholds. A report is
 therefore always computed with the tables that were active at its first word.
 
-When the tables change between two full reports, the next report waits for the previous pass to finish (about
-``L + 57``) and for the copy, and its first word is accepted at about ``L + 75`` instead of a cycle or two after
-``L``. This does not count against the report time, which starts at the first accepted word.
+The copy walks CQI 1 to 15, one entry a cycle, on a bus from the ingress to the slices and the rate search. The bus
+runs three cycles behind the walk. The ingress forms ``T_c * nsb`` as a sum and a carry vector, registers them, and
+splits their add over the next two edges, low half first. If the copy starts at edge ``s``, CQI ``c`` is loaded into
+the active registers at edge ``s + 3 + c``, and the last at ``s + 18``. ``sinr_ready`` rises after edge ``s + 16``, so
+the first word can be accepted at ``s + 17``. That is early enough, because a word reads the active tables no earlier
+than its subtract at edge 4.
+
+When the tables change between two full reports, the next report waits for the previous pass to finish (its bank is
+released at about ``L + 65``) and for the copy, and its first word is accepted at about ``L + 83`` instead of a cycle
+or two after ``L``. This does not count against the report time, which starts at the first accepted word.
 
 Result port and report FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +331,10 @@ asynchronous clear (``reset_sync``), whose output ``reset_seen`` goes high at th
   ``res_data`` is zero.
 - A third, ordinary flop gives ``rst``, the synchronous reset of every control register, and every control register
   holds its reset value from edge ``a + 2``.
-- The clock-gate enables are forced on by ``rst``.
+- The shadow tables take their reset one edge later, at ``a + 3``, from a register of their own that follows ``rst``.
+  This keeps their 665 flops off the ``rst`` net. It is not seen at the ports, because ``sinr_ready`` stays low until
+  the copy that follows reset and no table write can come that early.
+- The clock-gate enables are forced on by ``rst``, and the gate of the shadow tables by their own reset.
 
 This changes the first version of the plan, in which ``rst_n`` cleared the synchronizer asynchronously. That version
 dropped ``sinr_ready`` and ``res_valid`` at an arbitrary time in the cycle, and the neighbouring blocks would have
@@ -279,11 +349,12 @@ the copy that runs before ``sinr_ready`` first rises. In ``scan_mode`` the synch
 Scan
 ~~~~
 
-The block has full scan in eight chains of equal length, about 600 flops each, from ``scan_in[i]`` to ``scan_out[i]``
-on the north edge. Every flop is on a chain except the two synchronizer flops. Plain flops are swapped for SDFH after
-the floorplan and the chains are stitched by location after the first global placement. SDFH has only a QN output, so
-every stage inverts and the shift simulation expects each bit inverted once per flop it passes. Shift runs at 100 MHz.
-``scan_out`` is tied low in the RTL and connected when the chains are stitched.
+The block has full scan in eight chains of equal length, about 1,025 flops each, from ``scan_in[i]`` to ``scan_out[i]``
+on the north edge. Every flop is on a chain except the two synchronizer flops, which leaves 8,195 of the 8,197 at three
+groups. Plain flops are swapped for SDFH after the floorplan and the chains are stitched by location after the first
+global placement. SDFH has only a QN output, so every stage inverts and the shift simulation expects each bit inverted
+once per flop it passes. Shift runs at 100 MHz. ``scan_out`` is tied low in the RTL and connected when the chains are
+stitched.
 
 Floorplan
 ---------
@@ -301,9 +372,11 @@ total                                                  12,640
 core at 46%                                            27,500
 =====================================================  ============
 
-At 2.5 to 1 the core is ``sqrt(27,500 / 2.5)`` = 105 um tall and 262 um wide. These figures rest on the estimated
-cell area. The outline is recomputed from the cell area of the first synthesis and frozen at RTL freeze, and this table
-is updated then.
+At 2.5 to 1 the core is ``sqrt(27,500 / 2.5)`` = 105 um tall and 262 um wide. These figures are the planning estimate
+for two groups, and the sections below use them. The flow's floorplan generator recomputes the outline from the
+synthesized netlist, now the three-group one, at the same utilization and aspect ratio. It counts the cell area after
+the scan swap and its own estimate of the taps, and places the macro row in the middle of the wider core. The outline
+is frozen at RTL freeze, and its figures are kept in the run records.
 
 Macro row
 ~~~~~~~~~
@@ -424,22 +497,55 @@ the running-best update.
 Figures and status
 ------------------
 
-No figure below has been measured yet.
+The measured figures come from the testbench runs at commit 39b72a2 and from the three-group synthesis. Figures of the
+layout are added from the run records as the layout runs are made.
 
-==============================================  ===============  ==========================
-Figure                                          Target           Estimate
-==============================================  ===============  ==========================
-report cycles, worst full report                2,500            2,401
-result latency                                  14 cycles        12
-utilization at the floorplan                    46%              46% by construction
-clock insertion delay at SS                     350 ps           345 ps
-skew between west and east port registers       30 ps
-SLVT share of cells                             28%
-static IR drop per rail                         2%
-cells added or moved by each ECO                200
-instances                                       about 50,000     43,000 cells, then scan,
-                                                                 tree, hold buffers and taps
-==============================================  ===============  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 28
 
-The testbench's workload run prints the report cycles and the result latency. Utilization, skew, insertion delay, SLVT
-share, scan chains and the ECO cell counts are measured by the project's own scripts.
+   * - Figure
+     - Target
+     - Estimate
+     - Measured
+   * - report cycles, worst full report
+     - 2,500
+     - 2,406
+     - 2,387, workload run
+   * - result latency
+     - 14 cycles
+     - 13
+     - 13, workload run
+   * - utilization at the floorplan
+     - 46%
+     - 46% by construction
+     -
+   * - clock insertion delay at SS
+     - 350 ps
+     - 345 ps
+     -
+   * - skew between west and east port registers
+     - 30 ps
+     -
+     -
+   * - SLVT share of cells
+     - 28%
+     -
+     - 2.9% after synthesis (1,219 of 41,555)
+   * - static IR drop per rail
+     - 2%
+     -
+     -
+   * - cells added or moved by each ECO
+     - 200
+     -
+     -
+   * - instances
+     - about 50,000
+     - 50,400 to 52,600
+     - 41,555 cells after synthesis
+
+The instance estimate adds taps, tie cells, port buffers, the clock tree, hold buffers and repair to the synthesized
+cells, as the run record Size by lane groups derives. The testbench's workload run prints the report cycles and the
+result latency. Utilization, skew, insertion delay, SLVT share, scan chains and the ECO cell counts are measured by the
+project's own scripts.
