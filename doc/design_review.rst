@@ -143,3 +143,69 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
      - minor
      - Target of 350 ps, SLVT clock buffers allowed within the SLVT share, gates at the slice branch roots.
      - clock skew and insertion script after the tree (planned)
+
+Review of the three-group change
+--------------------------------
+
+The change to three lane groups, with a local copy of the feed bus in each slice, carry-save accumulators and a
+configuration copy bus three cycles behind its counter, was reviewed in the same way. Two findings were already held
+by the RTL and are now covered by bench cases that fail if they come back. The other three were faults of wording in
+the documents. None of them changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A report of one rank-4 hypothesis over 18 subbands, with a spectral efficiency, beta or threshold word just
+       before its last word or right after it. If the copy may start once no report is open and no pass is waiting,
+       it starts at ``L + 1``, because the pass is known to be needed only when the last hypothesis reaches the
+       running best at ``L + 12``. The last result's rate and the pass's subband CQIs then use the new tables.
+     - serious
+     - Already held. The copy waits for both bank flags, and a report's flag clears only when its three report words
+       are written to the FIFO, after the pass's last compare. This holds when every earlier hypothesis is ineligible
+       and the running best is still empty at the last word. Specification, section Configuration copy.
+     - boundaries run, five reports whose last hypothesis is rank 4 over 18 subbands (alone, after three ineligible
+       hypotheses, after four eligible ones) with table words just before or right after the last word, each followed
+       by a report that must use the new tables. The model test asserts that every one of them would give other
+       words with an early copy or a lost change.
+   * - F2
+     - The ready rules lowered ``sinr_ready`` only when the pass needed the lane slot two edges ahead. A rank-4 word
+       accepted three edges before the pass's first slot takes that slot and the one before it.
+     - minor
+     - Wording. The RTL raises the pass hold five edges before the first pass slot, as the throughput section
+       counts, so no word is accepted in the three edges before it. The ready rules now say so.
+     - Specification, section Ready rules. The rank4 and workload runs, whose passes interleave with rank-4 words
+       and whose results and subband CQIs are all checked.
+   * - F3
+     - ``sinr_ready`` rises after ``s + 16`` while the bus loads CQI 15 at ``s + 18``. A beta word for CQI 15 taken
+       at ``s + 17`` writes the shadow at ``s + 18``, and a change flag cleared at the copy's end would lose it, so
+       the next report runs on the old beta. The active subband count must also be loaded by ``s + 16``, because a
+       report's first word taken at ``s + 17`` is counted against it.
+     - minor
+     - Already held. The change flag clears when a copy starts, so the late write starts a second copy before any
+       SINR word is taken. The subband count is loaded at ``s + 15``. Specification, section Configuration copy.
+     - boundaries run, a copy followed at once by a beta word for CQI 15 and a report, and subband counts changed
+       from 18 to 1 and back to 18, each followed at once by a report. The model test asserts that each report would
+       give other words without the change.
+   * - F4
+     - The specification described the interpolation as one 16-bit add of upper bits. The three fraction bits can
+       carry into bit 3 (``step`` 3 and ``f`` 3 give rows 3 and 6, whose sum is 9), which an add of the rows' upper
+       bits would lose.
+     - minor
+     - Wording. The RTL compresses every row at full width, so the carry reaches bit 3 of the carry vector, whose
+       bits 2:0 stay zero, and the 16-bit add of bits 18:3 is exact. Specification, section Pipeline.
+     - every bench run, whose expected words follow the Interface formula, including the threshold-edge reports of
+       the random runs
+   * - F5
+     - A configuration word inside a report takes a stream cycle and no lane slot. Ninety-five of them turn a
+       2,406-cycle report into 2,501, beyond the lane slots plus 196 cycles that the interface promised.
+     - minor
+     - The bound is stated for reports without configuration words inside, and each one inside adds a cycle.
+       Interface, section Timing, and Specification, section Throughput.
+     - the bench's report-time check, which applies to full reports with no configuration word or idle cycle inside

@@ -77,7 +77,8 @@ Code 4 is kept for the rank-restriction bitmap of the B1 stepping.
 
 Every configuration word writes a shadow table.
 The block computes with an active set, which is loaded from the shadow by a copy.
-The copy is made only while no report is open and no subband pass is waiting or running, so a report is always computed with the tables that were active at its first word.
+The copy is made only while no report is open and no subband pass is waiting or running, and a report's first word is accepted only after every earlier change has been copied.
+A report is therefore computed with the configuration words accepted before its first word, including one taken in the first cycle after a copy, and with none accepted after it.
 A configuration word accepted inside an open report does not stop the stream, and its change is copied after that report's pass.
 
 After reset every shadow entry is zero (beta, threshold and spectral efficiency of every CQI) and ``nsb`` is 18, and the block copies them to the active set before it first raises ``sinr_ready``.
@@ -210,8 +211,10 @@ It is at most 14 for every hypothesis, whatever the traffic.
 
 ``sinr_ready`` may be low in the cycle after any accepted word.
 A word of a hypothesis of rank ``r`` (the rank of the hypothesis's first word) takes ``ceil(r / LANE_GROUPS)`` lane slots, and ``sinr_ready`` is low for the ``ceil(r / LANE_GROUPS) - 1`` cycles after it. It is also low while a copy, a bank or FIFO room, or a subband pass slot is awaited.
-A source that offers words back to back sees a full report of 64 hypotheses over 18 subbands take at most the sum of its words' lane slots plus 196 cycles from its first accepted word to its last report word, which covers the pass of the report before it and its own pass and report words.
+A source that offers words back to back sees a full report of 64 hypotheses over 18 subbands, with no configuration word inside it, take at most the sum of its words' lane slots plus 196 cycles from its first accepted word to its last report word.
+The 196 cycles cover the pass of the report before it and its own pass and report words.
 For 64 rank-4 hypotheses (2,304 lane slots) this is the limit of 2,500 cycles.
+A configuration word accepted inside a report takes a cycle of the stream and no lane slot, so each one adds a cycle to the bound.
 
 Reset
 -----

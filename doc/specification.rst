@@ -123,9 +123,13 @@ pass bits into the rate search. A stage added in the slices must be added to the
 hypothesis delay line in the lane feed as well.
 
 The table read forms ``y = E[i] - floor(step * f / 8)`` as the inverse of ``~E[i] + floor(step * f / 8)``. It reduces
-the row of the inverted level and the three rows of ``step * f`` to a sum and a carry vector, so that the
-interpolation stage holds a single 16-bit add. The priority encode registers the highest passing CQI one-hot, which
-selects its spectral efficiency by an AND-OR with no decoder in front of the rank multiply.
+``8 * ~E[i]`` and the three rows of ``step * f`` to a sum and a carry vector at their full 19 bits, including the three
+fraction bits below the level. Those bits can carry into bit 3 (``step`` 3 and ``f`` 3 give rows 3 and 6, whose sum
+is 9), so an add of the rows' upper bits alone would lose the carry. The compression moves it into bit 3 of the carry
+vector, whose bits 2:0 are then always zero, and bits 2:0 of the sum vector never carry. The interpolation stage
+therefore adds bits 18:3 of the two vectors in one 16-bit add and inverts the result. The priority encode registers
+the highest passing CQI one-hot, which selects its spectral efficiency by an AND-OR with no decoder in front of the
+rank multiply.
 
 Local feed copy
 ~~~~~~~~~~~~~~~
@@ -178,7 +182,11 @@ the next edge in these cases:
   pass, the report FIFO may lack room, or the shadow tables may have changed and need the copy first.
 - The word accepted now is a configuration word and no report is open. The stream then stays stopped until the copy
   is done.
-- The subband pass needs the lane slot two edges ahead.
+- A subband pass is about to start. The pass sequencer raises its hold five edges before the pass's first lane slot,
+  so no word is accepted in the three edges before that slot (``ceil(4 / LANE_GROUPS) + 1`` in general). A rank-4
+  word accepted four edges ahead takes the two slots just before the pass, and one accepted three edges ahead would
+  have taken the pass's first slot. The hold falls three edges before the pass's last slot, so the next word enters
+  the lanes right behind it.
 - Reset is seen, or the tables have not been copied since reset.
 
 A configuration word accepted inside an open report never stops the stream. Its change waits in the shadow tables
@@ -249,6 +257,9 @@ slot add at most 37 cycles and the tail after the last word at most 67. The last
 so a full report ends within its lane slots plus 103 cycles, against the allowance of 196 in Interface, section Timing.
 The table assumes a rank-4 winner, and a winner of rank 3 or lower shortens its own pass by 18 cycles. A report of ranks
 1 to 3 thus has 1,152 lane slots and takes at most about 1,237 cycles.
+A configuration word inside a report takes a stream cycle but no lane slot, so each one adds a cycle to these figures.
+The allowance and the 2,500-cycle limit are therefore stated for reports without them. With 95 such words the worst
+report would take 2,501 cycles.
 
 The workload run of the testbench (commit 39b72a2) confirms the schedule. Its rank-4 report followed a rank-1 winner,
 whose pass takes 18 slots, and took 2,302 + 18 + 1 + 66 = 2,387 cycles. The first report of the rank4 run has no pass
@@ -283,12 +294,27 @@ There is one active set of tables. The shadow set is copied into it only when no
 or running, which includes the pass's last compare, because the pass reads the active beta and thresholds. A report is
 therefore always computed with the tables that were active at its first word.
 
+Whether a report needs a pass is known only when its last hypothesis reaches the running best, at ``L + 12`` for a
+rank-4 last word. The copy is therefore not tied to the pass but to the two bank flags. A report's flag is set at its
+first word and cleared only when its three report words have been written to the FIFO, which follows the pass's last
+compare, or follows the last result when no hypothesis was eligible. The copy starts only while no report is open and
+both flags are clear. A table word accepted just before a report's last word, or right after it, thus waits for that
+report's pass, even when every earlier hypothesis was ineligible and the running best is still empty at ``L``.
+
 The copy walks CQI 1 to 15, one entry a cycle, on a bus from the ingress to the slices and the rate search. The bus
 runs three cycles behind the walk. The ingress forms ``T_c * nsb`` as a sum and a carry vector, registers them, and
 splits their add over the next two edges, low half first. If the copy starts at edge ``s``, CQI ``c`` is loaded into
 the active registers at edge ``s + 3 + c``, and the last at ``s + 18``. ``sinr_ready`` rises after edge ``s + 16``, so
 the first word can be accepted at ``s + 17``. That is early enough, because a word reads the active tables no earlier
 than its subtract at edge 4.
+
+The active subband count is not on the bus. The ingress loads it at ``s + 15``, with the walk's last entry, because the
+parser counts a hypothesis's words against it, and the ready decode uses that count, from the cycle after a word is
+accepted at ``s + 17``. The flag that marks the shadow as changed is cleared at ``s``, when the copy starts, and not
+at its end. A configuration word accepted at ``s + 17`` writes the shadow at ``s + 18``, while the bus still loads
+CQI 15, and sets the flag again. It then starts a second copy at ``s + 18``, and no SINR word is accepted until that
+copy is done. The first copy read its last shadow entry before ``s + 18`` and the second reads the shadow as it
+walks, so neither carries a mix of old and new values.
 
 When the tables change between two full reports, the next report waits for the previous pass to finish (its bank is
 released at about ``L + 65``) and for the copy, and its first word is accepted at about ``L + 83`` instead of a cycle
