@@ -32,3 +32,8 @@ reason = "scan flops and chains are stitched after the floorplan; in functional 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["sinr_data[48]"]
+reason = "bit 48 of a SINR word is reserved, and the specification has the block ignore it"
