@@ -46,7 +46,10 @@ set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # RESET
-# rst_n is asynchronous to clk and is sampled by the two-flop synchronizer, so it gets a bound of one period
-# from the pin in place of a budget, and no hold check. The bound also covers the test-mode bypass.
+# rst_n is asynchronous to clk and is sampled by the two-flop synchronizer, so its setup is a bound of one
+# period from the pin in place of a budget. The bound also covers the test-mode bypass.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
-set_false_path -hold -from [get_ports rst_n]
+# The shift mode times rst_n as a clocked input, because scan_mode routes it past the synchronizer to the
+# control registers. Its hold is therefore checked here, so that the flow repairs the path into the
+# synchronizer's first stage too.
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
