@@ -62,17 +62,17 @@ early: $(PLACED_DEF)
 
 # WHOLE SIGN-OFF
 # Every stage is built first, so that a clean checkout is signed off from its own sources. The
-# project's own checks run after the command, whether it passed or not.
+# project's own checks run after the command, whether it passed or not, on the routed layout.
 SIGNOFF_CORES ?= 8
 
-signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES)
+signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,elmvale_csi)
 
 signoff: layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
 	exit $$status
 
 clean:

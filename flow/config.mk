@@ -51,8 +51,16 @@ export SPARE_PARSER = u_ingress.*
 export SPARE_RATE = u_rate_search.*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# LATER STAGES
+# Each stage after placement keeps its settings in a file of its own, so that a change there
+# restarts the flow from that stage.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

@@ -10,6 +10,7 @@ ROW_HEIGHT = 0.27
 MACRO_MASTER = "fakeram_256x64"
 TAP_MASTER = "TAPCELL_ASAP7_75t_L"
 PAIRS = 5
+JOINT_SPACING = 0.072  # wide-metal spacing of M4, between the obstructions of back-to-back macros
 
 
 def read_lef_sizes(paths):
@@ -147,12 +148,14 @@ def main():
     # MACRO ROW
     # Pair k holds a mirrored macro (pins east) and an upright one (pins west) around a channel.
     # Every macro starts on a site, so the channel and the joints between pairs round up to one.
+    # A joint of less than the wide-metal spacing leaves the router a marker between the two
+    # macros' M4 obstructions.
     offsets = []
     row_end = 0.0
     for _ in range(PAIRS):
         offsets.append(row_end)
         offsets.append(snap_up(row_end + macro_width + channel, SITE_WIDTH))
-        row_end = snap_up(offsets[-1] + macro_width, SITE_WIDTH)
+        row_end = snap_up(offsets[-1] + macro_width + JOINT_SPACING, SITE_WIDTH)
     start = margin + snap((core_width - row_end) / 2, SITE_WIDTH)
     macro_x = [round(start + offset, 4) for offset in offsets]
     macro_y = margin

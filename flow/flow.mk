@@ -1,4 +1,4 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 
 SYNTH_NETLIST ?= build/synth/elmvale_csi.v
 FLOW_SDC ?= constraints/flow.sdc
@@ -20,6 +20,10 @@ LAYOUT_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 # overrides it. DFFHQx4 has no scan twin, so it stays barred, and the RVT cells have no LEF here.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx* DFFL* DHL* DLL*
 
+# The flow dates the floorplan steps by their hook scripts as well, which a fresh checkout makes
+# new. The content stamps below judge those scripts, so the flow takes them as old.
+LAYOUT_HOOKS = $(foreach hook,pins macros tapcell pdn,$(abspath flow/$(hook).tcl))
+
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
@@ -28,10 +32,11 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LAYOUT_CORES) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
-	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc \
+	$(foreach hook,$(LAYOUT_HOOKS),-o $(hook))
 
-.PHONY: place layout-floorplan layout-place layout-timing layout-audit layout-check layout-check-fails \
-	layout-clean
+.PHONY: place layout layout-floorplan layout-place layout-cts layout-grt layout-route layout-finish \
+	layout-timing layout-figures layout-audit layout-check layout-check-fails layout-clean
 
 # NETLIST AND FLOORPLAN SETTINGS
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -47,11 +52,36 @@ $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(call content_stamp,floorplan,flow
 	python3 flow/floorplan.py --config flow/config.mk --netlist $(SYNTH_NETLIST) \
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --out $@
 
+# STAGE INPUTS
 # The flow holds the copied netlist old and does not follow its hooks, so a new netlist, new
-# constraints or a changed layout script start the layout afresh.
-$(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(call content_stamp,layout,$(FLOW_SDC) $(wildcard flow/*))
+# constraints or a changed placement script start the layout afresh. The settings and hooks of
+# a later stage restart the flow from that stage, and the stages after it follow the dates of
+# the flow's databases.
+PLACE_INPUTS = $(FLOW_SDC) flow/config.mk flow/floorplan.py flow/layer_rc.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/pin_order.txt flow/pins.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/scan_swap.tcl \
+	flow/spares.tcl flow/tapcell.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS = flow/route.mk flow/fill_pre.tcl
+FINISH_INPUTS = flow/finish.mk flow/final_timing.tcl
+
+$(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(call content_stamp,layout,$(PLACE_INPUTS))
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	touch $@
+
+$(LAYOUT_DIR)/cts.stamp: $(call content_stamp,layout_cts,$(CTS_INPUTS))
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(LAYOUT_DIR)/route.stamp: $(call content_stamp,layout_route,$(ROUTE_INPUTS))
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/5_1_grt.odb
+	touch $@
+
+$(LAYOUT_DIR)/finish.stamp: $(call content_stamp,layout_finish,$(FINISH_INPUTS))
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/6_1_fill.odb
 	touch $@
 
 LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_DIR)/floorplan.mk \
@@ -73,9 +103,43 @@ place: layout-place
 
 $(PLACED_DEF): layout-place
 
+layout-cts: layout-place $(LAYOUT_DIR)/cts.stamp
+	$(LAYOUT_MAKE) cts
+
+# Congestion is judged at this stage (make layout-figures gives the overflow), before detailed routing.
+layout-grt: layout-cts $(LAYOUT_DIR)/route.stamp
+	$(LAYOUT_MAKE) grt
+
+layout-route: layout-grt
+	$(LAYOUT_MAKE) route
+
+layout-finish: layout-route $(LAYOUT_DIR)/finish.stamp
+	$(LAYOUT_MAKE) finish
+
+# FINAL FILES
+# The sign-off configuration reads the DEF, written from the final database, and the GDS.
+FINAL_DEF = $(LAYOUT_DIR)/final.def
+FINAL_GDS = $(LAYOUT_DIR)/final.gds
+
+layout: layout-finish
+	test $(FINAL_DEF) -nt $(LAYOUT_RESULTS)/6_final.odb || \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
+		LAYOUT_DEF=$(abspath $(FINAL_DEF)) RUN_LOG_NAME_STEM=6_final_def
+	test $(FINAL_GDS) -nt $(LAYOUT_RESULTS)/6_final.gds || cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS): layout
+
+# TIMING OF A STAGE
+# Placement estimates, at the stage named by LAYOUT_TIMING_STAGE. The final report times the
+# extracted layout itself.
+LAYOUT_TIMING_STAGE ?= 3_place
+
 layout-timing: layout-place
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) LAYOUT_STAGE=3_place \
-		RUN_LOG_NAME_STEM=3_place_timing
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) LAYOUT_STAGE=$(LAYOUT_TIMING_STAGE) \
+		RUN_LOG_NAME_STEM=$(LAYOUT_TIMING_STAGE)_timing
+
+layout-figures:
+	python3 flow/stage_figures.py $(LAYOUT_LOGS)
 
 # The audit fails on a loose supply pin, a broken grid or an illegal macro. Constraint gaps are
 # left to the early sign-off run on the placed DEF.
@@ -89,9 +153,14 @@ layout-check: layout-place
 		--pin-order flow/pin_order.txt --floorplan $(LAYOUT_FLOORPLAN_DEF) \
 		--placed $(PLACED_DEF) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LAYOUT_LEFS)' PICTURE_DEF=$< PICTURE_FILE=$@ \
+	$(PICTURE_EXE) -exit -no_init flow/picture.tcl
+
 doc/placed.png: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LAYOUT_LEFS)' PICTURE_DEF=$< PICTURE_FILE=$@ \
-		$(PICTURE_EXE) -exit -no_init flow/picture.tcl
+	$(PICTURE)
+
+doc/layout.png: $(FINAL_DEF)
+	$(PICTURE)
 
 # The check must fail on a turned macro, a broken scan chain and two pins out of order.
 layout-check-fails: layout-place
@@ -106,3 +175,8 @@ layout-check-fails: layout-place
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# PROJECT CHECKS
+# Other make includes add their targets here, and make signoff runs each of them.
+OWN_CHECKS ?=
+OWN_CHECKS += layout-check layout-check-fails layout-constraints layout-constraints-fails

@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).odb
+
+# From the clock tree on, the clock is propagated and the port budgets follow the tree.
+if { ![string match {[123]_*} $::env(LAYOUT_STAGE)] } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
