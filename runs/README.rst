@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are worst slacks in ps (setup at SS, hold at FF), TNS
+is setup TNS in ps, overflow is global-route overflow, DRC is the router's markers after detailed routing, and area is
+standard-cell area in um2 without taps, fill and macros. A dash means the run did not reach that figure.
+
+======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
+Run                     Groups    Stage        Setup     TNS    Hold    Overflow  DRC   Cell area   Instances
+======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
+`size`_                 1, 2, 3   synthesis    see run   -      -       -         -     see run     see run
+`trial-placement`_      2         placement    +10.6     0      -2.8    0         -     4,543.8     34,286
+`first-route`_          2         sign-off     +143.7    0      -31.4   0         0     5,626.6     -
+`three-groups-route`_   3         sign-off     +144.5    0      -2.4    0         0     6,926.8     -
+`a0-signoff`_           3         sign-off     +142.2    0      +6.8    0         0     6,916.7     50,028
+======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
+
+.. _size: size.rst
+.. _trial-placement: trial-placement.rst
+.. _first-route: first-route.rst
+.. _three-groups-route: three-groups-route.rst
+.. _a0-signoff: a0-signoff.rst
+
+The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
+The placement row's are the flow's own, with estimated wires and ideal clocks.
