@@ -82,8 +82,8 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
      - serious
      - Macros in R0 or MY only, in one row along the south edge as five mirrored pairs whose pin edges face 14 um
        channels, with the logic band to the north.
-     - floorplan check in CI (orientation of every macro), and the first detailed route with every macro pin
-       connected (planned)
+     - floorplan check in CI (orientation of every macro), and the routed A0 layout, whose routing and LVS checks
+       found every macro pin connected (run A0 sign-off)
    * - R9
      - A configuration word accepted inside a report stops ``sinr_ready`` until the copy, but the copy can only be
        made after that report ends. The report never ends.
@@ -142,7 +142,8 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
        did not allow for.
      - minor
      - Target of 350 ps, SLVT clock buffers allowed within the SLVT share, gates at the slice branch roots.
-     - clock skew and insertion script after the tree (planned)
+     - clock skew and insertion script on the routed A0 layout: 217 ps of insertion at SS with an LVT tree (run A0
+       sign-off)
 
 Review of the three-group change
 --------------------------------

@@ -523,8 +523,8 @@ the running-best update.
 Figures and status
 ------------------
 
-The measured figures come from the testbench runs at commit 39b72a2 and from the three-group synthesis. Figures of the
-layout are added from the run records as the layout runs are made.
+The measured figures come from the testbench runs at commit 39b72a2, the three-group synthesis and the A0 sign-off run
+on commit 936981c (run record A0 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -545,23 +545,23 @@ layout are added from the run records as the layout runs are made.
    * - utilization at the floorplan
      - 46%
      - 46% by construction
-     -
+     - 46.00%, 47.5% after the tree and repairs
    * - clock insertion delay at SS
      - 350 ps
      - 345 ps
-     -
+     - 217 ps
    * - skew between west and east port registers
      - 30 ps
      -
-     -
+     - 7.6 ps
    * - SLVT share of cells
      - 28%
      -
-     - 2.9% after synthesis (1,219 of 41,555)
+     - 0.48% (218 of 45,824)
    * - static IR drop per rail
      - 2%
      -
-     -
+     - 1.04%, an estimate on the SRAM's view
    * - cells added or moved by each ECO
      - 200
      -
@@ -569,9 +569,16 @@ layout are added from the run records as the layout runs are made.
    * - instances
      - about 50,000
      - 50,400 to 52,600
-     - 41,555 cells after synthesis
+     - 45,824 cells, 4,019 taps and end caps, 10 macros
 
 The instance estimate adds taps, tie cells, port buffers, the clock tree, hold buffers and repair to the synthesized
 cells, as the run record Size by lane groups derives. The testbench's workload run prints the report cycles and the
 result latency. Utilization, skew, insertion delay, SLVT share, scan chains and the ECO cell counts are measured by the
 project's own scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANE_GROUPS`` = 3 as of the A0 sign-off. The outline that 46% starting utilization gives on the
+frozen netlist is a die of 279.612 x 111.780 um (31,255 um2) with a core of 275.292 x 107.460 um. A later RTL change
+needs a reason from a report, a review or a failing test.
