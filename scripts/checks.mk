@@ -72,14 +72,15 @@ reset-known-rtl: $(CELL_MODELS)
 reset-known-netlist: $(CELL_MODELS) $(SYNTH_NETLIST)
 	$(call reset_known,netlist,$(SYNTH_NETLIST))
 
-# The res_valid register loses its reset term in a copy of the RTL.
+# The res_valid register loses its reset term in a copy of the RTL. Its stamps stay apart, so that the
+# damaged file list never stands for the real one.
 RESET_BAD_DIR ?= $(CHECKS_DIR)/reset_damaged
 
 reset-known-fails: $(CELL_MODELS)
 	mkdir -p $(RESET_BAD_DIR)
 	sed 's/res_valid <= !reset_seen && (/res_valid <= (/' rtl/subband_pass.sv > $(RESET_BAD_DIR)/subband_pass.sv
 	grep -q 'res_valid <= (res_strobe' $(RESET_BAD_DIR)/subband_pass.sv
-	$(CHECKS_MAKE) reset-known-rtl CHECKS_DIR=$(RESET_BAD_DIR) \
+	$(CHECKS_MAKE) reset-known-rtl CHECKS_DIR=$(RESET_BAD_DIR) STAMP_DIR=$(RESET_BAD_DIR)/stamps \
 		RTL="$(patsubst rtl/subband_pass.sv,$(RESET_BAD_DIR)/subband_pass.sv,$(RTL))" \
 		> $(RESET_BAD_DIR)/check.log 2>&1; \
 		status=$$?; grep 'FAIL' $(RESET_BAD_DIR)/check.log; \
