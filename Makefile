@@ -18,6 +18,7 @@ content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 
@@ -27,6 +28,7 @@ help:
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make handoff     the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in build/handoff"
 
 # TEST VECTORS
 cases:

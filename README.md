@@ -61,7 +61,8 @@ scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, a
 placed design. It takes about 20 minutes.
 
 `make signoff` rebuilds everything from the checkout to the GDS, runs the whole sign-off and the project's own checks.
-`make help` lists the other targets.
+`make handoff` writes the hand-off views (GDS, abstract LEF, Liberty models by mode and corner, netlist, SPEF,
+SDC and the pin order) into `build/handoff/`, as `doc/integration.rst` describes. `make help` lists the other targets.
 
 The project needs:
 
@@ -82,5 +83,5 @@ The project needs:
 | `scripts/` | the project's own checks and build helpers |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
