@@ -36,7 +36,7 @@ two change orders of the B1 stepping are not started.
 | Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros (41,512 cells from synthesis) | layout |
 | Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
 
-Figures come from `make signoff SIGNOFF_EXTRA=--record` on commit 936981c (the RTL, constraints and flow as they stand now; later commits change documents only), recorded in `runs/signoff.csv` and described in `runs/a0-signoff.rst`. Figures that touch the SRAM rest on its typical-only view and are estimates.
+Figures come from `make signoff SIGNOFF_EXTRA=--record` on commit 936981c (later commits change documents, the hand-off rules and a check's failing demonstration, and no design input), recorded in `runs/signoff.csv` and described in `runs/a0-signoff.rst`. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 ### Open
 
