@@ -56,6 +56,7 @@ cells: $(NETLIST)
 # The checker refuses paths through a symbolic link, so the job lies in the real build folder.
 EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
 EQUIV_WALL ?= 3600
+EQUIV_THREADS ?= 8
 EQUIV_REFERENCE = $(SYNTH_DIR)/reference.v
 
 $(EQUIV_REFERENCE): $(call content_stamp,reference,LANE_GROUPS=$(LANE_GROUPS) $(RTL))
@@ -67,7 +68,7 @@ $(EQUIV_REFERENCE): $(call content_stamp,reference,LANE_GROUPS=$(LANE_GROUPS) $(
 define equiv_job
 	python3 tools/equiv_job.py --top $(TOP) --reference $(EQUIV_REFERENCE) --netlist $(NETLIST) \
 		--stages $(SYNTH_DIR)/stages $(foreach lib,$(LIBERTY),--liberty $(lib)) \
-		--wall $(EQUIV_WALL) --work $(1) $(2)
+		--wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) --work $(1) $(2)
 endef
 
 equiv: $(NETLIST) $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
@@ -79,3 +80,14 @@ equiv-swapped: $(NETLIST) $(SYNTH_NETLIST) $(EQUIV_REFERENCE)
 	$(call equiv_job,$(EQUIV_DIR)-swapped,--swap-gate)
 	cd $(EQUIV_DIR)-swapped && { $(EQUIV) --config job.yaml; status=$$?; }; \
 		echo "equivalence exit status $$status"; test $$status -eq 1
+
+# PATCH LOGIC OF AN ECO
+# Words: source, output folder, top module. A patch is combinational and is mapped for area.
+PATCH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R
+define synthesize_patch
+	mkdir -p $(2)
+	$(SYNTH_EXE) --top $(3) $(foreach lib,$(filter-out %fakeram_256x64.lib,$(LIBERTY)),--lib $(lib)) --threads 4 \
+		$(foreach cell,$(PATCH_DONT_USE),--dont-use '$(cell)') --same-polarity -o $(2)/patch.v $(1) \
+		> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h '^Note: \[FLOW-040\]' $(2)/synth.log
+endef
