@@ -19,6 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 

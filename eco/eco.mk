@@ -1,0 +1,83 @@
+# ECO LEVELS
+# A level is A0's sources with the level's patches applied in a copy, its resynthesized netlist, and
+# its ECO stage run on the routed database of the level before it. eco2-alone applies ECO 2 to A0
+# without ECO 1, for its equivalence only.
+
+ECO_SOURCES = design.json rtl model tests tb doc
+ECO_LEVELS = eco1 eco2 eco2-alone
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2-ALONE_PATCHES = eco/eco2/rtl.patch
+
+ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f)
+level_patches = $($(shell echo $(1) | tr a-z A-Z)_PATCHES)
+level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/design.json'))['files']))")
+
+.PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
+	eco1-layout eco2-layout eco2-alone-layout
+
+# SOURCES
+# The patched generator writes every case again with the level's expected outputs.
+define eco_sources_rule
+$(BUILD)/$(1)/design.json: $$(call content_stamp,$(1)_sources,$(ECO_SOURCE_FILES) $(call level_patches,$(1)))
+	rm -rf $(BUILD)/$(1)/src
+	mkdir -p $(BUILD)/$(1)/src
+	cp -r $(ECO_SOURCES) $(BUILD)/$(1)/src/
+	for patch in $(call level_patches,$(1)); do \
+		patch -d $(BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch -s < $$$$patch || exit 1; \
+	done
+	cd $(BUILD)/$(1)/src && python3 tests/gen_cases.py > gen_cases.log
+	python3 scripts/level_design.py $(BUILD)/$(1)/src > $$@
+
+$(1)-sources: $(BUILD)/$(1)/design.json
+
+$(1)-synth: $(BUILD)/$(1)/synth/elmvale_csi.v
+
+$(BUILD)/$(1)/synth/elmvale_csi.v: $(BUILD)/$(1)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/$(1) RTL="$$(call level_rtl,$(1))"
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_sources_rule,$(level))))
+
+eco-sources: $(foreach level,$(ECO_LEVELS),$(level)-sources)
+
+# ECO STAGES
+# Words: level, ECO folder, start results folder. The stage writes 6_1_fill.odb in the level's flow
+# variant, and the flow's final report and GDS steps follow.
+ECO_PROCS = eco/patch.tcl scripts/patch_cells.py
+ECO_SPARE_REACH ?= 40
+ECO_FILL_WINDOW ?= 3
+
+define eco_stage_rule
+$(BUILD)/$(1)/patch/patch.tcl: $$(call content_stamp,$(1)_patch,eco/$(2)/patch.sv)
+	$$(call synthesize_patch,eco/$(2)/patch.sv,$$(@D),$(2)_patch)
+	python3 scripts/patch_cells.py $$(@D)/patch.v --out $$@
+
+$(BUILD)/$(1)/final.def: $(3)/6_final.odb $(BUILD)/$(1)/patch/patch.tcl $(BUILD)/$(1)/synth/elmvale_csi.v \
+		$$(call content_stamp,$(1)_stage,eco/$(2)/eco.tcl $(ECO_PROCS))
+	rm -rf $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1) $(LAYOUT_DIR)/logs/asap7/elmvale_csi/$(1) \
+		$(LAYOUT_DIR)/reports/asap7/elmvale_csi/$(1) $(LAYOUT_DIR)/objects/asap7/elmvale_csi/$(1)
+	mkdir -p $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)
+	cp $(3)/6_final.odb $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_0_start.odb
+	cp $(3)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_0_start.sdc
+	cp $(3)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/5_route.sdc
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/$(2)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_PROCS=$(abspath eco/patch.tcl) ECO_PATCH_CELLS=$(abspath $(BUILD)/$(1)/patch/patch.tcl) \
+		ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+		ECO_SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/elmvale_csi.v)
+	test -f $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_1_fill.odb
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
+		LAYOUT_DEF=$(abspath $$@) RUN_LOG_NAME_STEM=6_final_def
+	cp $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_final.gds $(BUILD)/$(1)/final.gds
+
+$(1)-layout: $(BUILD)/$(1)/final.def
+endef
+
+$(eval $(call eco_stage_rule,eco1,eco1,$(LAYOUT_RESULTS)))
+$(eval $(call eco_stage_rule,eco2,eco2,$(LAYOUT_DIR)/results/asap7/elmvale_csi/eco1))
+$(eval $(call eco_stage_rule,eco2-alone,eco2,$(LAYOUT_RESULTS)))
+
+$(LAYOUT_DIR)/results/asap7/elmvale_csi/eco1/6_final.odb: $(BUILD)/eco1/final.def
+
+eco-layout: eco1-layout eco2-layout

@@ -1,0 +1,49 @@
+include = "signoff/elmvale_csi_eco1.limits.toml"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/elmvale_csi.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset is asserted and released asynchronously to clk and passes through the two-flop reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after the floorplan; in functional operation scan_en and scan_mode are low"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["sinr_data[48]"]
+reason = "bit 48 of a SINR word is reserved, and the specification has the block ignore it"
+
+[frozen]
+start = "build/layout/final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "ECO 1 adds the tie term beside the rate search; the clock tree, outline, pins and the place of every A0 cell stay"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 200
