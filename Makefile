@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+-include scripts/levels.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 
@@ -44,9 +45,10 @@ check-lock:
 
 # The run's name is its output folder, and SIGNOFF_ARGS holds its options. A run that leaves any
 # check failed fails here, whatever its verdict line says.
+# Words: run name, configuration (the A0 one unless given).
 define signoff_run
 	mkdir -p $(BUILD)/signoff
-	set -o pipefail; signoff run $(CONFIG) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) 2>&1 \
+	set -o pipefail; signoff run $(or $(2),$(CONFIG)) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) 2>&1 \
 		| tee $(BUILD)/signoff/$(1).log
 	! grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$(1).log
 endef
@@ -64,18 +66,25 @@ early: $(PLACED_DEF)
 	$(call signoff_run,early)
 
 # WHOLE SIGN-OFF
-# Every stage is built first, so that a clean checkout is signed off from its own sources. The
-# project's own checks run after the command, whether it passed or not, on the routed layout.
+# Every level is built first, so that a clean checkout is signed off from its own sources. The
+# levels are run one after another, and each level's own checks follow its run, whether it passed
+# or not, on its routed layout.
 SIGNOFF_CORES ?= 8
+LEVEL ?= elmvale_csi
 
 signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
-	$(call signoff_run,elmvale_csi)
+	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: layout
+signoff: layout eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
+	for level in eco1 eco2; do \
+		$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_$$level || status=1; \
+		$(MAKE) --no-print-directory $$level-checks || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-levels compare-levels-fails || status=1; \
 	exit $$status
 
 clean:

@@ -14,7 +14,7 @@ level_patches = $($(shell echo $(1) | tr a-z A-Z)_PATCHES)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/design.json'))['files']))")
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
-	eco1-layout eco2-layout eco2-alone-layout
+	eco1-layout eco2-layout eco2-alone-layout eco1-checks eco2-checks
 
 # SOURCES
 # The patched generator writes every case again with the level's expected outputs.
@@ -81,3 +81,60 @@ $(eval $(call eco_stage_rule,eco2-alone,eco2,$(LAYOUT_RESULTS)))
 $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco1/6_final.odb: $(BUILD)/eco1/final.def
 
 eco-layout: eco1-layout eco2-layout
+
+# OWN CHECKS OF A LEVEL
+# The same checks as A0's, on the level's routed DEF, its scan report, its sign-off run's slow-corner
+# parasitics, its patched RTL and its layout netlist.
+ECO_LEVEL_CHECKS = scan-shift reset-known vt-mix clock-tree
+
+define eco_checks_rule
+$(1)-checks:
+	status=0; \
+	for check in $(ECO_LEVEL_CHECKS); do \
+		$(MAKE) --no-print-directory $$$$check CHECK_DEF=$(BUILD)/$(1)/final.def CHECKS_DIR=$(BUILD)/$(1)/checks \
+			STAMP_DIR=$(BUILD)/$(1)/stamps SCAN_REPORT=$(LAYOUT_DIR)/reports/asap7/elmvale_csi/$(1)/scan_chains.txt \
+			CLOCK_DEF=$(BUILD)/$(1)/final.def CLOCK_SPEF=$(BUILD)/signoff/elmvale_csi_$(1)/parasitics/SS.spef \
+			RTL="$$(call level_rtl,$(1))" RESET_NETLIST=$(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_final.v \
+			|| status=1; \
+	done; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --settings $(LAYOUT_DIR)/floorplan.mk \
+		--pin-order flow/pin_order.txt --floorplan $(LAYOUT_FLOORPLAN_DEF) --placed $(BUILD)/$(1)/final.def \
+		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) || status=1; \
+	exit $$$$status
+endef
+
+$(foreach level,eco1 eco2,$(eval $(call eco_checks_rule,$(level))))
+
+# SLACK OF THE RUNNING-BEST LOOP
+# At the slow corner on a level's routed DEF with its sign-off run's parasitics (A0 unless LOOP_LEVEL
+# is given), for the ECO run records.
+LOOP_LEVEL ?= elmvale_csi
+LOOP_DEF = $(if $(filter elmvale_csi,$(LOOP_LEVEL)),$(FINAL_DEF),$(BUILD)/$(subst elmvale_csi_,,$(LOOP_LEVEL))/final.def)
+
+loop-slack:
+	mkdir -p $(BUILD)/checks/loop
+	CLOCK_LEFS='$(LAYOUT_LEFS)' CLOCK_LIBS='$(CLOCK_LIBS)' CLOCK_DEF=$(LOOP_DEF) \
+		CLOCK_SPEF=$(BUILD)/signoff/$(LOOP_LEVEL)/parasitics/SS.spef CLOCK_SDC=constraints/func.sdc \
+		$(CHECK_TIMER) -exit -no_init scripts/loop_slack.tcl > $(BUILD)/checks/loop/$(LOOP_LEVEL).log 2>&1 \
+		|| { tail -5 $(BUILD)/checks/loop/$(LOOP_LEVEL).log; exit 1; }
+	grep '^loop slack' $(BUILD)/checks/loop/$(LOOP_LEVEL).log
+
+# LANDING CHECKS OF THE ECO LEVELS
+# The bench, mutants and coverage on each level's changed RTL, and the early run on its resynthesized
+# netlist, since the landing checks do not run the ECO stages.
+.PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack
+
+eco-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 8
+eco-mutants: eco1-sources eco2-sources
+	$(call signoff_run,eco1-mutants,signoff/elmvale_csi_eco1.toml)
+	$(call signoff_run,eco2-mutants,signoff/elmvale_csi_eco2.toml)
+
+define eco_early_rule
+$(1)-early: SIGNOFF_ARGS = --early $(BUILD)/$(1)/synth/elmvale_csi.v
+$(1)-early: $(1)-synth
+	$$(call signoff_run,$(1)-early,signoff/elmvale_csi_$(1).toml)
+endef
+
+$(foreach level,eco1 eco2,$(eval $(call eco_early_rule,$(level))))
+
+eco-early: eco1-early eco2-early

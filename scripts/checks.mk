@@ -69,8 +69,10 @@ reset-known: reset-known-rtl reset-known-netlist
 reset-known-rtl: $(CELL_MODELS)
 	$(call reset_known,rtl,$(RTL))
 
-reset-known-netlist: $(CELL_MODELS) $(SYNTH_NETLIST)
-	$(call reset_known,netlist,$(SYNTH_NETLIST))
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-known-netlist: $(CELL_MODELS) $(RESET_NETLIST)
+	$(call reset_known,netlist,$(RESET_NETLIST))
 
 # The res_valid register loses its reset term in a copy of the RTL. Its stamps stay apart, so that the
 # damaged file list never stands for the real one.

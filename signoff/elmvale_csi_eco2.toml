@@ -41,7 +41,8 @@ reason = "bit 48 of a SINR word is reserved, and the specification has the block
 [frozen]
 start = "build/eco1/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "ECO 2 adds the bitmap decode beside the parser and its eligibility gate beside the rate search, and its eight flops are spare flops that were clocked from the start; the clock tree, outline, pins and the place of every ECO 1 cell stay"
+except = ["spare_*_flop*", "u_ingress.shadow_restrict*", "u_ingress.cfg_restrict*"]
+reason = "ECO 2 adds the bitmap decode beside the parser and its eligibility gate beside the rate search. Its eight new flops are eight spare flops, renamed to the registers of the changed RTL, which keep the place and clock leaf they had from the start, so the check sees each as a removed sink and an added one. The clock tree, outline, pins and the place of every other cell of ECO 1 stay."
 
 [[goal]]
 figure = "eco_cells"
