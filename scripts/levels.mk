@@ -1,0 +1,54 @@
+# ECO LEVELS AGAINST THEIR START
+# Each ECO may add or move 200 cells against the routed level it starts from. B1 against A0 carries
+# both ECOs, so it is held to twice that. The routed DEFs are taken as they stand, and a missing one
+# fails its comparison.
+LEVELS_DIR ?= $(CHECKS_DIR)/levels
+LEVEL_CELL_LIMIT = 200
+LEVEL_A0_DEF ?= $(FINAL_DEF)
+LEVEL_ECO1_DEF ?= $(BUILD)/eco1/final.def
+LEVEL_ECO2_DEF ?= $(BUILD)/eco2/final.def
+
+.PHONY: compare-levels compare-levels-fails
+
+# Words: label, start DEF, end DEF, limit on added and moved cells, report name.
+define compare_levels
+{ python3 scripts/compare_levels.py --name '$(1)' --start $(2) --end $(3) --max-changed $(4) \
+	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $(LEVELS_DIR)/$(5).txt; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(LEVELS_DIR)/$(5).txt; test $$status -eq 0; }
+endef
+
+compare-levels:
+	mkdir -p $(LEVELS_DIR)
+	status=0; \
+	$(call compare_levels,A0 to eco1,$(LEVEL_A0_DEF),$(LEVEL_ECO1_DEF),$(LEVEL_CELL_LIMIT),a0_to_eco1) \
+		|| status=1; \
+	$(call compare_levels,eco1 to eco2,$(LEVEL_ECO1_DEF),$(LEVEL_ECO2_DEF),$(LEVEL_CELL_LIMIT),eco1_to_eco2) \
+		|| status=1; \
+	$(call compare_levels,A0 to eco2,$(LEVEL_A0_DEF),$(LEVEL_ECO2_DEF),$$(( 2 * $(LEVEL_CELL_LIMIT) )),a0_to_eco2) \
+		|| status=1; \
+	exit $$status
+
+# A copy of eco2 with the clock root buffer one site (54 units) to the east and sinr_data[0] one M4
+# track (48 units) to the north must fail on exactly those two against eco1. A copy with one wire cut
+# short must fail as unparsed.
+LEVELS_BAD = $(LEVELS_DIR)/damaged
+
+compare-levels-fails:
+	mkdir -p $(LEVELS_BAD)
+	awk '/^COMPONENTS /, /^END COMPONENTS/ { \
+			if ($$2 == "clkbuf_0_clk") for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
+		/^PINS /, /^END PINS/ { \
+			if ($$1 == "-") pin = $$2; else if (pin == "sinr_data[0]" && $$2 == "FIXED") $$5 += 48 } \
+		{ print }' $(LEVEL_ECO2_DEF) > $(LEVELS_BAD)/moved.def
+	test $$(diff $(LEVEL_ECO2_DEF) $(LEVELS_BAD)/moved.def | grep -c '^>') -eq 2
+	! $(call compare_levels,eco1 to moved eco2,$(LEVEL_ECO1_DEF),$(LEVELS_BAD)/moved.def,$(LEVEL_CELL_LIMIT),damaged/moved)
+	grep -q '^FAIL clock tree: 1 of [0-9]* tree cells differ' $(LEVELS_BAD)/moved.txt
+	grep -q '^  tree cell clkbuf_0_clk ' $(LEVELS_BAD)/moved.txt
+	grep -q '^FAIL pins: 1 of [0-9]* pins differ' $(LEVELS_BAD)/moved.txt
+	grep -q '^  pin sinr_data\[0\] place' $(LEVELS_BAD)/moved.txt
+	grep -q '^PASS outline' $(LEVELS_BAD)/moved.txt
+	grep -q '^PASS cells: .* 1 moved' $(LEVELS_BAD)/moved.txt
+	awk '/^NETS / { nets = 1 } nets && !done && $$1 == "NEW" && $$NF == ")" { $$NF = ""; done = 1 } { print }' \
+		$(LEVEL_ECO2_DEF) > $(LEVELS_BAD)/cut.def
+	! $(call compare_levels,eco1 to cut eco2,$(LEVEL_ECO1_DEF),$(LEVELS_BAD)/cut.def,$(LEVEL_CELL_LIMIT),damaged/cut)
+	grep -q '^FAIL levels eco1 to cut eco2: .*cut.def:[0-9]*: unparsed wire' $(LEVELS_BAD)/cut.txt
