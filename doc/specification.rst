@@ -507,18 +507,43 @@ own sign-off configuration with the same limits, a frozen table against its star
 against the changed RTL.
 
 - ECO 1 changes only the running-best compare in ``rate_search``. A tie on rate goes to the lower rank, then to the
-  lower precoder index, where A0 keeps the earlier hypothesis. The best's rank and precoder are already registers, so
-  the change is a comparator of about 8 bits and a few gates on the select. It sits on the one-cycle running-best loop,
-  so its slack is checked first, and it waits for link-level approval.
+  lower precoder index, where A0 keeps the earlier hypothesis. It sits on the one-cycle running-best loop and waits
+  for link-level approval.
 - ECO 2 adds configuration code 4, a 4-bit rank-restriction bitmap with one bit for each rank. The bitmap is held as a
-  shadow and an active copy (eight new flops, reset to zero) and copied with the other tables, so a report never sees
-  a bitmap change that arrives after its first word. A hypothesis of a restricted rank is ineligible, so it still gives
-  its result word but cannot become the best. The running best already has a valid bit that is cleared at a report's
-  start and set by the first eligible hypothesis, so a restricted first hypothesis cannot win. A report in which no
-  hypothesis is eligible gives the report words defined in Interface, section Result words.
+  shadow and an active copy (eight new flops) and copied with the other tables, so a report never sees a bitmap change
+  that arrives after its first word. A hypothesis of a restricted rank is ineligible, so it still gives its result word
+  but cannot become the best. The running best already has a valid bit that is cleared at a report's start and set by
+  the first eligible hypothesis, so a restricted first hypothesis cannot win.
 
-The spare gates near the parser serve ECO 2's decode of code 4, and those near the rate search serve both changes to
-the running-best update.
+The RTL, model, testbench and document changes of each ECO are patches in ``eco/eco1`` and ``eco/eco2``. Make applies
+them to a copy of the sources for each level, regenerates the test cases there with the patched model, resynthesizes
+the changed RTL, and runs the level's ECO stage on the routed database before it.
+
+Netlist patches
+~~~~~~~~~~~~~~~
+
+No tool computes a functional patch here, so each ECO carries a small patch module (``eco/eco1/patch.sv``,
+``eco/eco2/patch.sv``) whose inputs are the QN outputs of existing registers. Synthesis maps it for area, and the ECO
+stage (``eco/eco1/eco.tcl``, ``eco/eco2/eco.tcl``, with the procedures of ``eco/patch.tcl``) joins it to the database
+by register name. The equivalence check of each level against its resynthesized RTL proves the patch.
+
+- ECO 1 computes a tie term: an eligible candidate while a best is held, with an equal rate and a lower rank and
+  precoder. The term clears the best's valid bit as the A0 compare sees it, so the A0 compare takes the candidate as
+  if no best were held. Only the loads of ``best_valid`` whose logic ends at the running-best registers take the
+  patched bit. The winner outputs keep the true bit, because the winner queue in ``subband_pass`` also loads entries
+  that are never read, and the register-level proof holds only when those see the same values as before.
+- ECO 2 decodes a code-4 word from the input register. It makes the ``dirty`` bit read as set to the copy control, so
+  the word asks for a table copy like any other table write, and it loads the shadow bitmap. The copy's last entry
+  loads the active bitmap. A hypothesis whose rank is restricted makes its ``e_over`` bit read as set to the loads that
+  end at the running best (the A0 compare and the ECO 1 tie term), while its result word keeps the real error bits.
+  ECO 2 never names a cell or net of ECO 1, so the same script also runs on A0 alone.
+
+Gates of a patch go to the nearest free spare of their type within 40 um of the logic they join, and otherwise to a
+new cell at the mean place of the pins it connects, which the legalizer moves into the nearest free sites while every
+other cell is locked. Fill cells clear a 3 um window around each new cell and are placed again after routing. The
+eight flops of ECO 2 are spare flops, which were clocked from the start: those of the parser clusters hold the shadow
+bitmap and those of the rate-search clusters the active one. Each joins the scan chain of the nearest chain flop, just
+ahead of it. Only the nets whose pins changed lose their wires, and global and detailed routing are incremental.
 
 Figures and status
 ------------------

@@ -122,7 +122,7 @@ loop-slack:
 # LANDING CHECKS OF THE ECO LEVELS
 # The bench, mutants and coverage on each level's changed RTL, and the early run on its resynthesized
 # netlist, since the landing checks do not run the ECO stages.
-.PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack
+.PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack eco2-alone-equiv
 
 eco-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 8
 eco-mutants: eco1-sources eco2-sources
@@ -138,3 +138,10 @@ endef
 $(foreach level,eco1 eco2,$(eval $(call eco_early_rule,$(level))))
 
 eco-early: eco1-early eco2-early
+
+# ECO 2 WITHOUT ECO 1
+# Shown once, through the ECO stage on A0 and the sign-off command's equivalence and frozen checks;
+# this level is not signed off.
+eco2-alone-equiv: SIGNOFF_ARGS = --only equiv,frozen -j 4
+eco2-alone-equiv: eco2-alone-layout
+	$(call signoff_run,eco2-alone,eco/eco2-alone.toml)
