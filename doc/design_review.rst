@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row
 below is a fault shown by a failing case, with its fix and the bench run or flow check that fails if the fault comes
-back. R9 to R12 were found by reading the plan again after the first fixes. A run marked planned does not exist yet.
+back. R9 to R12 were found by reading the plan again after the first fixes.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,11 @@ back. R9 to R12 were found by reading the plan again after the first fixes. A ru
      - serious
      - Shadow and active bitmap (eight flops, reset to zero) copied with the other tables. The running best has a
        valid bit set by the first eligible hypothesis, and the report with no eligible hypothesis is defined.
-     - B1 runs with ECO 2 (planned), a mid-report code-4 word, a restricted first hypothesis and every hypothesis
-       restricted
+     - restrict run of the B1 bench (level ``elmvale_csi_eco2``): code-4 words between hypotheses, inside a
+       hypothesis and before a report's last word, each leaving its own report as it was; a restricted first
+       hypothesis with the highest rate after a report with a higher best; every rank restricted, and every rank
+       present restricted, giving the no-eligible report; restrictions set before each reset and none after it;
+       and random2 regenerated for B1 with code-4 words. The run fails on A0's RTL and on A0 with ECO 1 alone.
    * - R5
      - Rank-4 words back to back behind a registered ready and a two-entry skid buffer. An accepted word waits two
        cycles for the lanes, and results load at edge 14 with no reserve left.

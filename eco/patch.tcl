@@ -361,12 +361,15 @@ proc eco_new_register { name cluster } {
   $chosen rename $name
   set qn [eco_pin_net $chosen QN]
 
+  # The chain with the fewest flops takes it, beside its nearest flop, so the chains stay balanced.
+  if { ![info exists ::eco_chain_of] } {
+    eco_trace_chains
+  }
+  set shortest [tcl::mathfunc::min {*}[dict values $::eco_chain_length]]
   lassign [eco_location $chosen] x y
   set next ""
-  foreach inst [$::eco_block getInsts] {
-    if { $inst eq $chosen || ![string match SDFH* [[$inst getMaster] getName]] } { continue }
-    set si [[$inst findITerm SI] getNet]
-    if { $si eq "NULL" || [string match spare_*_low* [$si getName]] } { continue }
+  dict for {inst chain} $::eco_chain_of {
+    if { [dict get $::eco_chain_length $chain] != $shortest } { continue }
     lassign [eco_location $inst] inst_x inst_y
     set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
     if { $next eq "" || $distance < $best } {
@@ -374,6 +377,9 @@ proc eco_new_register { name cluster } {
       set best $distance
     }
   }
+  set chain [dict get $::eco_chain_of $next]
+  dict set ::eco_chain_of $chosen $chain
+  dict incr ::eco_chain_length $chain
   eco_connect [$chosen findITerm SI] [[$next findITerm SI] getNet]
   eco_connect [$chosen findITerm SE] [[$next findITerm SE] getNet]
   eco_connect [$next findITerm SI] $qn
@@ -417,23 +423,34 @@ proc eco_legalize { window_um } {
 
 # SCAN CHAINS
 # Each chain is traced from its scan input port through scan inputs and QN pins to its scan output.
-proc eco_scan_report { path } {
-  set listing [open $path w]
+proc eco_trace_chains {} {
+  set ::eco_chain_of [dict create]
+  set ::eco_chain_length [dict create]
+  set ::eco_chain_flops [dict create]
   foreach bterm [$::eco_block getBTerms] {
     if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain] } { continue }
     set net [$bterm getNet]
-    set length 0
+    set flops {}
     while { $net ne "NULL" } {
-      set next ""
-      foreach load [eco_scan_loads $net] {
-        set next $load
-      }
+      set next [lindex [eco_scan_loads $net] end]
       if { $next eq "" } { break }
-      puts $listing "$chain [$next getName]"
-      incr length
+      lappend flops $next
+      dict set ::eco_chain_of $next $chain
       set net [[$next findITerm QN] getNet]
     }
-    utl::info ECO 50 "scan chain $chain: $length flops"
+    dict set ::eco_chain_length $chain [llength $flops]
+    dict set ::eco_chain_flops $chain $flops
+  }
+}
+
+proc eco_scan_report { path } {
+  eco_trace_chains
+  set listing [open $path w]
+  foreach chain [lsort -integer [dict keys $::eco_chain_flops]] {
+    foreach flop [dict get $::eco_chain_flops $chain] {
+      puts $listing "$chain [$flop getName]"
+    }
+    utl::info ECO 50 "scan chain $chain: [dict get $::eco_chain_length $chain] flops"
   }
   close $listing
 }
