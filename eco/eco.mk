@@ -47,6 +47,7 @@ eco-sources: $(foreach level,$(ECO_LEVELS),$(level)-sources)
 ECO_PROCS = eco/patch.tcl scripts/patch_cells.py
 ECO_SPARE_REACH ?= 40
 ECO_FILL_WINDOW ?= 3
+ECO_SCAN_BUFFER ?= BUFx4_ASAP7_75t_L
 
 define eco_stage_rule
 $(BUILD)/$(1)/patch/patch.tcl: $$(call content_stamp,$(1)_patch,eco/$(2)/patch.sv)
@@ -63,7 +64,7 @@ $(BUILD)/$(1)/final.def: $(3)/6_final.odb $(BUILD)/$(1)/patch/patch.tcl $(BUILD)
 	cp $(3)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/5_route.sdc
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/$(2)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_PROCS=$(abspath eco/patch.tcl) ECO_PATCH_CELLS=$(abspath $(BUILD)/$(1)/patch/patch.tcl) \
-		ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) \
+		ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) \
 		ECO_SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/elmvale_csi.v)
 	test -f $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_1_fill.odb
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -117,7 +118,7 @@ loop-slack:
 		CLOCK_SPEF=$(BUILD)/signoff/$(LOOP_LEVEL)/parasitics/SS.spef CLOCK_SDC=constraints/func.sdc \
 		$(CHECK_TIMER) -exit -no_init scripts/loop_slack.tcl > $(BUILD)/checks/loop/$(LOOP_LEVEL).log 2>&1 \
 		|| { tail -5 $(BUILD)/checks/loop/$(LOOP_LEVEL).log; exit 1; }
-	grep '^loop slack' $(BUILD)/checks/loop/$(LOOP_LEVEL).log
+	grep -E '^(loop|patch) slack' $(BUILD)/checks/loop/$(LOOP_LEVEL).log
 
 # LANDING CHECKS OF THE ECO LEVELS
 # The bench, mutants and coverage on each level's changed RTL, and the early run on its resynthesized

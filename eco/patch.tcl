@@ -382,7 +382,19 @@ proc eco_new_register { name cluster } {
   dict incr ::eco_chain_length $chain
   eco_connect [$chosen findITerm SI] [[$next findITerm SI] getNet]
   eco_connect [$chosen findITerm SE] [[$next findITerm SE] getNet]
-  eco_connect [$next findITerm SI] $qn
+
+  # The chain flop can lie far off, so a buffer halfway drives the scan link and keeps its wire off
+  # the register's functional net.
+  set base [string map {. _ \\ "" [ _ ] "" \$ _} $name]
+  set link [odb::dbNet_create $::eco_block "${base}_scan"]
+  set buffer [odb::dbInst_create $::eco_block [$::eco_db findMaster $::env(ECO_SCAN_BUFFER)] "${base}_scan_buffer"]
+  eco_connect [$buffer findITerm A] $qn
+  eco_connect [$buffer findITerm Y] $link
+  eco_connect [$next findITerm SI] $link
+  lassign [eco_location $next] next_x next_y
+  $buffer setLocation [expr { ($x + $next_x) / 2 }] [expr { ($y + $next_y) / 2 }]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_added $buffer
   dict set ::eco_registers [eco_base_name $name] $chosen
   utl::info ECO 30 "[$chosen getName] from a spare, ahead of [$next getName] in its scan chain"
   return $chosen

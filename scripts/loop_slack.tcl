@@ -19,3 +19,10 @@ if { [llength $best] != 42 } {
 report_checks -path_delay max -to $best -format full_clock_expanded -digits 1
 set path [lindex [find_timing_paths -path_delay max -to $best] 0]
 puts "loop slack [format %.1f [get_property $path slack]] ps to [get_full_name [get_property $path endpoint]]"
+
+# THROUGH THE ECO PATCHES
+# The nets that a patch puts in place of a register output, where the level has them.
+foreach net [get_nets -quiet {eco*_seen_n}] {
+  set path [lindex [find_timing_paths -path_delay max -through $net] 0]
+  puts "patch slack [format %.1f [get_property $path slack]] ps through [get_full_name $net] to [get_full_name [get_property $path endpoint]]"
+}
