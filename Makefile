@@ -29,8 +29,8 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off command"
-	@echo "make handoff     the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in build/handoff"
+	@echo "make signoff     A0, ECO 1 and ECO 2 from a clean checkout to GDS, the sign-off command and own checks"
+	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
 
 # TEST VECTORS
 cases:

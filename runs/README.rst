@@ -13,6 +13,8 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 `first-route`_          2         sign-off     +143.7    0      -31.4   0         0     5,626.6     -
 `three-groups-route`_   3         sign-off     +144.5    0      -2.4    0         0     6,926.8     -
 `a0-signoff`_           3         sign-off     +142.2    0      +6.8    0         0     6,916.7     50,028
+`eco1`_                 3         sign-off     +134.3    0      +8.4    -         0     6,903.1     A0 + 36
+`eco2`_                 3         sign-off     +134.3    0      +4.5    -         0     6,905.8     A0 + 61
 ======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -20,6 +22,9 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 .. _first-route: first-route.rst
 .. _three-groups-route: three-groups-route.rst
 .. _a0-signoff: a0-signoff.rst
+.. _eco1: eco1.rst
+.. _eco2: eco2.rst
 
 The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
-The placement row's are the flow's own, with estimated wires and ideal clocks.
+The placement row's are the flow's own, with estimated wires and ideal clocks. The ECO rows count instances as A0's
+plus the cells that the ECOs added; their stages route incrementally, so they have no overflow figure.

@@ -1,0 +1,112 @@
+ECO 2: rank-restriction bitmap
+==============================
+
+ECO 2 adds configuration code 4, whose 4-bit bitmap takes restricted ranks out of the search, and gives the B1
+stepping. Its stage (``eco/eco2/eco.tcl``) runs on the routed ECO 1 database. The level ``elmvale_csi_eco2`` was
+signed off on commit f38f502 by ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record``, followed by
+``make eco2-checks``, ``make compare-levels`` and ``make loop-slack``. The A0 and ECO 1 layouts of that commit are
+those that ``make signoff`` signed off on commit 3e461c7 (the ECO 1 DEF has the same SHA-256 sum).
+
+The patch
+---------
+
+``eco/eco2/patch.sv`` decodes a code-4 word from the input register, loads the shadow and active bitmaps, makes the
+``dirty`` bit read as set to the A0 copy control, and makes ``e_over`` read as set for a restricted rank at the loads
+that end at the running best. Synthesis mapped it to 26 gates, of which 9 went to spare gates of the parser clusters.
+The eight flops of the bitmaps are spare flops renamed to the changed RTL's registers, so no clock sink was added.
+Each joined the shortest scan chain just ahead of its nearest flop, through a BUFx4 halfway along the new link.
+
+=========================  ==============================================
+Figure                     ECO 2
+=========================  ==============================================
+Cells added                25 (17 patch gates, 8 scan-link buffers)
+Spare gates used           9, and 8 spare flops
+Cells moved                0
+Cells removed              0 (the frozen check counts 8, see below)
+Nets rerouted              86
+Synthesis of changed RTL   41,553 cells (A0: 41,512)
+Scan chains                1,025 to 1,026 flops (A0: 1,024 to 1,025)
+=========================  ==============================================
+
+The sign-off command's ``frozen`` check counts 33 cells added and 8 removed, because the eight renamed spare flops
+appear under their new names. They stand under ``except`` in ``signoff/elmvale_csi_eco2.toml`` with that reason,
+and the goal on cells added and moved (``eco_cells``, at most 200) reads 33. The project's own comparison counts 25
+added cells and 17 spares used, and finds the outline, pins and the 528 clock-tree cells of A0 unchanged, with 8219
+sinks before and after.
+
+Loop slack
+----------
+
+.. code-block:: text
+
+   B1:    loop slack 204.1 ps to u_rate_search.best_rate[2]$_DFFE_PP_/D
+          patch slack 204.1 ps through eco1_best_valid_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
+          patch slack 298.9 ps through eco2_dirty_seen_n to u_ingress.copy_cqi[1]$_DFFE_PP_/D
+          patch slack 204.1 ps through eco2_rate_err_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
+
+The worst running-best path now starts at the active bitmap (``u_ingress.cfg_restrict[0]``), goes through the
+restriction lookup, the patched ``e_over`` bit and ECO 1's tie term into the A0 select, and has 204 ps of slack (A0:
+259 ps, ECO 1: 246 ps).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 97 (control): .../eco2/src/rtl/log_accumulator.sv:61: ... add_last stuck at 1
+           note: survivor 103 (control): .../eco2/src/rtl/log_accumulator.sv:45: ... check_wb stuck at 1
+   figures: ... synth_cells=41553 ... power_mw=88.296 setup_slack_ns=0.13431 hold_slack_ns=0.004508 ... eco_cells=33
+   SIGNOFF PASS elmvale_csi_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is A0's path (134.3 ps). Hold at FF fell from 8.4 to 4.5 ps, on the new scan link into
+``u_ingress.shadow_restrict[0]``, which the shift mode and the functional mode both time. The bench ran eleven runs,
+with ``ties`` and ``restrict``. The two mutant survivors are A0's; no mutant of the new logic survived.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS scan shift: 8 chains of 1025 to 1026 flops, 64-bit pattern back after the chain length
+   PASS reset (rtl): sinr_ready, res_valid and res_data known from edge 3 (a + 1 = 3) to edge 106, ...
+   PASS reset (netlist): the same, on the ECO layout netlist
+   PASS Vt mix: 219 SLVT of 45885 cells (0.48%, limit 28%)
+   PASS clock tree: insertion 217.1 ps (limit 350) over 8219 sinks, skew 7.6 ps (limit 30) over 114 port registers
+   pass scan chains: 8 chains of 1025 to 1026 flops, 8203 of 8203 flops chained, 2 synchronizer flops outside
+   PASS levels A0 to eco2
+
+ECO 2 without ECO 1
+-------------------
+
+ECO 2 must not rest on ECO 1's cells or nets, so its stage also ran once on A0 alone (``make eco2-alone-equiv``, on
+commit 2b0b9c7, before the scan-link buffers). The sign-off command's equivalence check proved it against A0's RTL with
+only ECO 2's RTL patch, and its frozen check passed against A0:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  frozen       6 of 6 items passed, 121 s
+   SIGNOFF PARTIAL elmvale_csi_eco2_alone (not signed off): 2 passed
+   figures: cells_added=22 cells_removed=8 cells_moved=0 nets_rerouted=72
+
+This level is not signed off.
+
+What failed on the way
+----------------------
+
+- The first whole run failed ``electrical``: five pins over the 320 ps slew limit at SS (worst 347 ps), where a spare
+  flop's QN drove both its patch gates and a scan link to a chain flop across the die. The stage now drives each new
+  scan link through a buffer halfway, and the run above passed.
+- Before that, the new flops had joined the chain of their nearest flop, which put four of them in each of two chains
+  (1,024 to 1,029 flops), and the floorplan and scan check failed on the balance. They now join the shortest chains.
+- The frozen check counted the renamed spare flops as sinks removed and added. They are listed under ``except``.
+- The project's own equivalence job (``make equiv``) on the ECO 2 alone netlist ended INCONCLUSIVE after 19 minutes
+  ("no relation between the registers was found"), because its synthesis hints come from the resynthesized netlist
+  and not from the A0 netlist that the ECO edited. The sign-off command's check proved the same netlist in 99 s.

@@ -12,40 +12,55 @@ instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lane
 
 ## Status
 
-The A0 revision is routed to GDS and signed off: the whole sign-off run gave `SIGNOFF PASS elmvale_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks passed in the same `make signoff`. The RTL is frozen (see below). The
-two change orders of the B1 stepping are not started.
+Both revisions are routed to GDS and signed off. `make signoff SIGNOFF_EXTRA=--record` gave `SIGNOFF PASS` at every
+level, and the project's own checks passed on every layout:
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps (sign-off: 202 ps mean arrival) | `make clock-tree` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | `make clock-tree` |
-| 0.48% (218 of 45,824) share of cells | 28% | 0.48% (218 of 45,824) | `make vt-mix` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% | `make layout-check` |
-| Outline | 2.5 to 1 | 279.612 x 111.780 um (2.50) | floorplan |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | `make layout-check`, sign-off `routing` |
-| Scan shift through every chain | passes | passes | `make scan-shift` |
-| Control outputs known after reset (four states) | passes | passes | `make reset-known` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | sign-off `drc`, `lvs` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros (41,512 cells from synthesis) | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
+- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 28 passed` on commit 3e461c7.
+- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 29 passed` on commit 3e461c7.
+- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 29 passed` on commit f38f502.
 
-Figures come from `make signoff SIGNOFF_EXTRA=--record` on commit 936981c (later commits change documents, the hand-off rules and a check's failing demonstration, and no design input), recorded in `runs/signoff.csv` and described in `runs/a0-signoff.rst`. Figures that touch the SRAM rest on its typical-only view and are estimates.
+B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to the lower precoder (ECO 1),
+and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on the routed database
+(`eco/`), which add 36 and 25 cells, move none, and leave the clock tree, outline and pins as they were
+(`runs/eco1.rst`, `runs/eco2.rst`).
+
+| Target | Limit | A0 | B1 | Source |
+|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +4.5 ps (FF), +14 ps (TT), +26 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | `make clock-tree` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | `make clock-tree` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,885) | `make vt-mix` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% | same floorplan | `make layout-check` |
+| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | sign-off `goals`, `make compare-levels` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks` |
+| Scan shift through every chain | passes | passes | passes | `make scan-shift`, `make eco2-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | `make reset-known`, `make eco2-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 25 added, none moved | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | sign-off `frozen`, `make compare-levels` |
+| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,885 cells, 4,019 taps and end caps, 10 macros | layout |
+| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | sign-off `power` |
+
+A0 figures come from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7 (the same as on commit 936981c, whose
+run `runs/a0-signoff.rst` describes). The B1 figures come from the B1 level's whole sign-off run with `--record` on
+commit f38f502, which rebuilt ECO 2 after a slew fault of that first run (`runs/eco2.rst`); the A0 and ECO 1 layouts
+of that commit are byte for byte those of commit 3e461c7. All are recorded in `runs/signoff.csv`. Figures that touch
+the SRAM rest on its typical-only view and are estimates.
 
 ### Open
 
-- ECO 1 and ECO 2 (B1 stepping) are not started.
-- Two control mutants survive the bench (a compare register's enable stuck at 1 in a slice): the register is read
-  only in the cycle after a real compare, so no stimulus at the ports can show them. They are listed in
-  `doc/design_review.rst`.
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
+- Two control mutants survive the bench at every level (a compare register's enable stuck at 1 in
+  `log_accumulator`). The register is read only in the cycle after a real compare; `doc/design_review.rst` gives the
+  reasoning.
+- B1 has 4.5 ps of hold margin at FF, on a new scan link of ECO 2, against A0's 8.4 ps at a west input.
 
 ### RTL freeze
 
@@ -58,11 +73,14 @@ a report, a review or a failing test.
 The test command is `make ci` (what `.ci/run` calls). It runs the reference model's self-test, the sign-off command's
 bench, mutant and coverage checks, synthesis, placement with the grid, macro and constraint checks, the floorplan,
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
-placed design. It takes about 20 minutes.
+placed design. For the two ECO levels it builds each level's patched sources, runs the bench, mutants and coverage on
+the changed RTL, and the early run on the resynthesized netlist. It takes about 25 minutes.
 
-`make signoff` rebuilds everything from the checkout to the GDS, runs the whole sign-off and the project's own checks.
-`make handoff` writes the hand-off views (GDS, abstract LEF, Liberty models by mode and corner, netlist, SPEF,
-SDC and the pin order) into `build/handoff/`, as `doc/integration.rst` describes. `make help` lists the other targets.
+`make signoff` rebuilds A0 from the checkout to the GDS, runs the ECO stages on the routed databases, and then runs
+the whole sign-off and the project's own checks at each level in turn, and the comparison of the levels. `make
+handoff` writes the hand-off views of A0 and B1 (GDS, abstract LEF, Liberty models by mode and corner, netlist, SPEF,
+SDC, pin order, scan chains and timing reports) into `build/handoff/a0/` and `build/handoff/b1/`, as
+`doc/integration.rst` describes. `make help` lists the other targets.
 
 The project needs:
 
@@ -78,10 +96,11 @@ The project needs:
 | `rtl/` | SystemVerilog, one module per file; `exp_table_pkg.sv` is generated by `model/exp_table.py` |
 | `model/` | bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the self-checking testbench, the vector generator and its cases, scan and reset benches |
+| `eco/` | the ECOs of the B1 stepping: source patches, patch logic, ECO stage scripts and their build rules |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan generator, pin order, grid, scan, clock-tree, route and finish scripts and settings |
 | `scripts/` | the project's own checks and build helpers |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of the three levels and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
