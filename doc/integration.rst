@@ -10,12 +10,14 @@ specification.
 
 Figures below name the run that made them:
 
-- A0 sign-off: ``make signoff`` on commit 936981c, run record A0 sign-off. The later whole run of A0 that the views
-  were built from (22 December 2026) gave the same figures.
-- B1 partial sign-off: the sign-off command's parasitics, slack and clocks checks alone on the B1 layout, which
-  ``make handoff-views`` runs into ``build/handoff-work/b1/signoff`` while no whole B1 sign-off run exists
-  (22 December 2026). Its extraction is the sign-off command's own, but it is not a sign-off of B1.
-- Hand-off check: ``make handoff-check`` on 22 December 2026, on the views of that day.
+- A0 sign-off: ``make signoff SIGNOFF_EXTRA=--record`` on commit 3e461c7, which gave
+  ``SIGNOFF PASS elmvale_csi: 28 passed``. The A0 views are built from its output (``build/signoff/elmvale_csi``).
+- B1 sign-off: ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record`` on commit f38f502, which gave
+  ``SIGNOFF PASS elmvale_csi_eco2: 29 passed`` on the B1 layout whose DEF has the SHA-256 sum 30672ac31540... The
+  B1 views are built from its output (``build/signoff/elmvale_csi_eco2``).
+- B1 level checks: ``make eco2-checks`` on the same B1 layout.
+- Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-check-b1``) ran on commit
+  f6ce714, on the B1 views rebuilt from the B1 sign-off run by ``make handoff-views``.
 
 Views
 -----
@@ -42,10 +44,10 @@ File                                Contents and source
 
 Note the following about these files:
 
-- The views of a level follow the sign-off run of that level (``build/signoff/elmvale_csi`` and
-  ``build/signoff/elmvale_csi_eco2``). Until a whole run exists, the partial run above stands in, and the views are
-  rebuilt from the whole run once it is there. The build refuses a run whose DEF checksum differs from the layout's,
-  so the parasitics always belong to the database that the other views come from.
+- The views of a level are built from the whole sign-off run of that level (``build/signoff/elmvale_csi`` and
+  ``build/signoff/elmvale_csi_eco2``), and ``sources.txt`` names that run and its verdict. The build refuses a run
+  whose DEF checksum differs from the layout's, so the parasitics always belong to the database that the other views
+  come from.
 - The kit has one set of extraction rules, so sign-off extracts the layout once and the three SPEF files are equal.
   They are byte copies of sign-off's files, so the views carry no difference in parasitics from what sign-off timed.
 - The GDS holds ``fakeram_256x64`` as an empty cell, because the kit ships no layout for the SRAM. The chip's GDS merge
@@ -177,8 +179,8 @@ Level  Port paths against sign-off     Model against the layout netlist, worst p
 A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_data[17]``
                                        hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
-B1     2,494, within 1.21 ps of the    at most 6.05 ps more optimistic (``sinr_data[17]``
-       B1 partial sign-off             hold), at most 16.7 ps more pessimistic
+B1     2,494, within 1.24 ps           at most 6.13 ps more optimistic (``sinr_data[17]``
+                                       hold), at most 16.8 ps more pessimistic
                                        (``scan_out[5]`` hold)
 =====  ==============================  ====================================================
 
@@ -194,9 +196,11 @@ West-input hold
 ---------------
 
 The west inputs go straight to input registers, and their hold margin at the fast corner rests on the specification's
-driver. A0 sign-off gives 8.4 ps on ``sinr_data[60]``. The hand-off check times every west input three ways: with the
-specification's driver on the layout netlist and SPEF, with a sharp edge at the pin (no driver), and on the timing model
-with the driver. ``build/handoff-work/LEVEL/west_hold.txt`` lists every input at every corner. The fast corner binds:
+driver. A0 sign-off and B1 sign-off both give 8.4 ps on ``sinr_data[60]``. B1's worst hold slack is 4.5 ps at the
+fast corner, inside the block on the new scan link of ECO 2 into ``u_ingress.shadow_restrict[0]``, and no port lies on
+that path. The hand-off check times every west input three ways: with the specification's driver on the layout netlist
+and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
+``build/handoff-work/LEVEL/west_hold.txt`` lists every input at every corner. The fast corner binds. On the A0 views:
 
 =================  ============  ===========  ============  ==========================
 Input              With driver   Sharp edge   Model         Least delay before the pin
@@ -211,13 +215,28 @@ other 58 data,     10.7 or more  1.5 or more  11.3 or more  none
 ``sinr_valid``
 =================  ============  ===========  ============  ==========================
 
+On the B1 views, rebuilt from the B1 sign-off run, the same five inputs bind:
+
+=================  =============  ============  =============  ==========================
+Input              With driver    Sharp edge    Model          Least delay before the pin
+                   (ps)           (ps)          (ps)           (ps)
+=================  =============  ============  =============  ==========================
+``sinr_data[60]``  9.00           -2.64         11.72          2.64
+``sinr_data[17]``  12.76          -1.99         18.15          1.99
+``sinr_data[47]``  11.78          -1.01         13.41          1.01
+``sinr_data[30]``  11.62          -0.30         14.34          0.30
+``sinr_data[14]``  14.87          -0.05         17.26          0.05
+other 58 data,     10.68 or more  1.35 or more  11.27 or more  none
+``sinr_valid``
+=================  =============  ============  =============  ==========================
+
 The least delay is the time from the reference register's early clock arrival to the earliest change of the input at
-the pin, with a sharp edge, that still meets hold at every corner. The chip must therefore change no west input
-earlier than 2.7 ps after that arrival (111.5 ps after the clock edge at ``clk`` at the fast corner), or drive the
-input through at least the specification's buffer and its own wire. With the specification's driver and loads, the
-block meets hold on its own hand-off views at every west input, with 9.0 ps at least on the layout netlist and
-11.3 ps on the models. Note that the model reads west-input hold up to 6 ps better than the layout netlist, so a chip
-that closes these inputs on the models must keep that much margin, or time the block flat.
+the pin, with a sharp edge, that still meets hold at every corner. In either revision the chip must therefore change
+no west input earlier than 2.7 ps after that arrival (111.5 ps after the clock edge at ``clk`` at the fast corner), or
+drive the input through at least the specification's buffer and its own wire. With the specification's driver and
+loads, both revisions meet hold on their own hand-off views at every west input, with at least 9.00 ps on the layout
+netlist and 11.27 ps on the models. Note that the model reads west-input hold up to 6.1 ps better than the layout
+netlist, so a chip that closes these inputs on the models must keep that much margin, or time the block flat.
 
 Reset
 -----
@@ -246,8 +265,8 @@ A0         8,195                         1,025 on chains 2, 5 and 7, 1,024 on th
 B1         8,203                         1,026 on chains 0, 6 and 7, 1,025 on the others
 =========  ============================  ==============================================
 
-B1's eight rank-restriction flops joined the existing chains. ``scan_chains.txt`` of each level lists the flops in
-shift order.
+B1's eight rank-restriction flops joined the existing chains, and ``make eco2-checks`` finds all 8,203 B1 flops
+chained. ``scan_chains.txt`` of each level lists the flops in shift order.
 
 =============  ===========  =============  ===========================================
 Operation      ``scan_en``  ``scan_mode``  Notes
@@ -283,18 +302,28 @@ behaviour at the ports differs in two ways (Interface document, as patched for B
 - Ties on rate go to the lower rank, then to the lower precoder index, where A0 keeps the earlier hypothesis. Only
   the report header and subband words can differ from A0's. Result words are unchanged.
 
-The B1 figures below are from the B1 layout of 22 December 2026 whose DEF has the SHA-256 sum 3656e2e342c4... The
-B1 views give the same clock as A0's. The B1 partial sign-off measures a mean arrival of 202.3, 149.7 and 120.5 ps and
-port-register offsets of 6.8, 7.5 and 7.6 ps at the slow, typical and fast corners, and the model tree arcs and the
-reference register's arrivals of the B1 views lie within 0.2 ps of the A0 figures in the clock table. The same run
-gives a worst setup slack of 134.3 ps at the slow corner and a worst hold slack of 4.8 ps at the fast corner, inside
-the block. At the west inputs the B1 views give 8.98 ps of hold with the specification's driver, -2.67 ps with a
-sharp edge and 11.27 ps on the model, at the fast corner. The least delay before the pin is 2.7 ps for
-``sinr_data[60]``, 2.0 ps for ``sinr_data[17]``, 1.0 ps for ``sinr_data[47]``, 0.3 ps for ``sinr_data[30]`` and
-0.1 ps for ``sinr_data[14]``, and none for the other west inputs, so the rule of West-input hold holds for both
-revisions.
+The B1 sign-off run passed at the same limits as A0, with these figures:
 
-The following B1 figures wait for a whole B1 sign-off run (``build/signoff/elmvale_csi_eco2``), and the A0 figures
-stand in for them until then: the IR drop and power, the project's clock-tree check, and the sign-off verdict itself.
-The B1 timing and clock figures above come from the partial run and are to be read again from the whole run, from
-which ``make handoff-views`` then rebuilds the B1 views.
+===========================  ====================================================  ======================
+Figure                       B1                                                    Run
+===========================  ====================================================  ======================
+Worst setup slack            134.3 ps at the slow corner, on the path of A0's      B1 sign-off
+                             worst
+Mean clock arrival           202.2, 149.7 and 120.5 ps at the slow, typical and    B1 sign-off
+                             fast corners
+Port-register offset         6.8, 7.5 and 7.6 ps at most from the mean, over       B1 sign-off
+                             129 port registers
+Model tree arcs              169.0 to 216.5, 127.6 to 162.4 and 103.5 to           B1 views
+                             132.8 ps
+Reference register           early 186.5, 138.5 and 111.5 ps, late 218.5,          B1 views
+                             161.3 and 129.3 ps
+Clock tree at slow corner    insertion 217.1 ps, skew 7.6 ps between the 114       ``make eco2-checks``
+                             west and east port registers
+Static IR drop               0.99% (6.9 mV) on ``VDD``, 1.04% (7.3 mV) on          B1 sign-off
+                             ``VSS``
+Power on the workload        88.3 mW, 64.8 mW of it in the macros (estimate)       B1 sign-off
+===========================  ====================================================  ======================
+
+The reference register is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in both revisions. Every clock figure of B1 lies
+within 0.1 ps of A0's, and the IR drop and power equal A0's to the digits given, so the Clock, Power and SRAM views
+sections hold for B1 as well. B1's hold is covered in West-input hold.
