@@ -12,12 +12,13 @@ instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lane
 
 ## Status
 
-Both revisions are routed to GDS and signed off. `make signoff SIGNOFF_EXTRA=--record` gave `SIGNOFF PASS` at every
-level, and the project's own checks passed on every layout:
+Release 1.0: both revisions are routed to GDS and signed off, and nothing stands open in `signoff/pending`.
+`make signoff SIGNOFF_EXTRA=--release` on a clean checkout of commit f6ce714 gave, with the project's own checks
+passing on every layout (`runs/release-1.0.rst`):
 
-- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 28 passed` on commit 3e461c7.
-- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 29 passed` on commit 3e461c7.
-- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 29 passed` on commit f38f502.
+- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
+- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
+- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
 
 B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to the lower precoder (ECO 1),
 and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on the routed database
@@ -47,11 +48,10 @@ and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are 
 | Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,885 cells, 4,019 taps and end caps, 10 macros | layout |
 | Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | sign-off `power` |
 
-A0 figures come from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7 (the same as on commit 936981c, whose
-run `runs/a0-signoff.rst` describes). The B1 figures come from the B1 level's whole sign-off run with `--record` on
-commit f38f502, which rebuilt ECO 2 after a slew fault of that first run (`runs/eco2.rst`); the A0 and ECO 1 layouts
-of that commit are byte for byte those of commit 3e461c7. All are recorded in `runs/signoff.csv`. Figures that touch
-the SRAM rest on its typical-only view and are estimates.
+The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, and B1's
+from the B1 level's whole run with `--record` on commit f38f502 (`runs/eco2.rst`). They are in `runs/signoff.csv`.
+The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
+within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 ### Open
 
