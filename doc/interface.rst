@@ -4,6 +4,7 @@ Interface
 Elmvale-CSI takes one channel-state report at a time on a 64-bit valid/ready stream at its west edge and gives one result word for each hypothesis, then three report words, on a 48-bit valid-only stream at its east edge.
 Everything here is seen at the ports, and the testbench and the reference model are written from it.
 All numbers are for ``LANE_GROUPS`` = 3, the built size, unless a formula in ``LANE_GROUPS`` is given.
+The A0 revision and the B1 stepping differ in two rules, the tie rule of the running best and configuration code 4. The text in the repository's ``doc`` folder describes A0, and B1's text is made from it by the patches of ``eco/eco1`` and ``eco/eco2`` (``make eco2-sources`` writes it to ``build/eco2/src/doc/interface.rst``). The integration notes, section A0 and B1, list the differences.
 
 Ports
 -----
