@@ -58,8 +58,9 @@ within 2% of these. Figures that touch the SRAM rest on its typical-only view an
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
 - Two control mutants survive the bench at every level (a compare register's enable stuck at 1 in
-  `log_accumulator`). The register is read only in the cycle after a real compare; `doc/design_review.rst` gives the
-  reasoning.
+  `log_accumulator`, survivors 96 and 102 at A0). The register is read only in the cycle after a real compare, so
+  no stimulus at the ports is expected to show them. That rests on reasoning: neither a port-level test that kills
+  them nor an equivalence proof of the mutated RTL against the RTL has been completed.
 - B1 has 4.5 ps of hold margin at FF, on a new scan link of ECO 2, against A0's 8.4 ps at a west input.
 
 ### RTL freeze
