@@ -213,3 +213,67 @@ the documents. None of them changed the RTL.
      - The bound is stated for reports without configuration words inside, and each one inside adds a cycle.
        Interface, section Timing, and Specification, section Throughput.
      - the bench's report-time check, which applies to full reports with no configuration word or idle cycle inside
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check leaves two mutants of its draw alive on the A0 bench. Both hold the output of a
+compare-control register of one slice's accumulator at 1. A slice's pass bits (``wb_pass``, ``sb_pass``) are sampled
+by the rate search and the subband pass only in the cycle after the compare of a hypothesis's or subband's last slot,
+which ``hyp_valid`` and ``subband_valid`` mark. Both mutants change the pass bits only in other cycles, and they open
+the slice's lane clock gate more often, which loads only slots that carry no valid bit. No port-level stimulus can
+therefore show them, so we set out to settle them by proof instead of a new bench case. Mutant 96 is proved.
+Mutant 102 is not yet, because one step of its proof did not finish.
+
+``make mutant-proof`` compares the block as written with a copy in which the mutant's register output is held, and
+proves that no output port and no SRAM macro pin ever differs. The equivalence checker was tried first. It pairs
+registers and gave no answer on this comparison (see ``tools/README.rst``), so the proof uses the open tools:
+
+- Yosys reads the RTL (assertions left out), turns every clock gate into an enable of the registers behind it and
+  cuts the macros at their pins. Both copies take the same read data, and every macro input pin is compared like an
+  output.
+- Every register starts at zero, which the reset synchronizer takes as reset. Every input, ``scan_en`` and
+  ``scan_mode`` among them, is free in every cycle.
+- A bounded search for a differing output runs first. Then the mutated copy reads the written copy's registers,
+  except the lane pipeline registers of the mutated slice and the rate search's stages that are loaded in every cycle,
+  and a k-step induction proves that no register pair, output or macro pin ever parts. A register left out of the
+  pairing is assumed nothing about, so that choice can make the proof fail but never pass wrongly.
+
+``make mutant-proof-fails`` runs the same proof on a control mutant that the bench catches, and passes only when the
+proof finds the difference at an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M96
+     - Mutant 96: ``add_last`` of the CQI 11 accumulator held at 1. ``check_wb`` and ``check_sb`` then follow every
+       load, so ``wb_pass`` and ``sb_pass`` take the sign of a partial sum after each slot that is not the last of
+       its hypothesis or subband, and the lane clock gate stays open one cycle longer after a burst. No bench run
+       fails.
+     - none
+     - None needed. The compare of the last slot overwrites the partial value in the cycle before it is sampled.
+     - ``make mutant-proof``, run survivor_96 on 22 December 2026 (RTL of commit cdaee3f, unchanged since): no
+       output or macro pin differs in 16 cycles, 7,723 register bits paired and 296 left free, induction closed
+       within 12 cycles, 680 s
+   * - M102
+     - Mutant 102: ``check_wb`` of the CQI 9 accumulator held at 1. ``wb_pass`` then takes the sign of the wideband
+       sum in every cycle, and the slice's lane clock gate never closes. No bench run fails.
+     - not known
+     - None expected. The wideband sum changes only on a load, so in the cycle after the last slot's compare it
+       holds the value that the written design compares.
+     - Open. ``make mutant-proof``, run survivor_102 on 22 December 2026: no output or macro pin differs in 16
+       cycles, but the base case of the paired model stayed undecided past cycle 8 and was stopped after 35
+       minutes, so the run fails. The inductive step alone closed within 11 cycles on a model built the same way
+       in a separate run (782 s).
+   * - ctl
+     - Control for the proof: ``add_last`` of the CQI 15 accumulator held at 0, so that slice's pass bits never
+       change. Every bench run fails.
+     - none
+     - Not a fault of the design. It shows that the proof finds a difference at an output.
+     - ``make mutant-proof-fails``, the same day: an output or macro pin differs in cycle 14, found in 145 s, so the target passes

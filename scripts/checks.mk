@@ -139,3 +139,30 @@ clock-tree-fails: clock-latency
 	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/damaged.txt \
 		--max-insertion-ps $(INSERTION_LIMIT_PS) --max-skew-ps $(SKEW_LIMIT_PS) | tee $(CLOCK_DIR)/damaged.log; \
 		test $${PIPESTATUS[0]} -ne 0 && grep -q 'unparsed line' $(CLOCK_DIR)/damaged.log
+
+# SURVIVING MUTANTS
+# The bench leaves two mutants of the sign-off draw alive. Each has to be proved to change no output: the block is
+# compared with a copy in which the register's output is held, and only the named slice's lane pipeline
+# and the rate search's unchecked stages may differ between the two.
+MUTANT_DIR ?= $(CHECKS_DIR)/mutants
+mutant_free = 'g_slice\[$(1)\]\.u_slice\.(?!local_valid$$|slot_valid$$|u_accumulator\.(load_wb|load_sb|wb_sum|wb_carry|sb_sum|sb_carry)$$|beta$$|threshold$$|threshold_nsb$$).*' \
+	'u_rate_search\.(encode_select|rate_value|rate_cqi|result_rate|result_cqi)'
+
+# Words: run name, register, held value, slice.
+define prove_mutant
+	python3 scripts/prove_mutant.py --work $(MUTANT_DIR)/$(1) --register '$(2)' --stuck $(3) \
+		$(foreach pattern,$(call mutant_free,$(4)),--free $(pattern))
+endef
+
+.PHONY: mutant-proof mutant-proof-fails
+
+mutant-proof:
+	$(call prove_mutant,survivor_96,g_slice[11].u_slice.u_accumulator.add_last,1,11)
+	$(call prove_mutant,survivor_102,g_slice[9].u_slice.u_accumulator.check_wb,1,9)
+
+# add_last held at 0 in the CQI 15 slice stops that slice's wideband compare, which the bench catches.
+mutant-proof-fails:
+	mkdir -p $(MUTANT_DIR)
+	$(call prove_mutant,control,g_slice[15].u_slice.u_accumulator.add_last,0,15) > $(MUTANT_DIR)/control.log; \
+		status=$$?; cat $(MUTANT_DIR)/control.log; \
+		test $$status -ne 0 && grep -q '^FAIL mutant proof: .* differs in cycle' $(MUTANT_DIR)/control.log
