@@ -14,7 +14,8 @@ level_patches = $($(shell echo $(1) | tr a-z A-Z)_PATCHES)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/design.json'))['files']))")
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
-	eco1-layout eco2-layout eco2-alone-layout eco1-checks eco2-checks
+	eco1-layout eco2-layout eco2-alone-layout eco1-checks eco2-checks \
+	eco1-mutant-proof eco2-mutant-proof
 
 # SOURCES
 # The patched generator writes every case again with the level's expected outputs.
@@ -105,6 +106,16 @@ $(1)-checks:
 endef
 
 $(foreach level,eco1 eco2,$(eval $(call eco_checks_rule,$(level))))
+
+# SURVIVING MUTANTS OF A LEVEL
+# A0's two survivors survive on each level's bench too, so the proof runs again on the patched RTL.
+define eco_mutant_rule
+$(1)-mutant-proof: $(BUILD)/$(1)/design.json
+	$(MAKE) --no-print-directory mutant-proof MUTANT_DESIGN=$(BUILD)/$(1)/design.json \
+		MUTANT_DIR=$(BUILD)/$(1)/checks/mutants
+endef
+
+$(foreach level,eco1 eco2,$(eval $(call eco_mutant_rule,$(level))))
 
 # SLACK OF THE RUNNING-BEST LOOP
 # At the slow corner on a level's routed DEF with its sign-off run's parasitics (A0 unless LOOP_LEVEL

@@ -148,17 +148,23 @@ MUTANT_DIR ?= $(CHECKS_DIR)/mutants
 mutant_free = 'g_slice\[$(1)\]\.u_slice\.(?!local_valid$$|slot_valid$$|u_accumulator\.(load_wb|load_sb|wb_sum|wb_carry|sb_sum|sb_carry)$$|beta$$|threshold$$|threshold_nsb$$).*' \
 	'u_rate_search\.(encode_select|rate_value|rate_cqi|result_rate|result_cqi)'
 
-# Words: run name, register, held value, slice.
+# Words: run name, register, held value, slice. MUTANT_DESIGN names a level's patched sources.
+MUTANT_DESIGN ?= design.json
+
 define prove_mutant
-	python3 scripts/prove_mutant.py --work $(MUTANT_DIR)/$(1) --register '$(2)' --stuck $(3) \
+	python3 scripts/prove_mutant.py --work $(MUTANT_DIR)/$(1) --design $(MUTANT_DESIGN) --register '$(2)' --stuck $(3) \
 		$(foreach pattern,$(call mutant_free,$(4)),--free $(pattern))
 endef
 
-.PHONY: mutant-proof mutant-proof-fails
+.PHONY: mutant-proof mutant-proof-add-last mutant-proof-check-wb mutant-proof-fails
 
-mutant-proof:
-	$(call prove_mutant,survivor_96,g_slice[11].u_slice.u_accumulator.add_last,1,11)
-	$(call prove_mutant,survivor_102,g_slice[9].u_slice.u_accumulator.check_wb,1,9)
+mutant-proof: mutant-proof-add-last mutant-proof-check-wb
+
+mutant-proof-add-last:
+	$(call prove_mutant,add_last_11,g_slice[11].u_slice.u_accumulator.add_last,1,11)
+
+mutant-proof-check-wb:
+	$(call prove_mutant,check_wb_9,g_slice[9].u_slice.u_accumulator.check_wb,1,9)
 
 # add_last held at 0 in the CQI 15 slice stops that slice's wideband compare, which the bench catches.
 mutant-proof-fails:
