@@ -31,6 +31,7 @@ help:
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
 	@echo "make signoff     A0, ECO 1 and ECO 2 from a clean checkout to GDS, the sign-off command and own checks"
 	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
+	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
 
 # TEST VECTORS
 cases:

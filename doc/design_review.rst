@@ -222,8 +222,8 @@ compare-control register of one slice's accumulator at 1. A slice's pass bits (`
 by the rate search and the subband pass only in the cycle after the compare of a hypothesis's or subband's last slot,
 which ``hyp_valid`` and ``subband_valid`` mark. Both mutants change the pass bits only in other cycles, and they open
 the slice's lane clock gate more often, which loads only slots that carry no valid bit. No port-level stimulus can
-therefore show them, so we set out to settle them by proof instead of a new bench case. Mutant 96 is proved.
-Mutant 102 is not yet, because one step of its proof did not finish.
+therefore show them, so we settled them by proof instead of a new bench case. Both are proved at A0, and again on
+the patched RTL of ECO 1 and of B1, where the same two mutants survive (numbered 97 and 103 on the B1 bench).
 
 ``make mutant-proof`` compares the block as written with a copy in which the mutant's register output is held, and
 proves that no output port and no SRAM macro pin ever differs. The equivalence checker was tried first. It pairs
@@ -238,9 +238,15 @@ registers and gave no answer on this comparison (see ``tools/README.rst``), so t
   except the lane pipeline registers of the mutated slice and the rate search's stages that are loaded in every cycle,
   and a k-step induction proves that no register pair, output or macro pin ever parts. A register left out of the
   pairing is assumed nothing about, so that choice can make the proof fail but never pass wrongly.
+- The base case of the induction runs on CaDiCaL. With the default solver it stalled at cycle 9 on mutant 102.
 
 ``make mutant-proof-fails`` runs the same proof on a control mutant that the bench catches, and passes only when the
 proof finds the difference at an output.
+
+``make eco1-mutant-proof`` and ``make eco2-mutant-proof`` run both proofs on a level's patched sources. The figures
+below come from one run of ``make -j7 mutant-proof eco1-mutant-proof eco2-mutant-proof mutant-proof-fails`` with the
+scripts of commit 4bacd6f on 22 December 2026, on the A0 RTL of commit cdaee3f (unchanged since). The seven proofs
+ran side by side, one solver each.
 
 .. list-table::
    :header-rows: 1
@@ -258,22 +264,22 @@ proof finds the difference at an output.
        fails.
      - none
      - None needed. The compare of the last slot overwrites the partial value in the cycle before it is sampled.
-     - ``make mutant-proof``, run survivor_96 on 22 December 2026 (RTL of commit cdaee3f, unchanged since): no
-       output or macro pin differs in 16 cycles, 7,723 register bits paired and 296 left free, induction closed
-       within 12 cycles, 680 s
+     - ``make mutant-proof``: no output or macro pin differs in 16 cycles, 7,723 register bits paired and 296 left free, base case
+       and induction closed within 12 cycles, 660 s. The same on ECO 1's RTL (1,119 s) and on B1's (7,731 paired,
+       774 s)
    * - M102
      - Mutant 102: ``check_wb`` of the CQI 9 accumulator held at 1. ``wb_pass`` then takes the sign of the wideband
        sum in every cycle, and the slice's lane clock gate never closes. No bench run fails.
-     - not known
-     - None expected. The wideband sum changes only on a load, so in the cycle after the last slot's compare it
+     - none
+     - None needed. The wideband sum changes only on a load, so in the cycle after the last slot's compare it
        holds the value that the written design compares.
-     - Open. ``make mutant-proof``, run survivor_102 on 22 December 2026: no output or macro pin differs in 16
-       cycles, but the base case of the paired model stayed undecided past cycle 8 and was stopped after 35
-       minutes, so the run fails. The inductive step alone closed within 11 cycles on a model built the same way
-       in a separate run (782 s).
+     - ``make mutant-proof``: no output or macro pin differs in 16 cycles, 7,723 register bits
+       paired and 299 left free, base case closed in 180 s and induction within 12 cycles, 1,158 s. The same on
+       ECO 1's RTL (1,022 s) and on B1's (7,731 paired, 1,046 s)
    * - ctl
      - Control for the proof: ``add_last`` of the CQI 15 accumulator held at 0, so that slice's pass bits never
        change. Every bench run fails.
      - none
      - Not a fault of the design. It shows that the proof finds a difference at an output.
-     - ``make mutant-proof-fails``, the same day: an output or macro pin differs in cycle 14, found in 145 s, so the target passes
+     - ``make mutant-proof-fails``: an output or macro pin differs in cycle 14, found in 171 s, so
+       the target passes

@@ -59,8 +59,9 @@ Sign-off
    SIGNOFF PASS elmvale_csi_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup at SS is A0's 134.3 ps (the same path), and hold at FF 8.37 ps against A0's 8.38 ps. The bench ran ten runs
-with the ties case, whose expected outputs come from the patched model. The two mutant survivors are A0's; no mutant
-of the changed compare survived.
+with the ties case, whose expected outputs come from the patched model. The two mutant survivors are A0's, and both
+are proved to change no output on this level's RTL (``make eco1-mutant-proof``, ``doc/design_review.rst``, section
+Surviving mutants); no mutant of the changed compare survived.
 
 Own checks
 ----------

@@ -67,7 +67,9 @@ Sign-off
 
 Setup at SS is A0's path (134.3 ps). Hold at FF fell from 8.4 to 4.5 ps, on the new scan link into
 ``u_ingress.shadow_restrict[0]``, which the shift mode and the functional mode both time. The bench ran eleven runs,
-with ``ties`` and ``restrict``. The two mutant survivors are A0's; no mutant of the new logic survived.
+with ``ties`` and ``restrict``. The two mutant survivors are A0's, and both are proved to change no output on this
+level's RTL (``make eco2-mutant-proof``, ``doc/design_review.rst``, section Surviving mutants); no mutant of the new
+logic survived.
 
 Own checks
 ----------

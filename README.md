@@ -53,16 +53,17 @@ from the B1 level's whole run with `--record` on commit f38f502 (`runs/eco2.rst`
 The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
 within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
+Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
+survivors 96 and 102 at A0). Both are proved to change no output or macro pin of the block, on the A0 RTL and on the
+patched RTL of ECO 1 and B1 (`make mutant-proof`, `make eco1-mutant-proof`, `make eco2-mutant-proof`), and the same
+proof finds the difference of a control mutant that the bench catches (`make mutant-proof-fails`). The runs, with the
+scripts of commit 4bacd6f, are in `doc/design_review.rst`, section Surviving mutants. They are not part of `make
+signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
+
 ### Open
 
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
-- Two control mutants survive the bench at every level (a compare register's control held at 1 in
-  `log_accumulator`, survivors 96 and 102 at A0). At A0, mutant 96 is proved to change no output or macro pin of
-  the block (`make mutant-proof`), and the same proof finds the difference of a control mutant that the bench
-  catches (`make mutant-proof-fails`). For mutant 102 no output differs in the first 16 cycles and the inductive
-  step closes, but the base case of the proof stayed undecided, so `make mutant-proof` fails there. See
-  `doc/design_review.rst`, section Surviving mutants. The proof has not been run on B1's patched RTL.
 - B1 has 4.5 ps of hold margin at FF, on a new scan link of ECO 2, against A0's 8.4 ps at a west input.
 
 ### RTL freeze
@@ -90,7 +91,7 @@ The project needs:
 - the installed `signoff` command, which is the project's sign-off,
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD-flow-scripts
   at `$FLOW_HOME` and its ASAP7 platform,
-- Verilator, OpenROAD (for pictures), Python 3 with pytest.
+- Verilator, OpenROAD (for pictures), Python 3 with pytest, Yosys with its ABC (for the mutant proofs).
 
 ## Repository
 
