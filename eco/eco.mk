@@ -49,6 +49,9 @@ ECO_PROCS = eco/patch.tcl scripts/patch_cells.py
 ECO_SPARE_REACH ?= 40
 ECO_FILL_WINDOW ?= 3
 ECO_SCAN_BUFFER ?= BUFx4_ASAP7_75t_L
+# The hold margin on touched nets is the flow's HOLD_SLACK_MARGIN, in ps.
+ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 
 define eco_stage_rule
 $(BUILD)/$(1)/patch/patch.tcl: $$(call content_stamp,$(1)_patch,eco/$(2)/patch.sv)
@@ -66,6 +69,7 @@ $(BUILD)/$(1)/final.def: $(3)/6_final.odb $(BUILD)/$(1)/patch/patch.tcl $(BUILD)
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/$(2)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_PROCS=$(abspath eco/patch.tcl) ECO_PATCH_CELLS=$(abspath $(BUILD)/$(1)/patch/patch.tcl) \
 		ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_FILL_WINDOW=$(ECO_FILL_WINDOW) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 		ECO_SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/elmvale_csi.v)
 	test -f $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_1_fill.odb
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -400,6 +400,41 @@ proc eco_new_register { name cluster } {
   return $chosen
 }
 
+# HOLD ON TOUCHED NETS
+# A renamed spare flop keeps its own clock leaf, so the scan link that it takes over from a chain flop
+# can meet a later capture clock than before. Every register input on a touched net whose hold slack at
+# the fast corner lies under the margin gets buffers beside it, one at a time, until it clears.
+proc eco_repair_hold { margin_ps buffer_master } {
+  set repaired 0
+  estimate_parasitics -placement
+  foreach net $::eco_touched {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![[$inst getMaster] isSequential] } { continue }
+      if { [[$iterm getMTerm] getName] eq "CLK" } { continue }
+      for { set count 0 } { $count < 3 } { incr count } {
+        set path [lindex [find_timing_paths -path_delay min -to [sta::db_to_sta_pin $iterm]] 0]
+        if { $path eq "" } { break }
+        set slack [get_property $path slack]
+        if { $slack >= $margin_ps } { break }
+        set base [string map {. _ \\ "" [ _ ] "" \$ _} [$inst getName]]_[[$iterm getMTerm] getName]_hold
+        lassign [eco_location $inst] x y
+        set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list [sta::db_to_sta_pin $iterm]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $base -net_name $base]
+        set added [$::eco_block findInst [get_full_name $buffer]]
+        $added setPlacementStatus PLACED
+        lappend ::eco_added $added
+        eco_touch [[$added findITerm A] getNet]
+        eco_touch [[$added findITerm Y] getNet]
+        utl::info ECO 70 "[$added getName] ahead of [$inst getName]/[[$iterm getMTerm] getName], hold slack was [format %.1f $slack] ps"
+        incr repaired
+        estimate_parasitics -placement
+      }
+    }
+  }
+  utl::info ECO 71 "$repaired hold buffers on touched nets"
+}
+
 # PLACEMENT OF ADDED CELLS
 # Fill cells give way around each added cell, and the legalizer moves only the added cells.
 proc eco_legalize { window_um } {

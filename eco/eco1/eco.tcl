@@ -32,7 +32,8 @@ set compare_loads [eco_loads_reaching $best_valid {u_rate_search.best_*}]
 set ports [eco_apply_patch eco1 $inputs $::env(ECO_SPARE_REACH)]
 eco_move_pins $compare_loads [dict get $ports best_valid_seen_n]
 
-# PLACE, ROUTE AND FILL
+# HOLD, PLACE, ROUTE AND FILL
+eco_repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER)
 eco_legalize $::env(ECO_FILL_WINDOW)
 eco_route
 filler_placement $::env(FILL_CELLS)

@@ -45,7 +45,8 @@ for { set bit 0 } { $bit < 4 } { incr bit } {
 eco_move_loads [eco_pin_net [eco_register u_ingress.dirty] QN] [dict get $ports dirty_seen_n] {}
 eco_move_pins $compare_loads [dict get $ports rate_err_seen_n]
 
-# PLACE, ROUTE AND FILL
+# HOLD, PLACE, ROUTE AND FILL
+eco_repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER)
 eco_legalize $::env(ECO_FILL_WINDOW)
 eco_route
 filler_placement $::env(FILL_CELLS)
