@@ -32,17 +32,17 @@ elmvale_csi_eco1,timed_endpoints,34145
 elmvale_csi_eco1,wire_length_um,280850
 elmvale_csi_eco2,bench_report_cycles,2387
 elmvale_csi_eco2,bench_result_latency_cycles,13
-elmvale_csi_eco2,cell_area_um2,6905.76
+elmvale_csi_eco2,cell_area_um2,6905.83
 elmvale_csi_eco2,core_area_um2,29582.9
 elmvale_csi_eco2,die_area_um2,31255
-elmvale_csi_eco2,eco_cells,33
+elmvale_csi_eco2,eco_cells,34
 elmvale_csi_eco2,excepted_endpoints,4
 elmvale_csi_eco2,exceptions,6
-elmvale_csi_eco2,hold_slack_ns,0.004508
+elmvale_csi_eco2,hold_slack_ns,0.008355
 elmvale_csi_eco2,max_delays_ns,0.943
 elmvale_csi_eco2,period_ns,0.943
 elmvale_csi_eco2,power_mw,88.2956
-elmvale_csi_eco2,setup_slack_ns,0.134307
+elmvale_csi_eco2,setup_slack_ns,0.134308
 elmvale_csi_eco2,synth_cells,41553
 elmvale_csi_eco2,timed_endpoints,34177
 elmvale_csi_eco2,wire_length_um,283571
