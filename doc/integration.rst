@@ -12,12 +12,12 @@ Figures below name the run that made them:
 
 - A0 sign-off: ``make signoff SIGNOFF_EXTRA=--record`` on commit 3e461c7, which gave
   ``SIGNOFF PASS elmvale_csi: 28 passed``. The A0 views are built from its output (``build/signoff/elmvale_csi``).
-- B1 sign-off: ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record`` on commit f38f502, which gave
-  ``SIGNOFF PASS elmvale_csi_eco2: 29 passed`` on the B1 layout whose DEF has the SHA-256 sum 30672ac31540... The
+- B1 sign-off: ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record`` on commit 906003e, which gave
+  ``SIGNOFF PASS elmvale_csi_eco2: 29 passed`` on the B1 layout whose DEF has the SHA-256 sum d9b851d71941... The
   B1 views are built from its output (``build/signoff/elmvale_csi_eco2``).
 - B1 level checks: ``make eco2-checks`` on the same B1 layout.
-- Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-check-b1``) ran on commit
-  f6ce714, on the B1 views rebuilt from the B1 sign-off run by ``make handoff-views``.
+- Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-b1 handoff-check-b1``) ran
+  again on commit 503fd34, on views rebuilt from the B1 sign-off run of commit 906003e.
 
 Views
 -----
@@ -179,8 +179,8 @@ Level  Port paths against sign-off     Model against the layout netlist, worst p
 A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_data[17]``
                                        hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
-B1     2,494, within 1.24 ps           at most 6.13 ps more optimistic (``sinr_data[17]``
-                                       hold), at most 16.8 ps more pessimistic
+B1     2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
+                                       hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
 =====  ==============================  ====================================================
 
@@ -196,9 +196,8 @@ West-input hold
 ---------------
 
 The west inputs go straight to input registers, and their hold margin at the fast corner rests on the specification's
-driver. A0 sign-off and B1 sign-off both give 8.4 ps on ``sinr_data[60]``. B1's worst hold slack is 4.5 ps at the
-fast corner, inside the block on the new scan link of ECO 2 into ``u_ingress.shadow_restrict[0]``, and no port lies on
-that path. The hand-off check times every west input three ways: with the specification's driver on the layout netlist
+driver. A0 sign-off and B1 sign-off both give 8.4 ps on ``sinr_data[60]``, which is the worst hold slack of either
+revision. The hand-off check times every west input three ways: with the specification's driver on the layout netlist
 and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
 ``build/handoff-work/LEVEL/west_hold.txt`` lists every input at every corner. The fast corner binds. On the A0 views:
 
@@ -221,12 +220,12 @@ On the B1 views, rebuilt from the B1 sign-off run, the same five inputs bind:
 Input              With driver    Sharp edge    Model          Least delay before the pin
                    (ps)           (ps)          (ps)           (ps)
 =================  =============  ============  =============  ==========================
-``sinr_data[60]``  9.00           -2.64         11.72          2.64
-``sinr_data[17]``  12.76          -1.99         18.15          1.99
-``sinr_data[47]``  11.78          -1.01         13.41          1.01
-``sinr_data[30]``  11.62          -0.30         14.34          0.30
-``sinr_data[14]``  14.87          -0.05         17.26          0.05
-other 58 data,     10.68 or more  1.35 or more  11.27 or more  none
+``sinr_data[60]``  9.02           -2.63         11.73          2.63
+``sinr_data[17]``  12.78          -1.97         18.15          1.97
+``sinr_data[47]``  11.79          -1.00         13.42          1.00
+``sinr_data[30]``  11.64          -0.28         14.34          0.28
+``sinr_data[14]``  14.89          -0.03         17.27          0.03
+other 58 data,     10.69 or more  1.39 or more  11.27 or more  none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 

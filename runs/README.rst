@@ -14,7 +14,8 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 `three-groups-route`_   3         sign-off     +144.5    0      -2.4    0         0     6,926.8     -
 `a0-signoff`_           3         sign-off     +142.2    0      +6.8    0         0     6,916.7     50,028
 `eco1`_                 3         sign-off     +134.3    0      +8.4    -         0     6,903.1     A0 + 36
-`eco2`_                 3         sign-off     +134.3    0      +4.5    -         0     6,905.8     A0 + 61
+`eco2`_ (f38f502)       3         sign-off     +134.3    0      +4.5    -         0     6,905.8     A0 + 61
+`eco2`_ (906003e)       3         sign-off     +134.3    0      +8.4    -         0     6,905.8     A0 + 62
 ======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst

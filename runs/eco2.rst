@@ -3,9 +3,10 @@ ECO 2: rank-restriction bitmap
 
 ECO 2 adds configuration code 4, whose 4-bit bitmap takes restricted ranks out of the search, and gives the B1
 stepping. Its stage (``eco/eco2/eco.tcl``) runs on the routed ECO 1 database. The level ``elmvale_csi_eco2`` was
-signed off on commit f38f502 by ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record``, followed by
+signed off on commit 906003e by ``make signoff-run LEVEL=elmvale_csi_eco2 SIGNOFF_EXTRA=--record``, followed by
 ``make eco2-checks``, ``make compare-levels`` and ``make loop-slack``. The A0 and ECO 1 layouts of that commit are
-those that ``make signoff`` signed off on commit 3e461c7 (the ECO 1 DEF has the same SHA-256 sum).
+those that ``make signoff`` signed off on commit 3e461c7 (the ECO 1 DEF has the same SHA-256 sum). The first B1
+record, on commit f38f502, had 4.5 ps of hold at FF (see Hold on the new scan links).
 
 The patch
 ---------
@@ -14,23 +15,25 @@ The patch
 ``dirty`` bit read as set to the A0 copy control, and makes ``e_over`` read as set for a restricted rank at the loads
 that end at the running best. Synthesis mapped it to 26 gates, of which 9 went to spare gates of the parser clusters.
 The eight flops of the bitmaps are spare flops renamed to the changed RTL's registers, so no clock sink was added.
-Each joined the shortest scan chain just ahead of its nearest flop, through a BUFx4 halfway along the new link.
+Each joined the shortest scan chain just ahead of its nearest flop, through a BUFx4 halfway along the new link. The
+stage then buffers any register input on a touched net with less than 10 ps of hold at the fast corner, which put one
+BUFx2 ahead of ``u_ingress.shadow_restrict[0]/SI``.
 
 =========================  ==============================================
 Figure                     ECO 2
 =========================  ==============================================
-Cells added                25 (17 patch gates, 8 scan-link buffers)
+Cells added                26 (17 patch gates, 8 scan-link buffers, 1 hold buffer)
 Spare gates used           9, and 8 spare flops
 Cells moved                0
 Cells removed              0 (the frozen check counts 8, see below)
-Nets rerouted              86
+Nets rerouted              84
 Synthesis of changed RTL   41,553 cells (A0: 41,512)
 Scan chains                1,025 to 1,026 flops (A0: 1,024 to 1,025)
 =========================  ==============================================
 
-The sign-off command's ``frozen`` check counts 33 cells added and 8 removed, because the eight renamed spare flops
+The sign-off command's ``frozen`` check counts 34 cells added and 8 removed, because the eight renamed spare flops
 appear under their new names. They stand under ``except`` in ``signoff/elmvale_csi_eco2.toml`` with that reason,
-and the goal on cells added and moved (``eco_cells``, at most 200) reads 33. The project's own comparison counts 25
+and the goal on cells added and moved (``eco_cells``, at most 200) reads 34. The project's own comparison counts 26
 added cells and 17 spares used, and finds the outline, pins and the 528 clock-tree cells of A0 unchanged, with 8219
 sinks before and after.
 
@@ -39,14 +42,14 @@ Loop slack
 
 .. code-block:: text
 
-   B1:    loop slack 204.1 ps to u_rate_search.best_rate[2]$_DFFE_PP_/D
-          patch slack 204.1 ps through eco1_best_valid_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
-          patch slack 298.9 ps through eco2_dirty_seen_n to u_ingress.copy_cqi[1]$_DFFE_PP_/D
-          patch slack 204.1 ps through eco2_rate_err_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
+   B1:    loop slack 206.9 ps to u_rate_search.best_rate[2]$_DFFE_PP_/D
+          patch slack 206.9 ps through eco1_best_valid_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
+          patch slack 305.8 ps through eco2_dirty_seen_n to u_ingress.copy_cqi[1]$_DFFE_PP_/D
+          patch slack 206.9 ps through eco2_rate_err_seen_n to u_rate_search.best_rate[2]$_DFFE_PP_/D
 
 The worst running-best path now starts at the active bitmap (``u_ingress.cfg_restrict[0]``), goes through the
-restriction lookup, the patched ``e_over`` bit and ECO 1's tie term into the A0 select, and has 204 ps of slack (A0:
-259 ps, ECO 1: 246 ps).
+restriction lookup, the patched ``e_over`` bit and ECO 1's tie term into the A0 select, and has 207 ps of slack (A0:
+259 ps, ECO 1: 246 ps). The first record's routing gave 204 ps.
 
 Sign-off
 --------
@@ -62,14 +65,39 @@ Sign-off
    PASS  mutants      2 of 2 items passed
            note: survivor 97 (control): .../eco2/src/rtl/log_accumulator.sv:61: ... add_last stuck at 1
            note: survivor 103 (control): .../eco2/src/rtl/log_accumulator.sv:45: ... check_wb stuck at 1
-   figures: ... synth_cells=41553 ... power_mw=88.296 setup_slack_ns=0.13431 hold_slack_ns=0.004508 ... eco_cells=33
+   figures: ... synth_cells=41553 ... power_mw=88.296 setup_slack_ns=0.13431 hold_slack_ns=0.008355 ... eco_cells=34
    SIGNOFF PASS elmvale_csi_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Setup at SS is A0's path (134.3 ps). Hold at FF fell from 8.4 to 4.5 ps, on the new scan link into
-``u_ingress.shadow_restrict[0]``, which the shift mode and the functional mode both time. The bench ran eleven runs,
-with ``ties`` and ``restrict``. The two mutant survivors are A0's, and both are proved to change no output on this
-level's RTL (``make eco2-mutant-proof``, ``doc/design_review.rst``, section Surviving mutants); no mutant of the new
-logic survived.
+Setup at SS is A0's path (134.3 ps), and hold at FF is A0's 8.4 ps on the west input ``sinr_data[60]``. The bench
+ran eleven runs, with ``ties`` and ``restrict``. The two mutant survivors are A0's, and both are proved to change no
+output on this level's RTL (``make eco2-mutant-proof``, ``doc/design_review.rst``, section Surviving mutants); no
+mutant of the new logic survived.
+
+Hold on the new scan links
+--------------------------
+
+A renamed spare flop keeps its clock leaf, so the scan link that it takes over from a chain flop can meet a later
+capture clock than the chain flop had. In the first record the link from
+``g_slice[5].u_slice.g_lane[2].u_lane.table_sum[13]`` (clock at 108 ps) into ``u_ingress.shadow_restrict[0]/SI``
+(clock at 134 ps) had 4.5 ps of hold at FF, the worst of the level and 3.9 ps below A0's worst. Both sign-off modes
+time that pin. Hold inside a block can read a few picoseconds worse when the chip is timed flat, so this was too thin
+to hand off. The ECO stage now times every
+register input on a touched net at the fast corner with placement parasitics and buffers any under the flow's
+10 ps hold margin (``eco_repair_hold``). ECO 1 has none, and its DEF is unchanged. ECO 2 has one:
+
+.. code-block:: text
+
+   [INFO ECO-0070] u_ingress_shadow_restrict_0__DFFE_PP__SI_hold4953 ahead of u_ingress.shadow_restrict\[0\]$_DFFE_PP_/SI, hold slack was 7.3 ps
+   [INFO ECO-0071] 1 hold buffers on touched nets
+
+======================================  ====================  ============================
+Figure                                  f38f502               906003e
+======================================  ====================  ============================
+Hold at FF, worst (sign-off)            4.5 ps (scan link)    8.4 ps (``sinr_data[60]``)
+Hold at FF, stage estimate after route  3.88 ps               9.96 ps
+Setup at SS (sign-off)                  134.3 ps              134.3 ps
+Cells added, frozen count               33                    34
+======================================  ====================  ============================
 
 Own checks
 ----------
@@ -79,7 +107,7 @@ Own checks
    PASS scan shift: 8 chains of 1025 to 1026 flops, 64-bit pattern back after the chain length
    PASS reset (rtl): sinr_ready, res_valid and res_data known from edge 3 (a + 1 = 3) to edge 106, ...
    PASS reset (netlist): the same, on the ECO layout netlist
-   PASS Vt mix: 219 SLVT of 45885 cells (0.48%, limit 28%)
+   PASS Vt mix: 219 SLVT of 45886 cells (0.48%, limit 28%)
    PASS clock tree: insertion 217.1 ps (limit 350) over 8219 sinks, skew 7.6 ps (limit 30) over 114 port registers
    pass scan chains: 8 chains of 1025 to 1026 flops, 8203 of 8203 flops chained, 2 synchronizer flops outside
    PASS levels A0 to eco2
@@ -88,7 +116,7 @@ ECO 2 without ECO 1
 -------------------
 
 ECO 2 must not rest on ECO 1's cells or nets, so its stage also ran once on A0 alone (``make eco2-alone-equiv``, on
-commit 2b0b9c7, before the scan-link buffers). The sign-off command's equivalence check proved it against A0's RTL with
+commit 2b0b9c7, before the scan-link buffers and the hold repair). The sign-off command's equivalence check proved it against A0's RTL with
 only ECO 2's RTL patch, and its frozen check passed against A0:
 
 .. code-block:: text
@@ -103,6 +131,10 @@ This level is not signed off.
 What failed on the way
 ----------------------
 
+- The hold repair's first stage run stopped at the buffer's name: the flow's session reads the RVT buffer views only
+  for the input driver's corner and has no RVT layout view, so the repair uses ``BUFx2_ASAP7_75t_L``.
+- The second record's first start stopped while make read its include files, because ``eco/eco.mk`` was being
+  rewritten at that moment. It was started again on the same files.
 - The first whole run failed ``electrical``: five pins over the 320 ps slew limit at SS (worst 347 ps), where a spare
   flop's QN drove both its patch gates and a scan link to a chain flop across the die. The stage now drives each new
   scan link through a buffer halfway, and the run above passed.
