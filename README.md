@@ -12,30 +12,33 @@ instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lane
 
 ## Status
 
-Release 1.0: both revisions are routed to GDS and signed off, and nothing stands open in `signoff/pending`.
-`make signoff SIGNOFF_EXTRA=--release` on a clean checkout of commit f6ce714 gave, with the project's own checks
-passing on every layout (`runs/release-1.0.rst`):
+Release 1.1: both revisions are routed to GDS and signed off, and nothing stands open in `signoff/pending`.
+`make signoff SIGNOFF_EXTRA=--release` on a clean checkout of commit 503fd34 gave, with the project's own checks
+passing on every layout (`runs/release-1.1.rst`):
 
 - A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
 - A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
 - B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
 
+Release 1.1 replaces release 1.0 (`runs/release-1.0.rst`, commit f6ce714), whose B1 layout had 4.5 ps of hold at
+the fast corner on a scan link of ECO 2. The ECO stages now repair hold on the nets that they touch.
+
 B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to the lower precoder (ECO 1),
 and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on the routed database
-(`eco/`), which add 36 and 25 cells, move none, and leave the clock tree, outline and pins as they were
+(`eco/`), which add 36 and 26 cells, move none, and leave the clock tree, outline and pins as they were
 (`runs/eco1.rst`, `runs/eco2.rst`).
 
 | Target | Limit | A0 | B1 | Source |
 |---|---|---|---|---|
 | Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +4.5 ps (FF), +14 ps (TT), +26 ps (SS) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | sign-off `slack` |
 | Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | sign-off `sdc`, `slack` |
 | Port-register skew at every corner | 5% or 30 ps | met | met | sign-off `clocks` |
 | Result latency | 14 cycles | 13 | 13 | bench `result_latency_cycles` |
 | Full report time | 2,500 cycles | 2,387 | 2,387 | bench `report_cycles` |
 | Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | `make clock-tree` |
 | Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | `make clock-tree` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,885) | `make vt-mix` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | `make vt-mix` |
 | Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | sign-off `ir` |
 | Starting utilization at the floorplan | 46% | 46.00% | same floorplan | `make layout-check` |
 | Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | sign-off `goals`, `make compare-levels` |
@@ -43,13 +46,13 @@ and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are 
 | Scan shift through every chain | passes | passes | passes | `make scan-shift`, `make eco2-checks` |
 | Control outputs known after reset (four states) | passes | passes | passes | `make reset-known`, `make eco2-checks` |
 | DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 25 added, none moved | sign-off `frozen`, `make compare-levels` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | sign-off `frozen`, `make compare-levels` |
 | Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | sign-off `frozen`, `make compare-levels` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,885 cells, 4,019 taps and end caps, 10 macros | layout |
+| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | layout |
 | Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, and B1's
-from the B1 level's whole run with `--record` on commit f38f502 (`runs/eco2.rst`). They are in `runs/signoff.csv`.
+from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`). They are in `runs/signoff.csv`.
 The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
 within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
@@ -64,7 +67,6 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
-- B1 has 4.5 ps of hold margin at FF, on a new scan link of ECO 2, against A0's 8.4 ps at a west input.
 
 ### RTL freeze
 
