@@ -62,6 +62,7 @@ Not run
   906003e by ``make handoff-b1`` and checked by ``make handoff-check-b1`` on commit 503fd34, and the A0 views are those
   of release 1.0 (doc/integration.rst).
 - The mutant proofs are not part of ``make signoff`` (doc/design_review.rst, section Surviving mutants).
-- ECO 2 alone on A0 was shown once, on commit 2b0b9c7 (runs/eco2.rst), and is not part of the release.
+- ECO 2 alone on A0 was shown on commit 2b0b9c7 and again, after this run, on commit 6cb4bf6 (runs/eco2.rst). It is
+  not part of the release.
 - IR drop is judged with each rail fed over all of its M9 pin shapes, and every figure that touches the SRAM rests on
   its typical-only view, so power, IR drop and the SRAM paths are estimates.
