@@ -67,6 +67,8 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
+- The mutant proofs start with every register at zero, which the reset synchronizer reads as reset, and then take
+  any input sequence. States that no reset reaches are not covered.
 
 ### RTL freeze
 
