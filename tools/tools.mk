@@ -20,13 +20,14 @@ LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # SYNTHESIS
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS = $(RTL) tools/synth.tcl constraints/flow.sdc
+SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_INPUTS = $(RTL) tools/synth.tcl $(SYNTH_SDC)
 
 # Words: lane groups, output folder.
 define synthesize
 	mkdir -p $(2)
 	rm -rf $(2)/stages
-	$(SYNTH_EXE) tools/synth.tcl -lane_groups $(1) -netlist $(2)/$(TOP).v -summary $(2)/summary.txt \
+	$(SYNTH_EXE) tools/synth.tcl -lane_groups $(1) -sdc $(SYNTH_SDC) -netlist $(2)/$(TOP).v -summary $(2)/summary.txt \
 		-stages $(2)/stages $(RTL) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h '^Note: \[FLOW-040\]' $(2)/synth.log
 	cat $(2)/summary.txt
