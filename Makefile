@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include fast/fast.mk
 include scripts/levels.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean

@@ -2,6 +2,7 @@
 
 SYNTH_NETLIST ?= build/synth/elmvale_csi.v
 FLOW_SDC ?= constraints/flow.sdc
+LAYOUT_CONFIG ?= flow/config.mk
 LAYOUT_DIR ?= build/layout
 LAYOUT_CORES ?= 8
 PICTURE_EXE ?= openroad
@@ -25,7 +26,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx* DFFL
 LAYOUT_HOOKS = $(foreach hook,pins macros tapcell pdn,$(abspath flow/$(hook).tcl))
 
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
@@ -47,10 +48,18 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(call content_stamp,layout_sdc,$(FLOW_SDC))
 	mkdir -p $(@D)
 	cp $(FLOW_SDC) $@
 
+# A level that keeps a released outline names its settings in LAYOUT_FLOORPLAN, in place of sizing
+# the core from its netlist.
+ifdef LAYOUT_FLOORPLAN
+$(LAYOUT_DIR)/floorplan.mk: $(call content_stamp,floorplan,$(LAYOUT_FLOORPLAN))
+	mkdir -p $(@D)
+	cp $(LAYOUT_FLOORPLAN) $@
+else
 $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(call content_stamp,floorplan,flow/floorplan.py flow/config.mk)
 	mkdir -p $(@D)
 	python3 flow/floorplan.py --config flow/config.mk --netlist $(SYNTH_NETLIST) \
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --out $@
+endif
 
 # STAGE INPUTS
 # The flow holds the copied netlist old and does not follow its hooks, so a new netlist, new
@@ -59,10 +68,10 @@ $(LAYOUT_DIR)/floorplan.mk: $(SYNTH_NETLIST) $(call content_stamp,floorplan,flow
 # the flow's databases.
 PLACE_INPUTS = $(FLOW_SDC) flow/config.mk flow/floorplan.py flow/layer_rc.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pin_order.txt flow/pins.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/scan_swap.tcl \
-	flow/spares.tcl flow/tapcell.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS = flow/route.mk flow/fill_pre.tcl
-FINISH_INPUTS = flow/finish.mk flow/final_timing.tcl
+	flow/spares.tcl flow/tapcell.tcl $(LAYOUT_PLACE_INPUTS)
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_CTS_INPUTS)
+ROUTE_INPUTS = flow/route.mk flow/fill_pre.tcl $(LAYOUT_ROUTE_INPUTS)
+FINISH_INPUTS = flow/finish.mk flow/final_timing.tcl $(LAYOUT_FINISH_INPUTS)
 
 $(LAYOUT_DIR)/inputs.stamp: $(SYNTH_NETLIST) $(call content_stamp,layout,$(PLACE_INPUTS))
 	mkdir -p $(LAYOUT_RESULTS)

@@ -14,6 +14,9 @@ def moved(path, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('source', help='the level copy, relative to the project root')
+    parser.add_argument('--period-ns', type=float, help='the level clock, where it is not the released one')
+    parser.add_argument('--flow-config', help='the level flow settings')
+    parser.add_argument('--flow-sdc', action='append', help='the level flow constraints')
     args = parser.parse_args()
     design = json.load(open(os.path.join(args.source, 'design.json')))
     design['files'] = [moved(path, args.source) for path in design['files']]
@@ -22,6 +25,13 @@ def main():
         bench[key] = [moved(path, args.source) for path in bench.get(key, [])]
     for key in ('spec', 'model'):
         design[key] = moved(design[key], args.source)
+    if args.period_ns:
+        for clock in design['clocks']:
+            clock['period_ns'] = clock['target_ns'] = args.period_ns
+    if args.flow_config:
+        design['flow']['config'] = args.flow_config
+    if args.flow_sdc:
+        design['flow']['sdc'] = args.flow_sdc
     print(json.dumps(design, indent=2))
 
 

@@ -1,0 +1,54 @@
+# CLOCK
+create_clock -name core_clk -period 750 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macro has a typical view only, so its own delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# TEST CONTROLS
+# Scan shift is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the reset passes through its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {sinr_ready scan_out[*]}]
+set_load 10 [get_ports {res_valid res_data[*]}]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# WEST INTERFACE
+set west_inputs [get_ports {sinr_valid sinr_data[*]}]
+set_input_delay {*}$outside -max 380 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 380 [get_ports sinr_ready]
+set_output_delay {*}$outside -min 0 [get_ports sinr_ready]
+
+# EAST INTERFACE
+set east_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 470 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+
+# NORTH INTERFACE
+set north_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max 380 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# RESET
+# rst_n is asynchronous to clk and is sampled by the two-flop synchronizer, so it gets a bound of one period
+# from the pin in place of a budget, and no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 750
+set_false_path -hold -from [get_ports rst_n]
