@@ -53,3 +53,15 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 750
 # control registers. Its hold is therefore checked here, so that the flow repairs the path into the
 # synchronizer's first stage too.
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# HOLD AT THE WEST REGISTERS AND THE SRAMS
+# The repair leaves every hold path 10 ps past the estimates after the tree. On the routed layout the west
+# input registers and the SRAM inputs read about 5 ps less than that, where the rest kept it, so the repair
+# aims 10 ps further past those two groups.
+set west_registers [get_cells {u_ingress.in_head* u_ingress.in_body* u_ingress.in_valid* u_ingress.sinr_ready*}]
+foreach register $west_registers {
+  set_clock_uncertainty -hold 18 [get_pins [get_full_name $register]/CLK]
+}
+foreach sram [get_cells *u_macro] {
+  set_clock_uncertainty -hold 18 [get_pins [get_full_name $sram]/clk]
+}
