@@ -172,3 +172,41 @@ mutant-proof-fails:
 	$(call prove_mutant,control,g_slice[15].u_slice.u_accumulator.add_last,0,15) > $(MUTANT_DIR)/control.log; \
 		status=$$?; cat $(MUTANT_DIR)/control.log; \
 		test $$status -ne 0 && grep -q '^FAIL mutant proof: .* differs in cycle' $(MUTANT_DIR)/control.log
+
+# SETUP SLACK BY PATH FAMILY
+# At the slow corner on a routed DEF with its sign-off run's SPEF. Give a placed DEF and an empty FAMILY_SPEF,
+# and the wires are estimated. Endpoints below FAMILY_THRESHOLD_PS are counted in each family.
+FAMILY_DEF ?= $(BUILD)/layout/final.def
+FAMILY_SPEF ?= $(BUILD)/signoff/elmvale_csi/parasitics/SS.spef
+FAMILY_SDC ?= constraints/func.sdc
+FAMILY_THRESHOLD_PS ?= 0
+FAMILY_REPORT ?= $(CHECKS_DIR)/family/slack.txt
+FAMILY_THREADS ?= 4
+
+.PHONY: family-slack family-slack-fails
+
+family-slack:
+	@test -f $(FAMILY_DEF) || { echo "FAIL family slack: no $(FAMILY_DEF)"; exit 1; }
+	@test -z "$(FAMILY_SPEF)" || test -f $(FAMILY_SPEF) || { echo "FAIL family slack: no $(FAMILY_SPEF)"; exit 1; }
+	mkdir -p $(dir $(FAMILY_REPORT))
+	rm -f $(FAMILY_REPORT)
+	FAMILY_LEFS='$(LAYOUT_LEFS)' FAMILY_LIBS='$(CLOCK_LIBS)' FAMILY_DEF=$(FAMILY_DEF) FAMILY_SPEF=$(FAMILY_SPEF) \
+		FAMILY_SDC=$(FAMILY_SDC) FAMILY_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		FAMILY_THRESHOLD_PS=$(FAMILY_THRESHOLD_PS) FAMILY_REPORT=$(FAMILY_REPORT) \
+		$(CHECK_TIMER) -threads $(FAMILY_THREADS) -exit -no_init scripts/family_slack.tcl \
+		> $(basename $(FAMILY_REPORT)).log 2>&1 || { tail -5 $(basename $(FAMILY_REPORT)).log; exit 1; }
+	grep -q '^total ' $(FAMILY_REPORT)
+	cat $(FAMILY_REPORT)
+
+# The rate product's registers renamed in a copy of the DEF, timed on estimated wires.
+FAMILY_BAD_DIR ?= $(CHECKS_DIR)/family/damaged
+
+family-slack-fails:
+	mkdir -p $(FAMILY_BAD_DIR)
+	sed 's/u_rate_search\.rate_value/u_rate_search.rate_worth/g' $(FAMILY_DEF) > $(FAMILY_BAD_DIR)/layout.def
+	grep -q 'u_rate_search\.rate_worth' $(FAMILY_BAD_DIR)/layout.def
+	$(CHECKS_MAKE) family-slack FAMILY_DEF=$(FAMILY_BAD_DIR)/layout.def FAMILY_SPEF= \
+		FAMILY_REPORT=$(FAMILY_BAD_DIR)/slack.txt > $(FAMILY_BAD_DIR)/check.log 2>&1; \
+		status=$$?; grep '^FAIL' $(FAMILY_BAD_DIR)/check.log; \
+		test $$status -ne 0 && grep -q '^FAIL family slack: rate_product pattern .* matches no register' \
+		$(FAMILY_BAD_DIR)/check.log
