@@ -50,7 +50,8 @@ def read_def(path):
                 if pending and ("PLACED" in words or "FIXED" in words):
                     place = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
                     x = int(words[place + 2]) / scale
-                    if not SKIPPED.match(pending):
+                    if not SKIPPED.match(pending) and "fakeram" not in line:
+                        units["all cells"].append(x)
                         unit = unit_of(pending)
                         if unit:
                             units[unit].append(x)
@@ -74,7 +75,7 @@ def main():
     step = width / args.columns
     header = "".join(f"{int(index * step):>6}" for index in range(args.columns))
     print(f"{'cells per column (x in um)':<28}{header}  {'mean x':>7}")
-    names = [unit for unit, _ in UNITS] + sorted((unit for unit in units if unit.startswith("slice ")),
+    names = ["all cells"] + [unit for unit, _ in UNITS] + sorted((unit for unit in units if unit.startswith("slice ")),
                                                  key=lambda unit: int(unit.split()[1]))
     for unit in names:
         xs = units.get(unit, [])
