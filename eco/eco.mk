@@ -89,9 +89,9 @@ $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco1/6_final.odb: $(BUILD)/eco1/final.de
 eco-layout: eco1-layout eco2-layout
 
 # OWN CHECKS OF A LEVEL
-# The same checks as A0's, on the level's routed DEF, its scan report, its sign-off run's slow-corner
-# parasitics, its patched RTL and its layout netlist.
-ECO_LEVEL_CHECKS = scan-shift reset-known vt-mix clock-tree
+# The same checks as A0's, on the level's routed DEF, its scan report, its sign-off run's parasitics, its
+# patched RTL and its layout netlist.
+ECO_LEVEL_CHECKS = scan-shift reset-known vt-mix clock-tree clock-tree-corners
 
 define eco_checks_rule
 $(1)-checks:
@@ -99,7 +99,7 @@ $(1)-checks:
 	for check in $(ECO_LEVEL_CHECKS); do \
 		$(MAKE) --no-print-directory $$$$check CHECK_DEF=$(BUILD)/$(1)/final.def CHECKS_DIR=$(BUILD)/$(1)/checks \
 			STAMP_DIR=$(BUILD)/$(1)/stamps SCAN_REPORT=$(LAYOUT_DIR)/reports/asap7/elmvale_csi/$(1)/scan_chains.txt \
-			CLOCK_DEF=$(BUILD)/$(1)/final.def CLOCK_SPEF=$(BUILD)/signoff/elmvale_csi_$(1)/parasitics/SS.spef \
+			CLOCK_DEF=$(BUILD)/$(1)/final.def CLOCK_PARASITICS=$(BUILD)/signoff/elmvale_csi_$(1)/parasitics \
 			RTL="$$(call level_rtl,$(1))" RESET_NETLIST=$(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_final.v \
 			|| status=1; \
 	done; \

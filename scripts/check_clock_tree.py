@@ -30,10 +30,13 @@ def read_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock insertion delay and port register skew from a latency report")
+    parser = argparse.ArgumentParser(description="Clock insertion delay, mean arrival and port register skew from a "
+                                                 "latency report")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--max-insertion-ps", type=float, required=True)
+    parser.add_argument("--corner", default="SS", help="label of the corner that the report was timed at")
+    parser.add_argument("--max-insertion-ps", type=float, help="insertion limit, reported only if not given")
     parser.add_argument("--max-skew-ps", type=float, required=True)
+    parser.add_argument("--period-ps", type=float, help="clock period that the report must have been timed at")
     options = parser.parse_args()
 
     try:
@@ -43,6 +46,9 @@ def main():
         return 1
     if int(unannotated):
         print(f"FAIL clock tree: {unannotated} drivers on the clock paths have no parasitics")
+        return 1
+    if options.period_ps is not None and abs(float(period) - options.period_ps) > 0.001:
+        print(f"FAIL clock tree: {clock} timed at {float(period):g} ps, not at {options.period_ps:g} ps")
         return 1
 
     ports = {pin: latency for pin, (group, latency) in sinks.items() if group != "tree"}
@@ -54,14 +60,18 @@ def main():
     # Early and late arrivals carry opposite derates, so their midpoint is the nominal latency.
     deepest = max(sinks, key=lambda pin: sinks[pin][1])
     insertion = sinks[deepest][1]
+    mean = sum(latency for _, latency in sinks.values()) / len(sinks)
     earliest = min(ports, key=ports.get)
     latest = max(ports, key=ports.get)
     skew = ports[latest] - ports[earliest]
-    passed = insertion <= options.max_insertion_ps and skew <= options.max_skew_ps
-    print(f"{'PASS' if passed else 'FAIL'} clock tree: insertion {insertion:.1f} ps "
-          f"(limit {options.max_insertion_ps:g}) over {len(sinks)} sinks, skew {skew:.1f} ps "
-          f"(limit {options.max_skew_ps:g}) over {len(ports)} port registers ({counts['west']} west, "
-          f"{counts['east']} east), {clock} at {float(period):g} ps, {parasitics} parasitics")
+    limited = options.max_insertion_ps is not None
+    passed = (not limited or insertion <= options.max_insertion_ps) and skew <= options.max_skew_ps
+    insertion_limit = f"limit {options.max_insertion_ps:g}" if limited else f"no limit at {options.corner}"
+    print(f"{'PASS' if passed else 'FAIL'} clock tree: insertion {insertion:.1f} ps ({insertion_limit}) "
+          f"over {len(sinks)} sinks, skew {skew:.1f} ps (limit {options.max_skew_ps:g}) over {len(ports)} port "
+          f"registers ({counts['west']} west, {counts['east']} east), {clock} at {float(period):g} ps, "
+          f"{parasitics} parasitics, {options.corner} corner")
+    print(f"  mean arrival {mean:.1f} ps over {len(sinks)} sinks")
     print(f"  deepest sink {deepest} {insertion:.1f} ps")
     print(f"  port registers from {earliest} {ports[earliest]:.1f} ps to {latest} {ports[latest]:.1f} ps")
     return 0 if passed else 1

@@ -12,10 +12,11 @@ SRAM_MODEL = tb/models/fakeram_256x64.sv
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 OWN_CHECKS += scan-shift scan-shift-fails reset-known reset-known-fails vt-mix vt-mix-fails clock-tree \
-	clock-tree-fails
+	clock-tree-fails clock-tree-corners clock-tree-corners-fails
 
 .PHONY: scan-shift scan-shift-fails reset-known reset-known-rtl reset-known-netlist reset-known-fails vt-mix \
-	vt-mix-fails clock-latency clock-tree clock-tree-fails
+	vt-mix-fails clock-latency clock-tree clock-tree-corners clock-tree-fails \
+	clock-tree-corners-fails
 
 # CELL MODELS
 # The kit has simulation models of its RVT cells only. The L and SL cells have the same functions, so
@@ -103,42 +104,82 @@ vt-mix-fails:
 		status=$$?; cat $(CHECKS_DIR)/vt_damaged/check.log; \
 		test $$status -ne 0 && grep -q '^FAIL Vt mix: [0-9]* SLVT' $(CHECKS_DIR)/vt_damaged/check.log
 
-# CLOCK TREE AT THE SLOW CORNER
-# Timed on the routed DEF with the sign-off run's SPEF. Before routing, give CLOCK_DEF the clock tree
-# stage's DEF and an empty CLOCK_SPEF, and the wires are estimated.
+# CLOCK TREE
+# Timed on the routed DEF with the sign-off run's SPEF and the libraries of one corner (CLOCK_CORNER). Before
+# routing, give CLOCK_DEF the clock tree stage's DEF and an empty CLOCK_SPEF, and the wires are estimated.
+# The insertion limit holds at the slow corner only, and the skew limit at every corner.
 CLOCK_DEF ?= $(BUILD)/layout/final.def
-CLOCK_SPEF ?= $(BUILD)/signoff/elmvale_csi/parasitics/SS.spef
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_CORNER ?= SS
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_PARASITICS ?= $(BUILD)/signoff/elmvale_csi/parasitics
+CLOCK_SPEF ?= $(CLOCK_PARASITICS)/$(CLOCK_CORNER).spef
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
-CLOCK_LIBS = $(LIBERTY) $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+CLOCK_LIBS = $(subst _SS_,_$(CLOCK_CORNER)_,$(LIBERTY) $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz)
+CLOCK_PERIOD_PS ?=
+INSERTION_CORNER = SS
 INSERTION_LIMIT_PS = 350
 SKEW_LIMIT_PS = 30
+
+clock_limits = $(if $(filter $(INSERTION_CORNER),$(CLOCK_CORNER)),--max-insertion-ps $(INSERTION_LIMIT_PS)) \
+	--max-skew-ps $(SKEW_LIMIT_PS) $(if $(CLOCK_PERIOD_PS),--period-ps $(CLOCK_PERIOD_PS))
 
 clock-latency:
 	@test -f $(CLOCK_DEF) || { echo "FAIL clock tree: no $(CLOCK_DEF)"; exit 1; }
 	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "FAIL clock tree: no $(CLOCK_SPEF)"; exit 1; }
+	@for file in $(CLOCK_SDC) $(CLOCK_LIBS); do \
+		test -f $$file || { echo "FAIL clock tree: no $$file"; exit 1; }; \
+	done
 	mkdir -p $(CLOCK_DIR)
 	CLOCK_LEFS='$(LAYOUT_LEFS)' CLOCK_LIBS='$(CLOCK_LIBS)' CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
-		CLOCK_SDC=constraints/func.sdc CLOCK_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		CLOCK_REPORT=$(CLOCK_DIR)/latency.txt $(CHECK_TIMER) -exit -no_init scripts/clock_latency.tcl \
 		> $(CLOCK_DIR)/timer.log 2>&1 || { tail -5 $(CLOCK_DIR)/timer.log; exit 1; }
 
 clock-tree: clock-latency
-	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt \
-		--max-insertion-ps $(INSERTION_LIMIT_PS) --max-skew-ps $(SKEW_LIMIT_PS)
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --corner $(CLOCK_CORNER) $(clock_limits)
 
-# A skew limit a tenth of a picosecond under the figure, and a report with one line cut short.
+# Each corner in a folder of its own under CLOCK_DIR.
+clock-tree-corners:
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		$(CHECKS_MAKE) clock-tree CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR)/$$corner || status=1; \
+	done; \
+	exit $$status
+
+# Skew and insertion limits a tenth of a picosecond under the figures, a period other than the report's, and a
+# report with one line cut short.
 clock-tree-fails: clock-latency
-	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --max-insertion-ps 1000000 \
-		--max-skew-ps 1000000 | sed -nE 's/.* skew ([0-9.]+) ps .*/\1/p' > $(CLOCK_DIR)/skew.txt
-	test -s $(CLOCK_DIR)/skew.txt
-	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --max-insertion-ps 1000000 \
-		--max-skew-ps $$(awk '{ print $$1 - 0.1 }' $(CLOCK_DIR)/skew.txt) > $(CLOCK_DIR)/tightened.log; \
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --corner $(CLOCK_CORNER) \
+		--max-insertion-ps 1000000 --max-skew-ps 1000000 > $(CLOCK_DIR)/figures.log
+	sed -nE 's/.* skew ([0-9.]+) ps .*/\1/p' $(CLOCK_DIR)/figures.log > $(CLOCK_DIR)/skew.txt
+	sed -nE 's/.* insertion ([0-9.]+) ps .*/\1/p' $(CLOCK_DIR)/figures.log > $(CLOCK_DIR)/insertion.txt
+	test -s $(CLOCK_DIR)/skew.txt && test -s $(CLOCK_DIR)/insertion.txt
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --corner $(CLOCK_CORNER) \
+		--max-insertion-ps 1000000 --max-skew-ps $$(awk '{ print $$1 - 0.1 }' $(CLOCK_DIR)/skew.txt) \
+		> $(CLOCK_DIR)/tightened.log; \
 		status=$$?; head -1 $(CLOCK_DIR)/tightened.log; \
 		test $$status -ne 0 && grep -q '^FAIL clock tree: insertion' $(CLOCK_DIR)/tightened.log
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --corner $(CLOCK_CORNER) \
+		--max-insertion-ps $$(awk '{ print $$1 - 0.1 }' $(CLOCK_DIR)/insertion.txt) --max-skew-ps 1000000 \
+		> $(CLOCK_DIR)/deep.log; \
+		status=$$?; head -1 $(CLOCK_DIR)/deep.log; \
+		test $$status -ne 0 && grep -q '^FAIL clock tree: insertion' $(CLOCK_DIR)/deep.log
+	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/latency.txt --max-skew-ps 1000000 \
+		--period-ps $$(awk 'NR == 1 { print $$4 + 1 }' $(CLOCK_DIR)/latency.txt) > $(CLOCK_DIR)/period.log; \
+		status=$$?; cat $(CLOCK_DIR)/period.log; \
+		test $$status -ne 0 && grep -q '^FAIL clock tree: .* not at ' $(CLOCK_DIR)/period.log
 	sed '2s/ [^ ]*$$//' $(CLOCK_DIR)/latency.txt > $(CLOCK_DIR)/damaged.txt
 	python3 scripts/check_clock_tree.py --report $(CLOCK_DIR)/damaged.txt \
 		--max-insertion-ps $(INSERTION_LIMIT_PS) --max-skew-ps $(SKEW_LIMIT_PS) | tee $(CLOCK_DIR)/damaged.log; \
 		test $${PIPESTATUS[0]} -ne 0 && grep -q 'unparsed line' $(CLOCK_DIR)/damaged.log
+
+clock-tree-corners-fails:
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		$(CHECKS_MAKE) clock-tree-fails CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR)/$$corner || status=1; \
+	done; \
+	exit $$status
 
 # SURVIVING MUTANTS
 # The bench leaves two mutants of the sign-off draw alive. Each has to be proved to change no output: the block is

@@ -1,4 +1,4 @@
-# SLOW CORNER VIEWS
+# VIEWS OF ONE CORNER
 foreach lef $::env(CLOCK_LEFS) {
   read_lef $lef
 }
