@@ -39,7 +39,7 @@ COMPONENT = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER
 ROW = re.compile(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+)(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)? ;")
 HEADER_STATEMENTS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
                      "GCELLGRID", "TECHNOLOGY")
-SKIPPED_SECTIONS = ("VIAS", "NONDEFAULTRULES")
+SKIPPED_SECTIONS = ("VIAS", "NONDEFAULTRULES", "BLOCKAGES")
 NET_KEYWORDS = ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN")
 
 
@@ -493,6 +493,93 @@ def compare_pins(start, end):
                   f"order equal on every edge ({counts}, {inside} inside the die)"]
 
 
+# FOOTPRINT
+# A level that takes another's slot keeps its macros, supply pins and scan ports as well as its outline and
+# pins. The supply and scan groups repeat part of the pin comparison, so that each is reported by itself.
+SUPPLY_LAYERS = ("M8", "M9")
+SCAN_PORT = re.compile(r"scan_(?:in|out)\[\d+\]|scan_en|scan_mode")
+
+
+def compare_macros(start, end, classes):
+    def macros(layout):
+        found = {}
+        for name, (master, place) in layout.components.items():
+            if master not in classes:
+                raise ParseError(f"{layout.path}: master {master} of {name} is in no LEF")
+            if classes[master].startswith("BLOCK"):
+                found[name] = (master, place)
+        return found
+
+    before, after = macros(start), macros(end)
+    details = [f"  macro removed {name} {before[name][0]} {place_text(before[name][1])}"
+               for name in sorted(set(before) - set(after))]
+    details += [f"  macro added {name} {after[name][0]} {place_text(after[name][1])}"
+                for name in sorted(set(after) - set(before))]
+    for name in sorted(set(before) & set(after)):
+        if before[name] != after[name]:
+            details.append(f"  macro {name} {before[name][0]} {place_text(before[name][1])} -> "
+                           f"{after[name][0]} {place_text(after[name][1])}")
+    if not before:
+        return False, [f"FAIL macros: {start.path} has no macros"]
+    if details:
+        return False, [f"FAIL macros: {len(details)} of {len(before)} macros differ"] + limited(details)
+    masters = Counter(master for master, _ in before.values())
+    kinds = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+    return True, [f"PASS macros: {kinds} equal in name, master, status, place and orientation"]
+
+
+def shape_text(shape):
+    return f"{shape[0]} ( {shape[1]} {shape[2]} ) ( {shape[3]} {shape[4]} )"
+
+
+# Words: group label, a test of a pin's name and fields, and the layers that the group may use.
+def compare_pin_group(start, end, label, member, layers=None):
+    def group(layout):
+        return {name: pin for name, pin in layout.pins.items() if member(name, pin)}
+
+    before, after = group(start), group(end)
+    details = [f"  {name} removed" for name in sorted(set(before) - set(after))]
+    details += [f"  {name} added" for name in sorted(set(after) - set(before))]
+    for name in sorted(set(before) & set(after)):
+        if before[name] == after[name]:
+            continue
+        old = [(shape, place) for shapes, place in before[name][4] for shape in shapes]
+        new = [(shape, place) for shapes, place in after[name][4] for shape in shapes]
+        first = next((index for index, pair in enumerate(zip(old, new)) if pair[0] != pair[1]),
+                     min(len(old), len(new)))
+        if first < min(len(old), len(new)):
+            (shape, place), (new_shape, new_place) = old[first], new[first]
+            change = (f"shape {first + 1} {shape_text(shape)} {place_text(place or ('', None, None, None))} -> "
+                      f"{shape_text(new_shape)} {place_text(new_place or ('', None, None, None))}")
+        else:
+            change = f"fields or shape count differ, {len(old)} -> {len(new)} shapes"
+        details.append(f"  {name} {change}")
+    used = sorted({shape[0] for pin in after.values() for shapes, _ in pin[4] for shape in shapes})
+    if layers:
+        strays = [layer for layer in used if layer not in layers]
+        if strays:
+            details.append(f"  shapes on {', '.join(strays)}, outside {', '.join(layers)}")
+    if not before:
+        return False, [f"FAIL {label}: {start.path} has none"]
+    if details:
+        problems = plural(len(details), "difference")
+        return False, [f"FAIL {label}: {problems} among {len(before)} pins"] + limited(details)
+    shapes = sum(len(shapes) for pin in before.values() for shapes, _ in pin[4])
+    return True, [f"PASS {label}: {', '.join(sorted(before)) if len(before) <= 4 else plural(len(before), 'pin')} "
+                  f"with {shapes} shapes on {', '.join(used)}, equal"]
+
+
+def compare_footprint(start, end, classes, sites):
+    return [
+        ("outline", compare_outline(start, end, sites)),
+        ("pins", compare_pins(start, end)),
+        ("macros", compare_macros(start, end, classes)),
+        ("supply pins", compare_pin_group(start, end, "supply pins", lambda name, pin: pin[2] in ("POWER", "GROUND"),
+                                          SUPPLY_LAYERS)),
+        ("scan ports", compare_pin_group(start, end, "scan ports", lambda name, pin: SCAN_PORT.fullmatch(name))),
+    ]
+
+
 # CLOCK TREE
 
 def tree_kind(master):
@@ -704,27 +791,35 @@ def limited(lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Frozen items and cell changes between two routed levels")
+    parser = argparse.ArgumentParser(description="Frozen items and cell changes between two routed levels, or the "
+                                                 "footprint alone")
     parser.add_argument("--start", required=True, help="DEF of the level before")
     parser.add_argument("--end", required=True, help="DEF of the level after")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--max-changed", type=int, required=True, help="limit on added plus moved cells")
+    parser.add_argument("--max-changed", type=int, help="limit on added plus moved cells")
+    parser.add_argument("--footprint", action="store_true",
+                        help="compare the outline, pins, macros, supply pins and scan ports only")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--name", default="", help="label of the comparison, such as A0 to eco1")
     options = parser.parse_args()
+    if not options.footprint and options.max_changed is None:
+        parser.error("--max-changed is needed unless --footprint is given")
     label = options.name or f"{options.start} to {options.end}"
 
     try:
         classes, sites = read_lef(options.lef)
         start = Layout(options.start)
         end = Layout(options.end)
-        cells_passed, cell_lines, renamed = compare_cells(start, end, classes, options.max_changed)
-        results = [
-            ("outline", compare_outline(start, end, sites)),
-            ("pins", compare_pins(start, end)),
-            ("clock tree", compare_clock(start, end, options.clock_port, renamed)),
-            ("cells", (cells_passed, cell_lines)),
-        ]
+        if options.footprint:
+            results = compare_footprint(start, end, classes, sites)
+        else:
+            cells_passed, cell_lines, renamed = compare_cells(start, end, classes, options.max_changed)
+            results = [
+                ("outline", compare_outline(start, end, sites)),
+                ("pins", compare_pins(start, end)),
+                ("clock tree", compare_clock(start, end, options.clock_port, renamed)),
+                ("cells", (cells_passed, cell_lines)),
+            ]
     except (OSError, ParseError, ValueError) as error:
         print(f"FAIL levels {label}: {error}")
         return 1

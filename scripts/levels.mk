@@ -52,3 +52,51 @@ compare-levels-fails:
 		$(LEVEL_ECO2_DEF) > $(LEVELS_BAD)/cut.def
 	! $(call compare_levels,eco1 to cut eco2,$(LEVEL_ECO1_DEF),$(LEVELS_BAD)/cut.def,$(LEVEL_CELL_LIMIT),damaged/cut)
 	grep -q '^FAIL levels eco1 to cut eco2: .*cut.def:[0-9]*: unparsed wire' $(LEVELS_BAD)/cut.txt
+
+# THE SPEED GRADE AGAINST B1
+# The grade is a new layout in B1's slot, so only the footprint is compared: outline, every pin's shape, layer,
+# place and order, the macros' places and orientations, the supply pins and the scan ports. Any difference fails.
+LEVEL_FAST_DEF ?= $(FAST_DEF)
+
+.PHONY: compare-levels-fast compare-levels-fast-fails
+
+# Words: label, reference DEF, DEF of the grade, report name.
+define compare_footprint
+{ python3 scripts/compare_levels.py --footprint --name '$(1)' --start $(2) --end $(3) \
+	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $(LEVELS_DIR)/$(4).txt; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(LEVELS_DIR)/$(4).txt; test $$status -eq 0; }
+endef
+
+compare-levels-fast:
+	mkdir -p $(LEVELS_DIR)
+	$(call compare_footprint,eco2 to fast,$(LEVEL_ECO2_DEF),$(LEVEL_FAST_DEF),eco2_to_fast)
+
+# A copy of the grade with sinr_data[0] one M4 track (48 units) to the north, the first macro flipped, the first
+# M9 shape of VSS one M9 track (80 units) to the east and scan_out[7] one M5 track (48 units) to the east must fail
+# on exactly those. A copy whose die is one site wider must fail on the outline.
+LEVELS_FAST_BAD = $(LEVELS_DIR)/fast_damaged
+
+compare-levels-fast-fails:
+	mkdir -p $(LEVELS_FAST_BAD)
+	awk '/^COMPONENTS /, /^END COMPONENTS/ { \
+			if (!flipped && $$3 == "fakeram_256x64") { $$10 = ($$10 == "N" ? "FN" : "N"); flipped = 1 } } \
+		/^PINS /, /^END PINS/ { \
+			if ($$1 == "-") { pin = $$2; shape = 0 } \
+			else if (pin == "sinr_data[0]" && $$2 == "FIXED") $$5 += 48; \
+			else if (pin == "scan_out[7]" && $$2 == "FIXED") $$4 += 48; \
+			else if (pin == "VSS" && $$2 == "LAYER" && $$3 == "M9" && !shape++) { $$5 += 80; $$9 += 80 } } \
+		{ print }' $(LEVEL_FAST_DEF) > $(LEVELS_FAST_BAD)/moved.def
+	test $$(diff $(LEVEL_FAST_DEF) $(LEVELS_FAST_BAD)/moved.def | grep -c '^>') -eq 4
+	! $(call compare_footprint,eco2 to damaged fast,$(LEVEL_ECO2_DEF),$(LEVELS_FAST_BAD)/moved.def,fast_damaged/moved)
+	grep -q '^PASS outline' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^FAIL pins: 3 of [0-9]* pins differ$$' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^  pin sinr_data\[0\] place' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^  pin scan_out\[7\] place' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^  pin VSS layer or shape' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^FAIL macros: 1 of 10 macros differ' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^FAIL supply pins: 1 difference' $(LEVELS_FAST_BAD)/moved.txt
+	grep -q '^FAIL scan ports: 1 difference' $(LEVELS_FAST_BAD)/moved.txt
+	awk '$$1 == "DIEAREA" { $$7 += 54 } { print }' $(LEVEL_FAST_DEF) > $(LEVELS_FAST_BAD)/wide.def
+	test $$(diff $(LEVEL_FAST_DEF) $(LEVELS_FAST_BAD)/wide.def | grep -c '^>') -eq 1
+	! $(call compare_footprint,eco2 to wide fast,$(LEVEL_ECO2_DEF),$(LEVELS_FAST_BAD)/wide.def,fast_damaged/wide)
+	grep -q '^FAIL outline: die ' $(LEVELS_FAST_BAD)/wide.txt
