@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import compare_levels
+
 MACRO_MASTER = "fakeram_256x64"
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -143,8 +145,13 @@ class Checks:
             self.passed += 1
             print(f"pass {name}: {figure}")
 
+    # Lines of a level comparison, whose first line holds the verdict and the figure.
+    def record(self, name, passed, lines):
+        self.report(name, [line.strip() for line in lines[1:]] or ([] if passed else [lines[0]]),
+                    lines[0].split(": ", 1)[-1])
 
-def check_utilization(checks, floorplan, masters, settings):
+
+def check_utilization(checks, floorplan, masters, settings, target=True):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -156,18 +163,37 @@ def check_utilization(checks, floorplan, masters, settings):
             continue
         used += master["size"][0] * master["size"][1]
     utilization = used / core_area
-    target = float(settings["TARGET_UTILIZATION"])
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"{100 * utilization:.2f}% against {100 * target:.1f}% +- {100 * UTILIZATION_TOLERANCE:.1f}")
     die = [float(value) for value in settings["DIE_AREA"].split()]
     if any(abs(a - b) > 0.001 for a, b in zip(die, floorplan.die)):
         faults.append(f"die {floorplan.die} differs from the settings' {die}")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    if abs(aspect / float(settings["TARGET_ASPECT"]) - 1) > ASPECT_TOLERANCE:
-        faults.append(f"die aspect {aspect:.3f} against {settings['TARGET_ASPECT']}")
-    checks.report("utilization at the floorplan", faults,
-                  f"{100 * utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
-                  f"die aspect {aspect:.3f}")
+    figure = (f"{100 * utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
+              f"die aspect {aspect:.3f}")
+
+    # A level on a fixed outline has its utilization measured, not held to the sizing target.
+    if target:
+        goal = float(settings["TARGET_UTILIZATION"])
+        if abs(utilization - goal) > UTILIZATION_TOLERANCE:
+            faults.append(f"{100 * utilization:.2f}% against {100 * goal:.1f}% +- {100 * UTILIZATION_TOLERANCE:.1f}")
+        if abs(aspect / float(settings["TARGET_ASPECT"]) - 1) > ASPECT_TOLERANCE:
+            faults.append(f"die aspect {aspect:.3f} against {settings['TARGET_ASPECT']}")
+    else:
+        figure += ", reported without a target"
+    checks.report("utilization at the floorplan", faults, figure)
+
+
+# Outline, pins and their order, macros, supply pins and scan ports, each equal to the reference level's.
+def check_reference(checks, placed_path, reference_path, lefs):
+    try:
+        classes, sites = compare_levels.read_lef(lefs)
+        reference = compare_levels.Layout(reference_path)
+        placed = compare_levels.Layout(placed_path)
+        results = compare_levels.compare_footprint(reference, placed, classes, sites)
+    except (OSError, compare_levels.ParseError, ValueError) as error:
+        checks.report("footprint against the reference", [str(error)], "not compared")
+        return
+    for name, (passed, lines) in results:
+        checks.record(f"{name} against the reference", passed, lines)
 
 
 def check_macros(checks, design, masters, settings):
@@ -417,13 +443,17 @@ def check_layers(checks, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Hold the floorplan and the placed design to the floorplan and scan targets")
+        description="Hold the floorplan and the placed design to the floorplan and scan targets, and to the "
+                    "footprint of a reference level")
     parser.add_argument("--config", required=True, help="the flow's design settings")
     parser.add_argument("--settings", required=True, help="the generated floorplan settings")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--reference-def", help="routed DEF of a level whose footprint the design must keep")
+    parser.add_argument("--report-utilization", action="store_true",
+                        help="report the utilization at the floorplan without holding it to the target")
     options = parser.parse_args()
 
     settings = read_settings(options.config, options.settings)
@@ -432,11 +462,14 @@ def main():
     placed = Def(options.placed)
 
     checks = Checks()
-    check_utilization(checks, floorplan, masters, settings)
+    check_utilization(checks, floorplan, masters, settings, target=not options.report_utilization)
     check_macros(checks, placed, masters, settings)
     check_pins(checks, placed, settings, options.pin_order)
     check_scan(checks, placed, settings)
     check_layers(checks, placed, settings)
+    if options.reference_def:
+        print(f"reference: {options.reference_def}")
+        check_reference(checks, options.placed, options.reference_def, options.lef)
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
