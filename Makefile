@@ -30,7 +30,9 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1 and ECO 2 from a clean checkout to GDS, the sign-off command and own checks"
+	@echo "make signoff     A0, ECO 1, ECO 2 and the speed grade from a clean checkout to GDS, the sign-off command and"
+	@echo "                 own checks"
+	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
 	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
 
@@ -78,7 +80,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: layout eco-layout
+signoff: layout eco-layout fast-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -87,6 +89,10 @@ signoff: layout eco-layout
 		$(MAKE) --no-print-directory $$level-checks || status=1; \
 	done; \
 	$(MAKE) --no-print-directory compare-levels compare-levels-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_fast || status=1; \
+	for check in fast-checks fast-checks-fails compare-levels-fast compare-levels-fast-fails; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 clean:

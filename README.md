@@ -84,8 +84,11 @@ scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, a
 placed design. For the two ECO levels it builds each level's patched sources, runs the bench, mutants and coverage on
 the changed RTL, and the early run on the resynthesized netlist. It takes about 25 minutes.
 
-`make signoff` rebuilds A0 from the checkout to the GDS, runs the ECO stages on the routed databases, and then runs
-the whole sign-off and the project's own checks at each level in turn, and the comparison of the levels. `make
+`make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
+databases, and then runs the whole sign-off and the project's own checks at each level in turn, and the comparisons
+of the levels. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
+corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
+which `make compare-levels-fast` compares once more between the two routed DEFs. `make
 handoff` writes the hand-off views of A0 and B1 (GDS, abstract LEF, Liberty models by mode and corner, netlist, SPEF,
 SDC, pin order, scan chains and timing reports) into `build/handoff/a0/` and `build/handoff/b1/`, as
 `doc/integration.rst` describes. `make help` lists the other targets.
