@@ -24,6 +24,8 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* SDFL* DFFHQx* DFFL
 # new. The content stamps below judge those scripts, so the flow takes them as old.
 LAYOUT_HOOKS = $(foreach hook,pins macros tapcell pdn,$(abspath flow/$(hook).tcl))
 
+# The flow's GDS merge also waits on its phony check for KLayout, which would merge the GDS again
+# at every call, so that check is taken as done. The merge still follows the final DEF.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
@@ -33,7 +35,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc \
-	$(foreach hook,$(LAYOUT_HOOKS),-o $(hook))
+	$(foreach hook,$(LAYOUT_HOOKS),-o $(hook)) \
+	-o check-klayout
 
 .PHONY: place layout layout-floorplan layout-place layout-cts layout-grt layout-route layout-finish \
 	layout-timing layout-figures layout-audit layout-check layout-check-fails layout-clean
@@ -88,15 +91,19 @@ LAYOUT_INPUTS = $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(
 	$(LAYOUT_DIR)/inputs.stamp
 
 # STAGES
+# A DEF is written again only when its database is newer, so that a stage with nothing to do
+# leaves its DEF and the DEF's date as they were.
 layout-floorplan: $(LAYOUT_INPUTS)
 	@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set, see tools/tools.mk"; exit 1; }
 	$(LAYOUT_MAKE) floorplan
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan \
+	test $(LAYOUT_FLOORPLAN_DEF) -nt $(LAYOUT_RESULTS)/2_floorplan.odb || \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=2_floorplan \
 		RUN_LOG_NAME_STEM=2_floorplan_def
 
 layout-place: layout-floorplan
 	$(LAYOUT_MAKE) place
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place \
+	test $(PLACED_DEF) -nt $(LAYOUT_RESULTS)/3_place.odb || \
+		$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=3_place \
 		RUN_LOG_NAME_STEM=3_place_def
 
 place: layout-place
