@@ -12,6 +12,8 @@ ECO2-ALONE_PATCHES = eco/eco2/rtl.patch
 ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f)
 level_patches = $($(shell echo $(1) | tr a-z A-Z)_PATCHES)
 level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/design.json'))['files']))")
+# Synthesis inputs besides the RTL
+SYNTH_SETUP = $(filter-out $(RTL),$(SYNTH_INPUTS))
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
 	eco1-layout eco2-layout eco2-alone-layout eco1-checks eco2-checks \
@@ -32,9 +34,20 @@ $(BUILD)/$(1)/design.json: $$(call content_stamp,$(1)_sources,$(ECO_SOURCE_FILES
 
 $(1)-sources: $(BUILD)/$(1)/design.json
 
+# The patched RTL exists only once the sources are made, so the level's synthesis stamp, the one that
+# its synthesis make keeps, is checked after them and keeps its date while the content holds. The check
+# leaves a mark of its own, and the empty recipe makes make read the stamp's date again after it.
+$(BUILD)/$(1)/stamps/synth.checked: $(BUILD)/$(1)/design.json \
+		$$(call content_stamp,$(1)_synth_setup,LANE_GROUPS=$(LANE_GROUPS) $(SYNTH_SETUP))
+	python3 scripts/stamp.py $(BUILD)/$(1)/stamps/synth LANE_GROUPS=$(LANE_GROUPS) $$(call level_rtl,$(1)) \
+		$(SYNTH_SETUP) > /dev/null
+	touch $$@
+
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/stamps/synth.checked ;
+
 $(1)-synth: $(BUILD)/$(1)/synth/elmvale_csi.v
 
-$(BUILD)/$(1)/synth/elmvale_csi.v: $(BUILD)/$(1)/design.json
+$(BUILD)/$(1)/synth/elmvale_csi.v: $(BUILD)/$(1)/stamps/synth
 	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/$(1) RTL="$$(call level_rtl,$(1))"
 endef
 
