@@ -46,3 +46,18 @@ elmvale_csi_eco2,setup_slack_ns,0.134308
 elmvale_csi_eco2,synth_cells,41553
 elmvale_csi_eco2,timed_endpoints,34177
 elmvale_csi_eco2,wire_length_um,283571
+elmvale_csi_fast,bench_report_cycles,2387
+elmvale_csi_fast,bench_result_latency_cycles,13
+elmvale_csi_fast,cell_area_um2,7009.58
+elmvale_csi_fast,core_area_um2,29582.9
+elmvale_csi_fast,die_area_um2,31255
+elmvale_csi_fast,excepted_endpoints,4
+elmvale_csi_fast,exceptions,6
+elmvale_csi_fast,hold_slack_ns,0.009386
+elmvale_csi_fast,max_delays_ns,0.75
+elmvale_csi_fast,period_ns,0.75
+elmvale_csi_fast,power_mw,111.006
+elmvale_csi_fast,setup_slack_ns,0.034611
+elmvale_csi_fast,synth_cells,42031
+elmvale_csi_fast,timed_endpoints,34177
+elmvale_csi_fast,wire_length_um,282636
