@@ -127,7 +127,7 @@ equiv-placed: $(PLACED_NETLIST)
 
 # LANDING CHECKS
 CI_STEPS = model-test mutants synth place layout-audit layout-constraints layout-check scan-shift reset-known \
-	vt-mix equiv-placed early eco-mutants eco-early
+	vt-mix equiv-placed early eco-mutants eco-early fast-early
 
 ci:
 	python3 scripts/run_steps.py $(CI_STEPS)

@@ -128,3 +128,11 @@ fast-layout-check-fails:
 	grep -q '^FAIL pins against the reference: 2 of 137 pins differ' $(FAST_BAD)/check.log
 	grep -q '^FAIL scan ports against the reference: 1 difference' $(FAST_BAD)/check.log
 	grep -q '^pass outline against the reference' $(FAST_BAD)/check.log
+
+# EARLY SIGN-OFF
+# The landing checks run the sign-off command's early checks on the grade's synthesized netlist.
+.PHONY: fast-early
+
+fast-early: SIGNOFF_ARGS = --early $(FAST_NETLIST)
+fast-early: fast-synth
+	$(call signoff_run,fast-early,signoff/elmvale_csi_fast.toml)
