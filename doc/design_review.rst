@@ -214,6 +214,66 @@ the documents. None of them changed the RTL.
        Interface, section Timing, and Specification, section Throughput.
      - the bench's report-time check, which applies to full reports with no configuration word or idle cycle inside
 
+Speed grade review
+------------------
+
+The plan for the speed grade (B1 at 750 ps in B1's footprint) was reviewed at its limits and budgets before the grade
+was built. Each finding below names the run or check that shows it on the grade's record layout (``make signoff-run
+LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78, and the checks of the run record Speed grade at
+750 ps on the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The released pipeline has 13 edges, so one of the 14 is spare, while about 410 endpoints of A0's layout fail
+       750 ps in three families of the result path (lane subtract about -60 ps, lane table read about -22 ps, rate
+       product about -50 ps). A register in each would give 16 edges.
+     - serious
+     - Count from 13 with one spare edge, close the families by logic and keep the spare edge for a wire stage.
+       Synthesis at 750 ps and the repair after the tree closed all three without an RTL change, and the spare edge
+       stays unused.
+     - ``make family-slack`` on A0's sign-off parasitics (415 endpoints under 193 ps, 351 in the lane subtract) and on
+       the grade's record layout (lane subtract +34.6 ps, table read +62.4 ps, rate product +53.6 ps); the grade's
+       bench, ``result_latency_cycles`` 13
+   * - S2
+     - ``sinr_valid`` into the ``sinr_ready`` register has about -39 ps at 750 ps inside its 342 ps, and no accepted
+       word may wait, so a register stage is not allowed.
+     - serious
+     - The 380 ps budget stays and the decode stays in one cycle. The decode's state terms were to be precomputed if
+       a report called for it. Synthesis at the real target placed the pin bits late in the cone, and the decode
+       closed without an RTL change.
+     - sign-off port slack at SS: ``sinr_data[63]`` into ``sinr_ready`` +34.7 ps, ``sinr_valid`` into ``in_valid``
+       +129.6 ps; ``sinr_ready`` to its pin +129.7 ps
+   * - S3
+     - The chip's tree is balanced to B1's mean arrival (202, 150 and 120 ps at SS, TT and FF). A grade whose tree
+       arrives at another time moves the chip's view of the ports, and 10 ps later at FF would break the west-input
+       hold that the integration notes give.
+     - serious
+     - The grade states its own mean arrival, model tree arcs and the least west-input delay at each corner beside
+       B1's. Its tree arrives earlier, not later: 192.2, 141.7 and 113.4 ps.
+     - ``make fast-checks`` (clock tree at SS, TT and FF), the grade's hand-off check, Integration notes
+   * - S4
+     - Sizing the grade's core at 46% from its own netlist, with the released check's 0.5% tolerance, would change
+       the die or fail the check.
+     - moderate
+     - The grade takes B1's die, core and macro places as fixed settings, its floorplan check compares them with B1's
+       layout, and its utilization is reported (46.17%).
+     - ``make fast-layout-check`` and ``make compare-levels-fast`` (outline, pins, macros, supply pins and scan ports
+       equal to B1), each with its failing demonstration
+   * - S5
+     - The block's share of the chip's rail drop rises with the clock (expected near 1.3% against B1's 1.04%).
+     - minor
+     - Not a tighter limit: each rail keeps the requirements' 2% from its own pins. The integration notes give the
+       grade's drop per rail beside B1's: 1.24% on VDD and 1.30% on VSS, against 0.99% and 1.04%.
+     - sign-off ``ir`` on the grade and on B1, Integration notes
+
 Surviving mutants
 -----------------
 

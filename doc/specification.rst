@@ -545,6 +545,46 @@ eight flops of ECO 2 are spare flops, which were clocked from the start: those o
 bitmap and those of the rate-search clusters the active one. Each joins the scan chain of the nearest chain flop, just
 ahead of it. Only the nets whose pins changed lose their wires, and global and detailed routing are incremental.
 
+Speed grade
+-----------
+
+The speed grade (sign-off level ``elmvale_csi_fast``) is B1 at 1.33 GHz, 750 ps at SS, 0.63 V, 100 C, for the modem
+variant that runs its engines at that clock. It drops into B1's slot of the chip, so it keeps B1's die and core
+outline, every pin's shape, layer and order, the ten macros at their places and orientations, the M8 and M9 supply
+pins and the eight scan chains with their ports. Its floorplan takes these from B1 as fixed settings
+(``flow/fast/floorplan.mk``) instead of sizing a core for 46%, and its floorplan check compares them with B1's layout
+and reports the utilization.
+
+Everything else is a new implementation of B1's RTL: synthesis at 750 ps, then the floorplan, placement, scan, clock
+tree, routing and finish of the released flow in a build folder of its own. An RTL change for timing would be one more
+patch on B1's RTL in ``fast/``, applied to a copy as the ECO levels are. None was needed, so the grade's RTL is B1's.
+
+The port budgets stay in picoseconds, because the neighbours' own delays do not shrink with the clock. The rest of the
+requirements hold as written: 5% OCV, 28 ps and 8 ps of uncertainty, hold at FF, scan shift at 100 MHz, at most 14
+cycles of result latency and 2,500 cycles a full report, SLVT at most 28% of cells, signals on M1 to M7 and at most 2%
+static drop per rail.
+
+=============================================  ===========  ===========  ===================================
+Path                                           A0, B1 (ps)  Grade (ps)   Note
+=============================================  ===========  ===========  ===================================
+register to register                           915          722          less 5% OCV
+``sinr_*`` input pin to input register         535          342          period - 380 - 28, includes the ready decode
+``sinr_ready`` register to pin                 535          342          380 ps outside the block
+``res_*`` register to pin                      445          252          470 ps outside the block
+SRAM output to lane feed register              675          482          722 - 240
+write and address register to SRAM input       860          667          722 - 55
+shift mode, every port                         3,000        3,000        10 ns clock
+=============================================  ===========  ===========  ===================================
+
+The released pipeline has 13 edges, so one edge of the 14 is spare. We keep it for a wire stage that placement might
+call for, and the grade did not need it: its latency stays 13 cycles. The families that fail 750 ps on A0's layout
+(the lane subtract into ``grid_index`` and ``grid_fraction``, the lane table read, the rate product into
+``rate_value`` and the west ready decode) are closed by synthesis at the real target and by repair after the tree,
+which the grade's run record shows family by family.
+
+With every macro at 4.4 mW (3.5 mW scaled with the clock) the macros draw 44 mW, and the logic about a quarter more
+than at 943 ps. The static drop is therefore expected near 1.3% per rail, within the 2%.
+
 Figures and status
 ------------------
 

@@ -16,6 +16,13 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 `eco1`_                 3         sign-off     +134.3    0      +8.4    -         0     6,903.1     A0 + 36
 `eco2`_ (f38f502)       3         sign-off     +134.3    0      +4.5    -         0     6,905.8     A0 + 61
 `eco2`_ (906003e)       3         sign-off     +134.3    0      +8.4    -         0     6,905.8     A0 + 62
+`fast`_ (42d9e56)       3         placement    -27.3     -58    -6.7    -         -     6,842.3     48,470
+`fast`_ (42d9e56)       3         sign-off     +33.9     0      +4.8    0         0     6,964.6     50,817
+`fast`_ west ports      3         placement    -190.0    -1838  -2.7    -         -     6,836.7     48,616
+`fast`_ west ingress    3         placement    -60.4     -198   -10.8   -         -     6,845.8     48,540
+`fast`_ west and east   3         placement    -132.4    -1092  -13.7   -         -     6,870.5     49,075
+`fast`_ hold 15 ps      3         final        +18.2     0      +7.7    0         0     7,221.9     52,534
+`fast`_ (6962a78)       3         sign-off     +34.6     0      +9.4    0         0     7,009.6     51,135
 ======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -25,7 +32,12 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 .. _a0-signoff: a0-signoff.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
+.. _fast: fast.rst
 
 The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
 The placement row's are the flow's own, with estimated wires and ideal clocks. The ECO rows count instances as A0's
 plus the cells that the ECOs added; their stages route incrementally, so they have no overflow figure.
+
+The ``fast`` rows are the speed grade at 750 ps. Its placement rows are the flow's own figures at 750 ps with
+estimated wires, and the row at stage final is the flow's report on the extracted layout of a trial that did not go
+to sign-off. Its instance counts are the flow's, before fill.

@@ -6,59 +6,61 @@ valid/ready stream at its west edge, maps every layer SINR to `exp(-SINR/beta)` 
 highest CQI of each hypothesis that meets its threshold, picks the hypothesis with the best rate, and reads the
 winner's SINRs back from SRAM to give one CQI per subband. Results leave on a 48-bit valid-only stream at the east
 edge. The block is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat design of about 50,000
-instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes).
+instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes). A speed grade of B1 runs at
+1.33 GHz (750 ps at SS) in the same outline and pins.
 
 ![Routed A0 layout](doc/layout.png)
 
 ## Status
 
-Release 1.1: both revisions are routed to GDS and signed off, and nothing stands open in `signoff/pending`.
-`make signoff SIGNOFF_EXTRA=--release` on a clean checkout of commit 503fd34 gave, with the project's own checks
-passing on every layout (`runs/release-1.1.rst`):
+Release 1.2 adds the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
+synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
+(`runs/fast.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record` on commit
+6962a78, gave `SIGNOFF PASS elmvale_csi_fast: 28 passed`, and its own checks (`make fast-checks compare-levels-fast`)
+passed on the same layout. Release 1.2 is the whole `make signoff SIGNOFF_EXTRA=--release` of
+all four levels on a clean checkout; until `runs/release-1.2.rst` records it, release 1.1 is the released state of A0
+and B1.
 
-- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
-- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
-- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
+Release 1.1 (`runs/release-1.1.rst`, commit 503fd34) signed off A0 and B1, and release 1.0 (`runs/release-1.0.rst`,
+commit f6ce714) before it. B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to
+the lower precoder (ECO 1), and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on
+the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the clock tree, outline and pins as they
+were (`runs/eco1.rst`, `runs/eco2.rst`).
 
-Release 1.1 replaces release 1.0 (`runs/release-1.0.rst`, commit f6ce714), whose B1 layout had 4.5 ps of hold at
-the fast corner on a scan link of ECO 2. The ECO stages now repair hold on the nets that they touch.
+| Target | Limit | A0 | B1 | Grade (750 ps) | Source |
+|---|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met, same picoseconds | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 209.3 ps | `make clock-tree`, `make fast-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | `make clock-tree`, `make fast-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | `make vt-mix`, `make fast-checks` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% | same floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
+| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | equal to B1 | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make fast-checks` |
+| Scan shift through every chain | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make fast-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make fast-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean, no new marker class | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | - | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | own tree; outline, pins, macros and supply pins equal to B1 | sign-off `frozen`, `make compare-levels`, `make compare-levels-fast` |
+| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | 47,099 cells, taps and end caps as B1, 10 macros | layout |
+| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | sign-off `power` |
 
-B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to the lower precoder (ECO 1),
-and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on the routed database
-(`eco/`), which add 36 and 26 cells, move none, and leave the clock tree, outline and pins as they were
-(`runs/eco1.rst`, `runs/eco2.rst`).
-
-| Target | Limit | A0 | B1 | Source |
-|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | `make clock-tree` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | `make clock-tree` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | `make vt-mix` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% | same floorplan | `make layout-check` |
-| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | sign-off `goals`, `make compare-levels` |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks` |
-| Scan shift through every chain | passes | passes | passes | `make scan-shift`, `make eco2-checks` |
-| Control outputs known after reset (four states) | passes | passes | passes | `make reset-known`, `make eco2-checks` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | sign-off `frozen`, `make compare-levels` |
-| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | sign-off `frozen`, `make compare-levels` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | sign-off `power` |
-
-The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, and B1's
-from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`). They are in `runs/signoff.csv`.
+The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
+from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), and the grade's from its whole run
+with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`). The grade's setup and
+hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
 The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
 within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
 survivors 96 and 102 at A0). Both are proved to change no output or macro pin of the block, on the A0 RTL and on the
-patched RTL of ECO 1 and B1 (`make mutant-proof`, `make eco1-mutant-proof`, `make eco2-mutant-proof`), and the same
+patched RTL of ECO 1 and B1 (`make mutant-proof`, `make eco1-mutant-proof`, `make eco2-mutant-proof`; the grade's RTL
+is B1's, file for file, and the same two survive its bench as 97 and 103), and the same
 proof finds the difference of a control mutant that the bench catches (`make mutant-proof-fails`). The runs, with the
 scripts of commit 4bacd6f, are in `doc/design_review.rst`, section Surviving mutants. They are not part of `make
 signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
@@ -69,6 +71,14 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
 - The mutant proofs start with every register at zero, which the reset synchronizer reads as reset, and then take
   any input sequence. States that no reset reaches are not covered.
+- The grade's clock tree arrives 7 to 10 ps earlier than B1's at every corner (192.2, 141.7 and 113.4 ps), so a chip
+  balanced to B1 must take the grade's own figures from the integration notes.
+- The grade's placement does not follow the pin sides: the ingress sits in the middle of the band, where its
+  connections to the slices, the SRAMs and the rate search pull it. Three placements that held it west were worse at
+  placement and were not routed (`runs/fast.rst`).
+- The grade's hold at the fast corner rests on flow constraints that ask 10 ps more of the west input registers and
+  the SRAM clock pins than of the rest (`constraints/fast/flow.sdc`); the sign-off constraints are the released ones
+  at 750 ps.
 
 ### RTL freeze
 
@@ -82,7 +92,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the reference mode
 bench, mutant and coverage checks, synthesis, placement with the grid, macro and constraint checks, the floorplan,
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
 placed design. For the two ECO levels it builds each level's patched sources, runs the bench, mutants and coverage on
-the changed RTL, and the early run on the resynthesized netlist. It takes about 25 minutes.
+the changed RTL, and the early run on the resynthesized netlist. It ends with the speed grade's synthesis at 750 ps
+and the early run on its netlist. It takes about 25 minutes.
 
 `make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
 databases, and then runs the whole sign-off and the project's own checks at each level in turn, and the comparisons
