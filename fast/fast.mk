@@ -136,3 +136,11 @@ fast-layout-check-fails:
 fast-early: SIGNOFF_ARGS = --early $(FAST_NETLIST)
 fast-early: fast-synth
 	$(call signoff_run,fast-early,signoff/elmvale_csi_fast.toml)
+
+# PICTURES
+# The placed picture colours each unit's registers, since the viewer draws no cells of a placed DEF here.
+doc/fast_placed.png: $(FAST_RESULTS)/3_place.def scripts/placement_picture.py
+	python3 scripts/placement_picture.py --def $< --out $@
+
+doc/fast_layout.png: $(FAST_DEF)
+	$(PICTURE)

@@ -78,6 +78,12 @@ On the grade's placement:
    rate search                      0     0     0     1     1     4    19   201   197     0    220.4
    subband pass                     0     0     0     0     0     0     2     4   486   152    245.0
 
+``doc/fast_placed.png`` (``make doc/fast_placed.png``) draws the same placement with each unit's registers in a colour
+of its own: ingress red, SRAM buffer orange, lane feed yellow, slices green, rate search magenta, subband pass cyan,
+and the other cells grey. ``doc/fast_layout.png`` is the routed layout.
+
+.. image:: ../doc/fast_placed.png
+
 The slices spread across the band, and the rate search and the result registers sit toward the east pins. The ingress
 does not sit beside the west pins: it sits at about x = 171 um, between the lane feed and the rate search, and the
 west edge column holds only input buffers and a few hundred cells. The ingress loads the table copy into every slice

@@ -11,6 +11,8 @@ instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lane
 
 ![Routed A0 layout](doc/layout.png)
 
+![Routed speed grade layout](doc/fast_layout.png)
+
 ## Status
 
 Release 1.2 adds the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
