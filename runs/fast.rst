@@ -56,8 +56,9 @@ east outputs          49         +58.8         +73.2         +73.7
 ====================  =========  ============  ============  ==============
 
 The A0 column is A0's sign-off slack less 193 ps. The placed figures use an ideal clock, and the last column is the
-grade's record layout on its sign-off parasitics. After the tree and its repair the worst was -4.2 ps, and at global
-route +11.3 ps with no overflow, so detailed routing went ahead. The SRAM read-back (``read_select`` into
+grade's record layout on its sign-off parasitics. After the tree and its repair the worst was -8.6 ps (-4.2 ps in the
+record run), and at global route +10.2 ps (+11.3 ps) with no overflow, so detailed routing went ahead. The router
+left no markers in either run. The SRAM read-back (``read_select`` into
 ``read_sinr``, a select that fans out to 64 bits of each macro's output and crosses the whole macro row) was the worst
 family at placement, and the repair after the tree closed it.
 
