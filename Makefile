@@ -32,6 +32,7 @@ help:
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
 	@echo "make signoff     A0, ECO 1, ECO 2 and the speed grade from a clean checkout to GDS, the sign-off command and"
 	@echo "                 own checks"
+	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
 	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
