@@ -18,10 +18,10 @@ content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include flow/handoff.mk
 include eco/eco.mk
 include fast/fast.mk
 include scripts/levels.mk
+include flow/handoff.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 
@@ -33,7 +33,8 @@ help:
 	@echo "make signoff     A0, ECO 1, ECO 2 and the speed grade from a clean checkout to GDS, the sign-off command and"
 	@echo "                 own checks"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
-	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
+	@echo "make handoff     the hand-off views of A0, B1 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
+	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
 
 # TEST VECTORS

@@ -1,14 +1,14 @@
 # HAND-OFF VIEWS
-# One folder of views for each revision: A0 is the base layout, B1 the ECO level eco2. Every view is
-# taken from the routed database of its level and from the parasitics that the level's sign-off run
-# timed. Until a level has a whole sign-off run, a run of the sign-off command's parasitics, slack and
+# One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, and fast the speed
+# grade, a layout of its own with B1's function at 750 ps. Every view is taken from the routed database
+# of its level and from the parasitics that the level's sign-off run timed. Until a level has a whole sign-off run, a run of the sign-off command's parasitics, slack and
 # clocks checks alone stands in, and the views follow the whole run once it exists.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
-HANDOFF_LEVELS = a0 b1
+HANDOFF_LEVELS = a0 b1 fast
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TOLERANCE_PS ?= 2.0
@@ -19,16 +19,27 @@ HANDOFF_MODEL_TOLERANCE_PS ?= 7.0
 # handoff-views takes them as they are.
 HANDOFF_RESULTS_a0 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/base
 HANDOFF_RESULTS_b1 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco2
+HANDOFF_RESULTS_fast = $(FAST_RESULTS)
 HANDOFF_SCAN_a0 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b1 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco2/scan_chains.txt
+HANDOFF_SCAN_fast = $(FAST_SCAN_REPORT)
 HANDOFF_DEF_a0 = $(FINAL_DEF)
 HANDOFF_DEF_b1 = $(BUILD)/eco2/final.def
+HANDOFF_DEF_fast = $(FAST_DEF)
 HANDOFF_GDS_a0 = $(FINAL_GDS)
 HANDOFF_GDS_b1 = $(BUILD)/eco2/final.gds
+HANDOFF_GDS_fast = $(FAST_LAYOUT)/final.gds
 HANDOFF_CONFIG_a0 = signoff/elmvale_csi.toml
 HANDOFF_CONFIG_b1 = signoff/elmvale_csi_eco2.toml
+HANDOFF_CONFIG_fast = signoff/elmvale_csi_fast.toml
 HANDOFF_SIGNOFF_a0 = $(BUILD)/signoff/elmvale_csi
 HANDOFF_SIGNOFF_b1 = $(BUILD)/signoff/elmvale_csi_eco2
+HANDOFF_SIGNOFF_fast = $(BUILD)/signoff/$(FAST_SIGNOFF_RUN)
+
+# Each mode reads constraints/MODE.sdc unless its level names its own file. The grade has its own
+# functional constraints and shares the shift mode's.
+HANDOFF_SDC_fast_func = $(FAST_FUNC_SDC)
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)),constraints/$(2).sdc)
 
 # The level's whole sign-off run where its folder exists, the partial run otherwise. A whole run that
 # has emptied its folder and not yet written its report stops the views, since it will replace the
@@ -72,7 +83,7 @@ endef
 	handoff-$(level) handoff-check-$(level))
 
 # The layouts are brought up to date first, as for sign-off. handoff-views takes the routed databases as they are.
-handoff: layout eco2-layout
+handoff: layout eco2-layout fast-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 handoff-views: $(HANDOFF_LEVELS:%=handoff-%)
@@ -135,25 +146,25 @@ $(HANDOFF_DIR)/$(1)/$(TOP).lef: $(abspath $(HANDOFF_RESULTS_$(1))/6_final.odb) f
 
 # MODE CONSTRAINTS
 # The reference register is found on the routed database with the sign-off parasitics of every corner.
-$(HANDOFF_WORK)/$(1)/%.ref: $(abspath $(HANDOFF_RESULTS_$(1))/6_final.odb) $(HANDOFF_WORK)/$(1)/run.txt constraints/%.sdc \
-		flow/handoff_reference.tcl $(HANDOFF_SEQ_LIBS)
+# A model counts the inputs' driving cell into every arc, so it is written from constraints without one.
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_WORK)/$(1)/$(mode).ref: $(abspath $(HANDOFF_RESULTS_$(1))/6_final.odb) $(HANDOFF_WORK)/$(1)/run.txt \
+		$(call handoff_sdc,$(1),$(mode)) flow/handoff_reference.tcl $(HANDOFF_SEQ_LIBS)
 	$(HANDOFF_LIB_ENV) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_ODB=$(HANDOFF_RESULTS_$(1))/6_final.odb \
 		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$$(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_KIT_$(corner)).spef) \
-		HANDOFF_MODE_SDC=constraints/$$*.sdc HANDOFF_REFERENCE=$$@.tmp \
-		$$(call handoff_session,flow/handoff_reference.tcl,$(HANDOFF_WORK)/$(1)/reference_$$*.log)
+		HANDOFF_MODE_SDC=$(call handoff_sdc,$(1),$(mode)) HANDOFF_REFERENCE=$$@.tmp \
+		$$(call handoff_session,flow/handoff_reference.tcl,$(HANDOFF_WORK)/$(1)/reference_$(mode).log)
 	mv $$@.tmp $$@
 
-$(HANDOFF_DIR)/$(1)/%.sdc: $(HANDOFF_WORK)/$(1)/%.ref scripts/handoff_sdc.py
+$(HANDOFF_DIR)/$(1)/$(mode).sdc: $(HANDOFF_WORK)/$(1)/$(mode).ref scripts/handoff_sdc.py
 	mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --sdc constraints/$$*.sdc --reference $$< \
+	python3 scripts/handoff_sdc.py --sdc $(call handoff_sdc,$(1),$(mode)) --reference $$< \
 		--layout $(HANDOFF_RESULTS_$(1))/6_final.odb --out $$@
 
-.PRECIOUS: $(HANDOFF_WORK)/$(1)/%.ref $(HANDOFF_WORK)/$(1)/%_model.sdc
-
-# A model counts the inputs' driving cell into every arc, so it is written from constraints without one.
-$(HANDOFF_WORK)/$(1)/%_model.sdc: $(HANDOFF_WORK)/$(1)/%.ref scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py --model --sdc constraints/$$*.sdc --reference $$< \
+$(HANDOFF_WORK)/$(1)/$(mode)_model.sdc: $(HANDOFF_WORK)/$(1)/$(mode).ref scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --model --sdc $(call handoff_sdc,$(1),$(mode)) --reference $$< \
 		--layout $(HANDOFF_RESULTS_$(1))/6_final.odb --out $$@
+)
 
 # TIMING MODELS
 # One session for each mode and corner, with that corner's views alone.
@@ -175,7 +186,7 @@ $(HANDOFF_DIR)/$(1)/sources.txt: $(HANDOFF_WORK)/$(1)/run.txt
 	  echo "netlist $(HANDOFF_RESULTS_$(1))/6_final.v"; \
 	  echo "abstract $(HANDOFF_RESULTS_$(1))/6_final.odb"; \
 	  echo "models $(HANDOFF_RESULTS_$(1))/6_final.odb with the parasitics above"; \
-	  echo "constraints $(HANDOFF_MODES:%=constraints/%.sdc) with the reference register of the routed database"; \
+	  echo "constraints $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))) with the reference register of the routed database"; \
 	  echo "scan $(HANDOFF_SCAN_$(1))"; \
 	  echo "pins flow/pin_order.txt"; } > $$@
 
@@ -210,7 +221,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_WORK)/$(1)/check/model_$(mode)_$(corner).tsv: $(HANDOFF_DIR)/$(1)/$(TOP)_$(mode)_$(corner).lib \
 		$(HANDOFF_WORK)/$(1)/$(mode).ref $(HANDOFF_DIR)/$(1)/$(TOP).v scripts/handoff_sdc.py flow/handoff_model_check.tcl
 	mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --corner $(corner) --sdc constraints/$(mode).sdc \
+	python3 scripts/handoff_sdc.py --corner $(corner) --sdc $(call handoff_sdc,$(1),$(mode)) \
 		--reference $(HANDOFF_WORK)/$(1)/$(mode).ref --layout $(HANDOFF_RESULTS_$(1))/6_final.odb \
 		--out $$(@D)/model_$(mode)_$(corner).sdc
 	HANDOFF_LIBS='$(call handoff_libs,$(corner))' HANDOFF_MODEL=$(HANDOFF_DIR)/$(1)/$(TOP)_$(mode)_$(corner).lib \

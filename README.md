@@ -89,9 +89,9 @@ databases, and then runs the whole sign-off and the project's own checks at each
 of the levels. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
 corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
 which `make compare-levels-fast` compares once more between the two routed DEFs. `make
-handoff` writes the hand-off views of A0 and B1 (GDS, abstract LEF, Liberty models by mode and corner, netlist, SPEF,
-SDC, pin order, scan chains and timing reports) into `build/handoff/a0/` and `build/handoff/b1/`, as
-`doc/integration.rst` describes. `make help` lists the other targets.
+handoff` writes the hand-off views of A0, B1 and the speed grade (GDS, abstract LEF, Liberty models by mode and
+corner, netlist, SPEF, SDC, pin order, scan chains and timing reports) into `build/handoff/a0/`, `build/handoff/b1/`
+and `build/handoff/fast/`, as `doc/integration.rst` describes. `make help` lists the other targets.
 
 The project needs:
 
