@@ -3,10 +3,11 @@ Integration notes
 
 Elmvale-CSI is a hardened block of 279.612 x 111.780 um in ASAP7 with one clock, one reset, eight scan chains and one
 supply. The SINR stream enters on the west edge, the result stream leaves on the east edge, and clock, reset and scan
-sit on the north edge. Two revisions are delivered with the same outline, pins and clock tree: A0, the base layout, and
-B1, which is A0 with ECO 1 and ECO 2 applied to the routed database (sign-off level ``elmvale_csi_eco2``). The behaviour
-at the ports is specified in the Interface document and the reasons behind the figures in the Elmvale-CSI
-specification.
+sit on the north edge. Three levels are delivered with the same outline and pins. A0 is the base layout, and B1 is A0
+with ECO 1 and ECO 2 applied to the routed database (sign-off level ``elmvale_csi_eco2``), so the two share one clock
+tree. The speed grade (sign-off level ``elmvale_csi_fast``) has B1's function at 750 ps and is a layout of its own,
+with its own netlist and clock tree. The behaviour at the ports is specified in the Interface document and the reasons
+behind the figures in the Elmvale-CSI specification.
 
 Figures below name the run that made them:
 
@@ -18,19 +19,28 @@ Figures below name the run that made them:
 - B1 level checks: ``make eco2-checks`` on the same B1 layout.
 - Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-b1 handoff-check-b1``) ran
   again on commit 503fd34, on views rebuilt from the B1 sign-off run of commit 906003e.
+- Speed grade sign-off: ``make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78, which
+  gave ``SIGNOFF PASS elmvale_csi_fast: 28 passed`` on the grade's layout whose DEF has the SHA-256 sum
+  1f91e92886a4... The grade's views are built from its output (``build/signoff/elmvale_csi_fast``).
+- Speed grade hand-off: ``make handoff-fast handoff-check-fast`` and ``make compare-levels-fast`` on commit d2b39a9 on
+  23 December 2026. ``make handoff-views handoff-check`` on the same commit then passed at all three levels, and
+  the A0 and B1 views it wrote equal the ones above byte for byte. ``make handoff-check-fails`` failed the damaged A0
+  copy as it should.
 
 Views
 -----
 
-``make handoff`` brings both layouts up to date and writes the views of A0 into ``build/handoff/a0/`` and those of B1
-into ``build/handoff/b1/``. ``make handoff-views`` writes them from the routed databases as they stand, without running
-the layout. The constraints of the timing models, the reference sessions and the checks go to ``build/handoff-work/``,
+``make handoff`` brings the three layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
+into ``build/handoff/b1/`` and those of the speed grade into ``build/handoff/fast/``. ``make handoff-views`` writes them
+from the routed databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1, fast) writes
+one level. The constraints of the timing models, the reference sessions and the checks go to ``build/handoff-work/``,
 which is not part of the hand-off. Nothing generated is committed.
 
 ==================================  ===========================================================================
 File                                Contents and source
 ==================================  ===========================================================================
-``elmvale_csi.gds``                 the GDS that sign-off checked (``build/layout/final.gds``, ``build/eco2/final.gds``)
+``elmvale_csi.gds``                 the GDS that sign-off checked (``build/layout/final.gds``, ``build/eco2/final.gds``,
+                                    ``build/fast/layout/final.gds``)
 ``elmvale_csi.lef``                 abstract (``CLASS BLOCK``) written from the routed database
 ``elmvale_csi.v``                   netlist of the routed database, without taps, fill and supply connections
 ``elmvale_csi_CORNER.spef``         the parasitics that sign-off timed, copied from its ``parasitics/`` folder
@@ -44,17 +54,19 @@ File                                Contents and source
 
 Note the following about these files:
 
-- The views of a level are built from the whole sign-off run of that level (``build/signoff/elmvale_csi`` and
-  ``build/signoff/elmvale_csi_eco2``), and ``sources.txt`` names that run and its verdict. The build refuses a run
-  whose DEF checksum differs from the layout's, so the parasitics always belong to the database that the other views
-  come from.
+- The views of a level are built from the whole sign-off run of that level (``build/signoff/elmvale_csi``,
+  ``build/signoff/elmvale_csi_eco2`` and ``build/signoff/elmvale_csi_fast``), and ``sources.txt`` names that run and
+  its verdict. The build refuses a run whose DEF checksum differs from the layout's, so the parasitics always belong
+  to the database that the other views come from.
 - The kit has one set of extraction rules, so sign-off extracts the layout once and the three SPEF files are equal.
   They are byte copies of sign-off's files, so the views carry no difference in parasitics from what sign-off timed.
 - The GDS holds ``fakeram_256x64`` as an empty cell, because the kit ships no layout for the SRAM. The chip's GDS merge
   must supply the memory's own layout.
 - The abstract blocks every layer from M1 to M9 over the whole die, so the chip routes nothing across the block.
 - ``scripts/handoff_sdc.py`` writes the constraints from ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
-  sign-off keeps reading as they are. Their first line says so. They need no helper script (see Port budgets).
+  sign-off keeps reading as they are. The speed grade's functional constraints come from ``constraints/fast/func.sdc``
+  (750 ps), and its shift constraints from the same ``constraints/shift.sdc``. The first line of each file names its
+  source. They need no helper script (see Port budgets).
 - Each timing model is written in a session that holds the libraries of its corner only, from the mode's constraints
   without ``set_driving_cell``, and with the sign-off parasitics of that corner.
 - The kit's clock-gate cell (``ICGx1``) gives its clock arcs a ``when`` condition that OpenSTA reads as no rising
@@ -83,7 +95,8 @@ north  M5     ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 3,      ``scan_in[
 
 Each line of ``pin_order.txt`` gives an edge, a position and a port. The position is a fraction of the logic band on
 the west and east edges, counted from its bottom, and a fraction of the die width on the north edge, counted from the
-west. Both revisions have the same pins in the same places.
+west. All three levels have the same pins in the same places. ``make compare-levels-fast`` finds the speed grade's
+outline, 137 pins, ten macros, supply pins and scan ports equal to B1's.
 
 Power
 -----
@@ -94,49 +107,91 @@ um (``VSS`` at x = 4.56 + 21.6 k um, ``VDD`` at x = 7.76 + 21.6 k um, k = 0 to 1
 pin shapes. Signals use M1 to M7 only.
 
 The static IR drop limit is 2% of each rail (14 mV at 0.7 V), and it is shared between the block and the chip because
-their drops add. A0 sign-off computed the block's own drop with every M9 strap of a rail fed along its whole length as
-an ideal source, and each SRAM taken at 3.5 mW:
+their drops add. Sign-off computes the block's own drop with every M9 strap of a rail fed along its whole length as
+an ideal source. It takes each SRAM at 3.5 mW in A0 and B1, and at 4.4 mW in the speed grade, whose clock is faster by
+943/750:
 
-=====  ==============  =================
-Rail   Block's share   Left for the chip
-=====  ==============  =================
-VDD    0.99% (6.9 mV)  1.01% (7.1 mV)
-VSS    1.04% (7.3 mV)  0.96% (6.7 mV)
-=====  ==============  =================
+=====  ==============  =================  ==============  =================
+Rail   A0 and B1       Left for the chip  Speed grade     Left for the chip
+=====  ==============  =================  ==============  =================
+VDD    0.99% (6.9 mV)  1.01% (7.1 mV)     1.24% (8.7 mV)  0.76% (5.3 mV)
+VSS    1.04% (7.3 mV)  0.96% (6.7 mV)     1.30% (9.1 mV)  0.70% (4.9 mV)
+=====  ==============  =================  ==============  =================
 
-The block's figure holds only if the chip drops onto every one of the thirteen M9 straps of each rail, at their
+In every level the largest drop lies at the fifth SRAM of bank 0 (``u_sinr_buffer.g_bank[0].g_macro[4]``, x = 124.4
+um). The block's figure holds only if the chip drops onto every one of the thirteen M9 straps of each rail, at their
 21.6 um pitch, with vias spread along each strap. Feeding fewer straps, or only their ends, raises the block's share,
 and the chip must then measure the drop with its own feed points. The chip's grid must keep its own drop from the
-supply to the M9 straps within the remainder above.
+supply to the M9 straps within the remainder above, which is 0.25% (VDD) and 0.26% (VSS) smaller for the speed grade.
+
+Power on the workload comes from each level's sign-off run (the testbench's workload, functional mode, typical
+corner). The sign-off report splits it into macros, clock network, sequential and combinational cells, each with its
+leakage, and logic below is the sum of the last two:
+
+===========  ======  =====  ======  =======  =====  ========  ======
+Level        Period  Total  Macros  Clock    Logic  Workload  Energy
+             (ps)    (mW)   (mW)    network  (mW)   (ns)      (nJ)
+                                    (mW)
+===========  ======  =====  ======  =======  =====  ========  ======
+A0 and B1    943     88.3   64.8    3.7      19.7   8,459     747
+speed grade  750     111.0  81.2    4.7      25.1   6,721     746
+===========  ======  =====  ======  =======  =====  ========  ======
+
+The speed grade does the same work for the same energy in less time, so its power is higher by about a quarter in
+every part (25% in the macros to 27% in logic). Logic is 13.1 mW sequential and 12.0 mW combinational in the speed
+grade, against 10.3 mW and 9.4 mW in B1. The macro power and therefore the total are estimates (see SRAM views).
 
 Clock
 -----
 
-``clk`` is the only clock. The constraints name it ``core_clk`` in the functional mode (943 ps) and ``scan_clk`` in
-the shift mode (10 ns), both with 28 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. The SRAM
-clock pins hang on the register tree. The chip's tree must be balanced against the block's internal latency, because
-the port budgets count from the registers and not from the pin.
+``clk`` is the only clock. The constraints name it ``core_clk`` in the functional mode (943 ps in A0 and B1, 750 ps in
+the speed grade) and ``scan_clk`` in the shift mode (10 ns), both with 28 ps of setup and 8 ps of hold uncertainty and
+5% on-chip variation. The SRAM clock pins hang on the register tree. The chip's tree must be balanced against the
+block's internal latency, because the port budgets count from the registers and not from the pin.
 
-=======  ============  ================  =====================  ===================
-Corner   Mean arrival  Model tree arcs   Port registers, worst  Reference register
-         (ps)          min to max (ps)   offset from mean (ps)  early / late (ps)
-=======  ============  ================  =====================  ===================
-slow     202.2         169.0 to 216.4    6.8                    186.5 / 218.4
-typical  149.6         127.6 to 162.3    7.6                    138.4 / 161.3
-fast     120.4         103.5 to 132.8    7.7                    111.5 / 129.3
-=======  ============  ================  =====================  ===================
+===========  =======  ============  ================  =====================  ===================
+Level        Corner   Mean arrival  Model tree arcs   Port registers, worst  Reference register
+                      (ps)          min to max (ps)   offset from mean (ps)  early / late (ps)
+===========  =======  ============  ================  =====================  ===================
+A0           slow     202.2         169.0 to 216.4    6.8                    186.5 / 218.4
+             typical  149.6         127.6 to 162.3    7.6                    138.4 / 161.3
+             fast     120.4         103.5 to 132.8    7.7                    111.5 / 129.3
+speed grade  slow     192.2         154.2 to 195.3    10.8                   175.3 / 209.4
+             typical  141.7         117.5 to 147.4    7.2                    129.7 / 153.6
+             fast     113.4         96.3 to 121.0     7.2                    103.9 / 122.5
+===========  =======  ============  ================  =====================  ===================
 
-- Mean arrival and the port-register offsets are from A0 sign-off (129 port registers). At the slow corner the
-  project's clock-tree check on the same run gives an insertion delay of 217.1 ps (target 350 ps) and a spread of
-  7.6 ps between the 114 west and east port registers (target 30 ps).
+- Mean arrival and the port-register offsets are from each level's sign-off (129 port registers in A0, 130 in the
+  speed grade). At the slow corner the project's clock-tree check on A0's run gives an insertion delay of 217.1 ps
+  (target 350 ps) and a spread of 7.6 ps between the 114 west and east port registers (target 30 ps).
 - The model tree arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the functional
   models, for a rising edge of 10 ps transition at the pin. They include the 5% on-chip variation.
 - The reference register and its early and late arrivals are from the hand-off check (see Port budgets).
+- B1's figures lie within 0.1 ps of A0's (see A0 and B1).
+
+The chip's tree is balanced to B1's mean arrival. The speed grade's registers see the clock earlier than B1's:
+
+=======  ========  ===========  ================
+Corner   B1 (ps)   Speed grade  Speed grade less
+                   (ps)         B1 (ps)
+=======  ========  ===========  ================
+slow     202.3     192.2        -10.1
+typical  149.7     141.7        -8.0
+fast     120.5     113.4        -7.1
+=======  ========  ===========  ================
+
+A chip that keeps its tree as balanced for B1 launches into the west inputs and captures the outputs later than the
+budgets assume, by these amounts. Its west inputs then lose that much of their 380 ps setup budget and gain as much
+hold margin, and its captures of ``sinr_ready``, ``res_valid`` and ``res_data`` gain that much setup and lose as much
+hold. A chip that balances its tree to the speed grade's mean arrival gets the budgets as stated. The west inputs'
+own hold figures are in West-input hold.
 
 Port budgets
 ------------
 
-Every budget is the time allowed outside the block, counted from the mean clock arrival at the block's registers.
+Every budget is the time allowed outside the block, counted from the mean clock arrival at the block's registers. The
+speed grade keeps the same budgets in picoseconds against its 750 ps clock, because the neighbours' own delays do not
+shrink with the clock, so a west input has 342 ps inside the block (750 less 380 less 28).
 
 =====  ===================================================  ===========  ============
 Edge   Ports                                                Inputs (ps)  Outputs (ps)
@@ -153,10 +208,11 @@ before it. In the shift mode every input and output has 3.0 ns against the 10 ns
 every input with ``BUFx2_ASAP7_75t_R`` and loads ``res_valid`` and ``res_data`` with 10 fF and the other outputs with
 4 fF. ``sinr_ready``, ``res_valid`` and ``res_data`` come straight from registers.
 
-The standalone constraints express the mean clock arrival as the clock pin of one register,
-``u_sinr_buffer.read_valid$_DFF_P_/CLK``, given as ``-reference_pin`` of every port delay. It is the register nearest
-the mean arrival over all three corners at once, found on the routed database with the sign-off parasitics, and it
-lies within 0.35 ps of the mean at every corner in both revisions. Sign-off picks the nearest register at each corner
+The standalone constraints express the mean clock arrival as the clock pin of one register, given as
+``-reference_pin`` of every port delay. It is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in A0 and B1 and
+``g_slice[9].u_slice.g_lane[1].u_lane.table_sum[4]$_DFF_P_/CLK`` in the speed grade. It is the register nearest the
+mean arrival over all three corners at once, found on the routed database with the sign-off parasitics, and it lies
+within 0.35 ps of the mean at every corner in every level. Sign-off picks the nearest register at each corner
 separately, which is why the port slacks of the hand-off views differ slightly from sign-off's.
 
 A chip that reads the timing models has no inner pin to refer to, and counts the budgets from the clock edge at its
@@ -170,8 +226,8 @@ Hand-off check
 
 ``make handoff-check`` reads, for each mode and corner, the standalone constraints, the hand-off netlist, the kit's
 libraries and the hand-off SPEF into a fresh OpenSTA session, and compares the slack of every port path with the
-sign-off run's. It also times each timing model under a top with the specification's drivers and loads. On
-22 December 2026:
+sign-off run's. It also times each timing model under a top with the specification's drivers and loads. A0 and
+B1 were checked on 22 December 2026 and the speed grade on 23 December 2026:
 
 =====  ==============================  ====================================================
 Level  Port paths against sign-off     Model against the layout netlist, worst per port
@@ -182,6 +238,9 @@ A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_d
 B1     2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
                                        hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
+fast   2,462, within 0.61 ps           at most 4.60 ps more optimistic (``sinr_data[37]``
+                                       hold), at most 19.8 ps more pessimistic
+                                       (``scan_out[6]`` hold)
 =====  ==============================  ====================================================
 
 The check fails where a port path differs from sign-off's by more than 2 ps, and where a model is more optimistic than
@@ -197,8 +256,9 @@ West-input hold
 
 The west inputs go straight to input registers, and their hold margin at the fast corner rests on the specification's
 driver. A0 sign-off and B1 sign-off both give 8.4 ps on ``sinr_data[60]``, which is the worst hold slack of either
-revision. The hand-off check times every west input three ways: with the specification's driver on the layout netlist
-and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
+revision. The speed grade's sign-off gives 12.8 ps on ``sinr_data[39]``, and its worst hold slack (9.4 ps) lies on a
+scan path inside the block. The hand-off check times every west input three ways: with the specification's driver on
+the layout netlist and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
 ``build/handoff-work/LEVEL/west_hold.txt`` lists every input at every corner. The fast corner binds. On the A0 views:
 
 =================  ============  ===========  ============  ==========================
@@ -237,6 +297,41 @@ loads, both revisions meet hold on their own hand-off views at every west input,
 netlist and 11.27 ps on the models. Note that the model reads west-input hold up to 6.1 ps better than the layout
 netlist, so a chip that closes these inputs on the models must keep that much margin, or time the block flat.
 
+On the speed grade's views no west input needs a delay before the pin at any corner. The same two inputs have the
+least margin at every corner, and at the fast corner they give:
+
+=================  =============  ============  =============  ==========================
+Input              With driver    Sharp edge    Model          Least delay before the pin
+                   (ps)           (ps)          (ps)           (ps)
+=================  =============  ============  =============  ==========================
+``sinr_data[39]``  12.91          2.54          15.02          none
+``sinr_data[40]``  16.04          2.67          18.29          none
+other 61 data,     17.60 or more  5.23 or more  20.03 or more  none
+``sinr_valid``
+=================  =============  ============  =============  ==========================
+
+The speed grade has its own tree, so its least delay counts from another register than B1's. Counted from the clock
+edge at ``clk`` instead (the reference register's early arrival plus the least delay), the two levels compare
+directly. A negative least delay means that the input may change that much before the reference register's early
+arrival:
+
+=======  ===========  =================  ===========  =================  ================
+Corner   Speed grade  Speed grade        B1 least     B1 earliest        Speed grade less
+         least delay  earliest change    delay (ps)   change after the   B1 (ps)
+         (ps)         after the edge                  edge (ps)
+                      (ps)
+=======  ===========  =================  ===========  =================  ================
+slow     -16.01       159.3              -0.73        185.7              -26.4
+typical  -7.85        121.8              -2.10        136.4              -14.5
+fast     -2.54        101.4              2.63         114.2              -12.8
+=======  ===========  =================  ===========  =================  ================
+
+The speed grade accepts a change at the west pins 12.8 ps earlier than B1 at the fast corner. A chip that meets B1's
+west-input hold with its tree balanced to B1 therefore meets the speed grade's with that much more margin, and needs
+no delay before the west pins for it at any corner. Counted from B1's reference register (111.5 ps at the fast
+corner), the speed grade's least delay is -10.2 ps. Its models read west-input hold up to 4.6 ps better than its
+layout netlist.
+
 Reset
 -----
 
@@ -257,15 +352,17 @@ Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, which hold ev
 flops. The scan flop (SDFH) has only an inverting output, so every stage inverts, and a bit that passes a chain of
 ``n`` flops comes out inverted ``n`` times. The shift clock is ``clk`` at up to 100 MHz.
 
-=========  ============================  ==============================================
-Level      Flops                         Chain lengths
-=========  ============================  ==============================================
-A0         8,195                         1,025 on chains 2, 5 and 7, 1,024 on the others
-B1         8,203                         1,026 on chains 0, 6 and 7, 1,025 on the others
-=========  ============================  ==============================================
+===========  ============================  ==============================================
+Level        Flops                         Chain lengths
+===========  ============================  ==============================================
+A0           8,195                         1,025 on chains 2, 5 and 7, 1,024 on the others
+B1           8,203                         1,026 on chains 0, 6 and 7, 1,025 on the others
+speed grade  8,203                         1,026 on chains 2, 5 and 7, 1,025 on the others
+===========  ============================  ==============================================
 
 B1's eight rank-restriction flops joined the existing chains, and ``make eco2-checks`` finds all 8,203 B1 flops
-chained. ``scan_chains.txt`` of each level lists the flops in shift order.
+chained. The speed grade is stitched afresh from its own placement, so its chains hold the same 8,203 flops as B1's
+in another order. ``scan_chains.txt`` of each level lists the flops in shift order.
 
 =============  ===========  =============  ===========================================
 Operation      ``scan_en``  ``scan_mode``  Notes
@@ -284,7 +381,8 @@ SRAM views
 
 ``fakeram_256x64`` has a typical timing view only, which every corner reads with its delays derated by 10% each way.
 Every figure that rests on it is an estimate: the SRAM paths inside the block, the block's power (88.3 mW on the
-workload at A0 sign-off, 64.8 mW of it in the macros) and the IR drop above, which takes each SRAM at a fixed 3.5 mW.
+workload at A0 sign-off, 64.8 mW of it in the macros, and 111.0 mW with 81.2 mW in the macros in the speed grade) and
+the IR drop above, which takes each SRAM at a fixed 3.5 mW (4.4 mW in the speed grade).
 No path from or to a port passes through an SRAM, so the port budgets, the models' arcs and the west-input hold
 figures do not rest on its view.
 
@@ -308,7 +406,7 @@ Figure                       B1                                                 
 ===========================  ====================================================  ======================
 Worst setup slack            134.3 ps at the slow corner, on the path of A0's      B1 sign-off
                              worst
-Mean clock arrival           202.2, 149.7 and 120.5 ps at the slow, typical and    B1 sign-off
+Mean clock arrival           202.3, 149.7 and 120.5 ps at the slow, typical and    B1 sign-off
                              fast corners
 Port-register offset         6.8, 7.5 and 7.6 ps at most from the mean, over       B1 sign-off
                              129 port registers
@@ -326,3 +424,39 @@ Power on the workload        88.3 mW, 64.8 mW of it in the macros (estimate)    
 The reference register is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in both revisions. Every clock figure of B1 lies
 within 0.1 ps of A0's, and the IR drop and power equal A0's to the digits given, so the Clock, Power and SRAM views
 sections hold for B1 as well. B1's hold is covered in West-input hold.
+
+Speed grade
+-----------
+
+The speed grade has B1's function and behaviour at the ports at 750 ps (1.33 GHz) at the slow corner. It is
+synthesized, placed, clocked and routed afresh in B1's outline, so its netlist, clock tree and internal timing are its
+own, while its die, pins, macro places and supply pins are B1's. Its views are used in the same way as B1's, with the
+750 ps functional constraints. On the sign-off workload the longest result latency is still 13 cycles and the longest
+full report still takes 2,387 cycles, so a report encoder that schedules by cycle count needs no change.
+
+The speed grade sign-off run passed at the grade's own limits, with these figures beside B1's:
+
+=======================  ======================================  ==================================  =============
+Figure                   Speed grade                             B1                                  Run
+=======================  ======================================  ==================================  =============
+Worst setup slack        34.6 ps at the slow corner, in the      134.3 ps at the slow corner         sign-off
+                         lane subtract, and 34.7 ps on the
+                         west ready decode
+Worst hold slack         9.4 ps at the fast corner on a scan     8.4 ps on ``sinr_data[60]``         sign-off
+                         path, 12.8 ps on ``sinr_data[39]``
+Mean clock arrival       192.2, 141.7 and 113.4 ps at the        202.3, 149.7 and 120.5 ps           sign-off
+                         slow, typical and fast corners
+Port-register offset     10.8, 7.2 and 7.2 ps at most from       6.8, 7.5 and 7.6 ps over 129        sign-off
+                         the mean, over 130 port registers       port registers
+Earliest west-input      159.3, 121.8 and 101.4 ps after the     185.7, 136.4 and 114.2 ps           hand-off
+change                   edge at ``clk``                                                             views
+Static IR drop           1.24% (8.7 mV) on ``VDD``, 1.30%        0.99% (6.9 mV) on ``VDD``, 1.04%    sign-off
+                         (9.1 mV) on ``VSS``                     (7.3 mV) on ``VSS``
+Power on the workload    111.0 mW, 81.2 mW of it in the          88.3 mW, 64.8 mW of it in the       sign-off
+                         macros (estimate)                       macros (estimate)
+Result latency and       13 and 2,387 cycles                     13 and 2,387 cycles                 sign-off
+report length
+=======================  ======================================  ==================================  =============
+
+Each figure comes from the level's own sign-off run or hand-off views, as listed at the top of these notes. The
+Clock, Power and West-input hold sections give the figures behind these rows.
