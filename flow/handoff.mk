@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, and fast the speed
 # grade, a layout of its own with B1's function at 750 ps. Every view is taken from the routed database
-# of its level and from the parasitics that the level's sign-off run timed. Until a level has a whole sign-off run, a run of the sign-off command's parasitics, slack and
-# clocks checks alone stands in, and the views follow the whole run once it exists.
+# of its level and from the parasitics that the level's sign-off run timed. Until a level has a whole
+# sign-off run, a run of the sign-off command's parasitics, slack and clocks checks alone stands in, and
+# the views follow the whole run once it exists.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
