@@ -18,10 +18,10 @@ content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
-include flow/handoff.mk
 include eco/eco.mk
 include fast/fast.mk
 include scripts/levels.mk
+include flow/handoff.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
 
@@ -34,7 +34,8 @@ help:
 	@echo "                 own checks"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
-	@echo "make handoff     the hand-off views of A0 and B1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff"
+	@echo "make handoff     the hand-off views of A0, B1 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
+	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
 
 # TEST VECTORS
