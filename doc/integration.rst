@@ -163,7 +163,9 @@ speed grade  slow     192.2         154.2 to 195.3    10.8                   175
 
 - Mean arrival and the port-register offsets are from each level's sign-off (129 port registers in A0, 130 in the
   speed grade). At the slow corner the project's clock-tree check on A0's run gives an insertion delay of 217.1 ps
-  (target 350 ps) and a spread of 7.6 ps between the 114 west and east port registers (target 30 ps).
+  (target 350 ps) and a spread of 7.6 ps between the 114 west and east port registers (target 30 ps). On the speed
+  grade's run, ``make fast-checks`` gives an insertion delay of 209.3 ps at the slow corner and a spread of 16.3,
+  10.9 and 10.0 ps between the same 114 port registers at the slow, typical and fast corners.
 - The model tree arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the functional
   models, for a rising edge of 10 ps transition at the pin. They include the 5% on-chip variation.
 - The reference register and its early and late arrivals are from the hand-off check (see Port budgets).
