@@ -127,7 +127,9 @@ repair margin 15 ps everywhere                +18.2 (1)   +7.7 (1)    3,178     
 (1) the flow's own final figures; this trial did not go to sign-off. A global 15 ps margin doubled the hold buffers for
 2.9 ps. The grade's flow constraints (``constraints/fast/flow.sdc``) instead give the clock pins of the west input
 registers and the SRAMs 18 ps of hold uncertainty, so that the repair aims 10 ps further there alone. The sign-off
-constraints are unchanged.
+constraints are unchanged. On the record layout ``sinr_data[39]`` has 12.8 ps, and the worst hold (+9.4 ps) is a scan
+link inside slice 12 (``exp_value[3]`` into ``exp_value[1]/SI``), one of the many paths that the repair left at its
+10 ps.
 
 Record run
 ----------
