@@ -73,7 +73,7 @@ On the grade's placement:
    cells per column (x in um)       0    27    55    83   111   139   167   195   223   251   mean x
    all cells                      358  6369  5419  5538  5084  5899  5075  5571  4501   496    135.7
    ingress                          8    41    13    10    24   182   697   106    10     0    171.2
-   sinr buffer                      1    41    22    47    61    39    44     6    44     0    135.3
+   sinr buffer                      0    40    21    46    60    37    43     5    43     0    135.4
    lane feed                        0     0     8    10    27     3    32    54   115     0    197.8
    slices                           1   986   882   865   804   763   287   981   146     0    121.9
    rate search                      0     0     0     1     1     4    19   201   197     0    220.4

@@ -24,12 +24,13 @@ def unit_of(name):
     return None
 
 
-def read_def(path):
-    units = defaultdict(list)
-    width = None
+def read_components(path):
+    """The die in um and every placed or fixed component as (name, master, x, y) in um."""
+    components = []
+    die = None
     scale = 1000
     inside = False
-    pending = None
+    name = master = None
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -39,29 +40,38 @@ def read_def(path):
                 scale = int(words[3])
             elif words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
-                width = (numbers[2] - numbers[0]) / scale
+                die = [number / scale for number in numbers[:4]]
             elif words[0] == "COMPONENTS":
                 inside = True
             elif words[:2] == ["END", "COMPONENTS"]:
                 break
             elif inside:
                 if words[0] == "-":
-                    pending = words[1].replace("\\", "")
-                if pending and ("PLACED" in words or "FIXED" in words):
-                    place = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
-                    x = int(words[place + 2]) / scale
-                    if not SKIPPED.match(pending) and "fakeram" not in line:
-                        units["all cells"].append(x)
-                        unit = unit_of(pending)
-                        if unit:
-                            units[unit].append(x)
-                            if unit == "slices":
-                                slice_index = int(re.match(r"g_slice\[(\d+)\]", pending).group(1))
-                                units[f"slice {slice_index}"].append(x)
-                    pending = None
-    if width is None:
+                    name, master = words[1].replace("\\", ""), words[2]
+                for status in ("PLACED", "FIXED"):
+                    if name and status in words:
+                        at = words.index(status)
+                        components.append((name, master, int(words[at + 2]) / scale, int(words[at + 3]) / scale))
+                        name = None
+    if die is None:
         sys.exit(f"FAIL placement map: no DIEAREA in {path}")
-    return width, units
+    return die, components
+
+
+def read_def(path):
+    die, components = read_components(path)
+    units = defaultdict(list)
+    for name, master, x, _ in components:
+        if SKIPPED.match(name) or master.startswith("fakeram"):
+            continue
+        units["all cells"].append(x)
+        unit = unit_of(name)
+        if unit:
+            units[unit].append(x)
+            if unit == "slices":
+                slice_index = int(re.match(r"g_slice\[(\d+)\]", name).group(1))
+                units[f"slice {slice_index}"].append(x)
+    return die[2] - die[0], units
 
 
 def main():

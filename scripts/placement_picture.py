@@ -7,6 +7,8 @@ import struct
 import sys
 import zlib
 
+from placement_map import read_components
+
 COLOURS = [
     (r"u_ingress\.|u_reset_sync\.", (230, 60, 60)),
     (r"u_sinr_buffer\.", (240, 150, 40)),
@@ -30,40 +32,12 @@ def colour_of(name):
 
 
 def read_def(path):
-    cells = []
-    macros = []
-    die = None
-    scale = 1000
-    inside = False
-    name = master = None
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                scale = int(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
-                die = [number / scale for number in numbers[:4]]
-            elif words[0] == "COMPONENTS":
-                inside = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif inside:
-                if words[0] == "-":
-                    name, master = words[1].replace("\\", ""), words[2]
-                for status in ("PLACED", "FIXED"):
-                    if name and status in words:
-                        at = words.index(status)
-                        x, y = int(words[at + 2]) / scale, int(words[at + 3]) / scale
-                        if master.startswith("fakeram"):
-                            macros.append((x, y))
-                        elif not SKIPPED.match(name):
-                            cells.append((x, y, colour_of(name)))
-                        name = None
-    if die is None or not cells:
-        sys.exit(f"FAIL placement picture: no die or no placed cells in {path}")
+    die, components = read_components(path)
+    cells = [(x, y, colour_of(name)) for name, master, x, y in components
+             if not SKIPPED.match(name) and not master.startswith("fakeram")]
+    macros = [(x, y) for _, master, x, y in components if master.startswith("fakeram")]
+    if not cells:
+        sys.exit(f"FAIL placement picture: no placed cells in {path}")
     return die, cells, macros
 
 
