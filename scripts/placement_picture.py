@@ -7,16 +7,16 @@ import struct
 import sys
 import zlib
 
-from placement_map import read_components
+from placement_map import read_components, unit_of
 
-COLOURS = [
-    (r"u_ingress\.|u_reset_sync\.", (230, 60, 60)),
-    (r"u_sinr_buffer\.", (240, 150, 40)),
-    (r"u_lane_feed\.", (240, 230, 60)),
-    (r"g_slice\[\d+\]\.", (70, 170, 90)),
-    (r"u_rate_search\.", (200, 80, 220)),
-    (r"u_subband_pass\.", (60, 200, 230)),
-]
+COLOURS = {
+    "ingress": (230, 60, 60),
+    "sinr buffer": (240, 150, 40),
+    "lane feed": (240, 230, 60),
+    "slices": (70, 170, 90),
+    "rate search": (200, 80, 220),
+    "subband pass": (60, 200, 230),
+}
 OTHER = (110, 110, 110)
 MACRO = (40, 60, 120)
 OUTLINE = (200, 200, 200)
@@ -25,10 +25,7 @@ SKIPPED = re.compile(r"^(PHY_|TAP_|FILLER|TAPCELL)")
 
 
 def colour_of(name):
-    for pattern, colour in COLOURS:
-        if re.match(pattern, name):
-            return colour
-    return OTHER
+    return COLOURS.get(unit_of(name), OTHER)
 
 
 def read_def(path):
