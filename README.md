@@ -19,15 +19,23 @@ Release 1.2 adds the speed grade (`elmvale_csi_fast`) to the released A0 and B1.
 synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
 (`runs/fast.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record` on commit
 6962a78, gave `SIGNOFF PASS elmvale_csi_fast: 28 passed`, and its own checks (`make fast-checks compare-levels-fast`)
-passed on the same layout. Release 1.2 is the whole `make signoff SIGNOFF_EXTRA=--release` of
-all four levels on a clean checkout; until `runs/release-1.2.rst` records it, release 1.1 is the released state of A0
-and B1.
+passed on the same layout. Release 1.2 is one `make signoff SIGNOFF_EXTRA=--release` of all four levels on a clean
+checkout of commit 24b403f (119 minutes), with the project's own checks passing on every layout
+(`runs/release-1.2.rst`):
 
-Release 1.1 (`runs/release-1.1.rst`, commit 503fd34) signed off A0 and B1, and release 1.0 (`runs/release-1.0.rst`,
-commit f6ce714) before it. B1 differs from A0 at the ports in two ways: a rate tie goes to the lower rank, then to
-the lower precoder (ECO 1), and configuration code 4 loads a rank-restriction bitmap (ECO 2). Both ECOs are scripts on
-the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the clock tree, outline and pins as they
-were (`runs/eco1.rst`, `runs/eco2.rst`).
+- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
+- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
+- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
+- the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
+
+The A0, ECO 1 and B1 DEFs are those of release 1.1 (equal SHA-256 sums), the grade's DEF is that of its record run,
+and nothing stands open in `signoff/pending`.
+
+Release 1.2 replaces release 1.1 (`runs/release-1.1.rst`, commit 503fd34), which signed off A0 and B1, and release
+1.0 (`runs/release-1.0.rst`, commit f6ce714) before it. B1 differs from A0 at the ports in two ways: a rate tie goes
+to the lower rank, then to the lower precoder (ECO 1), and configuration code 4 loads a rank-restriction bitmap
+(ECO 2). Both ECOs are scripts on the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the
+clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 
 | Target | Limit | A0 | B1 | Grade (750 ps) | Source |
 |---|---|---|---|---|---|
@@ -41,7 +49,7 @@ were (`runs/eco1.rst`, `runs/eco2.rst`).
 | Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | `make clock-tree`, `make fast-checks` |
 | SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | `make vt-mix`, `make fast-checks` |
 | Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% | same floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
+| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
 | Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | equal to B1 | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
 | Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make fast-checks` |
 | Scan shift through every chain | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make fast-checks` |
