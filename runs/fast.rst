@@ -55,12 +55,12 @@ west inputs           64         +68.7         +87.7         +111.6
 east outputs          49         +58.8         +73.2         +73.7
 ====================  =========  ============  ============  ==============
 
-The A0 column is A0's sign-off slack less 193 ps. The placed figures use an ideal clock, and the last column is the
-grade's record layout on its sign-off parasitics. After the tree and its repair the worst was -8.6 ps (-4.2 ps in the
-record run), and at global route +10.2 ps (+11.3 ps) with no overflow, so detailed routing went ahead. The router
-left no markers in either run. The SRAM read-back (``read_select`` into
-``read_sinr``, a select that fans out to 64 bits of each macro's output and crosses the whole macro row) was the worst
-family at placement, and the repair after the tree closed it.
+All three columns are ``make family-slack`` at the slow corner. The A0 column is A0's slack on its sign-off
+parasitics less 193 ps, the placed figures use an ideal clock, and the last column is the grade's record layout on
+its sign-off parasitics. After the tree and its repair the worst was -8.6 ps (-4.2 ps in the record run), and at
+global route +10.2 ps (+11.3 ps) with no overflow, so detailed routing went ahead. The router left no markers in
+either run. The SRAM read-back (``read_select`` into ``read_sinr``, a select that fans out to 64 bits of each macro's
+output and crosses the whole macro row) was the worst family at placement, and the repair after the tree closed it.
 
 Placement against the data flow
 -------------------------------
@@ -93,14 +93,14 @@ count, the banks and the pass, so the placer pulls it toward the middle. Three p
 data flow with a placement region (``flow/fast/regions.tcl``, given as PRE_GLOBAL_PLACE_TCL with the variables
 below) and were judged at placement:
 
-=============================================  ===========  ======  ================================================
-Placement                                      Setup (ps)   TNS     Worst family
-=============================================  ===========  ======  ================================================
-released settings                              -27.3        -58     SRAM read-back -27.4, ready -13.4
-66 west port registers in the west 20 um       -190.0       -1,838  ready -190.2, the rest of the ingress went east
-all ingress registers in the west 40 um        -60.4        -198    SRAM read-back -60.6, ready -30.8
-the same, rate search and result in east 50 um -132.4       -1,092  SRAM read-back -132.6, lane subtract -24.0
-=============================================  ===========  ======  ================================================
+================================================  ===========  ======  ================================================
+Placement                                         Setup (ps)   TNS     Worst family
+================================================  ===========  ======  ================================================
+released settings                                 -27.3        -58     SRAM read-back -27.4, ready -13.4
+66 west port registers in the west 20 um          -190.0       -1,838  ready -190.2, the rest of the ingress went east
+all ingress registers in the west 40 um           -60.4        -198    SRAM read-back -60.6, ready -30.8
+the same, rate search and result in east 50 um    -132.4       -1,092  SRAM read-back -132.6, lane subtract -24.0
+================================================  ===========  ======  ================================================
 
 Holding the whole ingress west also drew the rate search and the result registers west (mean x 61 and 69 um), and
 holding those east in turn stretched the SRAM read-back across the die. Each trial made the worst family worse, so the
@@ -121,7 +121,7 @@ Run                                           Setup (ps)  Hold (ps)   Hold bufs 
 ============================================  ==========  ==========  =========  ============
 repair margin 10 ps (released)                +33.9       +4.8        1,590      50,817
 repair margin 15 ps everywhere                +18.2 (1)   +7.7 (1)    3,178      52,534
-18 ps hold uncertainty at those two groups    +34.6       +9.4        1,757  51,135
+18 ps hold uncertainty at those two groups    +34.6       +9.4        1,757      51,135
 ============================================  ==========  ==========  =========  ============
 
 (1) the flow's own final figures; this trial did not go to sign-off. A global 15 ps margin doubled the hold buffers for
@@ -158,12 +158,12 @@ SLVT share of cells                             6.92% (3,258 of 47,099)         
 insertion delay at SS                           209.3 ps                        217 ps
 port-register skew, SS / TT / FF                16.3 / 10.9 / 10.0 ps           7.6 ps at SS
 mean clock arrival, SS / TT / FF                192.2 / 141.7 / 113.4 ps        202.2 / 149.6 / 120.4 ps
-utilization at the floorplan                    46.17%, reported                46.00%
+utilization at the floorplan                    46.17%, reported                46.02%, A0's floorplan
 outline, pins, macros, supply pins, scan ports  equal to B1                     -
 ==============================================  ==============================  ==============================
 
-B1's mean arrivals are those of the integration notes (A0's sign-off, which B1 keeps with its tree). The grade's tree arrives
-7 to 10 ps earlier at every corner, which the integration notes carry to the chip. The power on the workload is
+B1's mean arrivals are those of the integration notes (A0's sign-off, which B1 keeps with its tree). The grade's
+tree arrives 7 to 10 ps earlier at every corner, which the integration notes carry to the chip. The power on the workload is
 111.0 mW against B1's 88.3 mW (+26%), and the grade has 47,099 cells against B1's 45,886.
 
 DRC marker classes
