@@ -583,7 +583,9 @@ call for, and the grade did not need it: its latency stays 13 cycles. The famili
 which the grade's run record shows family by family.
 
 With every macro at 4.4 mW (3.5 mW scaled with the clock) the macros draw 44 mW, and the logic about a quarter more
-than at 943 ps. The static drop is therefore expected near 1.3% per rail, within the 2%.
+than at 943 ps. The static drop is therefore expected near 1.3% per rail, within the 2%. The grade's record run
+(run record Speed grade at 750 ps) measured 1.24% on VDD and 1.30% on VSS, 111.0 mW on the workload against B1's
+88.3 mW, +34.6 ps of setup and +9.4 ps of hold, with 6.92% of the cells SLVT.
 
 Figures and status
 ------------------
