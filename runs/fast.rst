@@ -39,7 +39,8 @@ tree, and the one spare latency edge stays unused (result latency 13 cycles in t
 Placement, tree and routing
 ---------------------------
 
-The first grade run (commit 42d9e56) placed at -27.3 ps with three failing endpoints. ``make family-slack`` on the
+The first grade run (commit 42d9e56) placed at -27.3 ps with three failing endpoints, within 5% of the period
+(37.5 ps). ``make family-slack`` on the
 placed DEF with estimated wires:
 
 ====================  =========  ============  ============  ==============
@@ -199,6 +200,9 @@ The grade's markers lie in 13 of A0's 15 classes, so no new class appears.
 Not checked
 -----------
 
-- The placement trials were judged at placement only, and none was routed.
+- The placement trials were judged at placement only, and none was routed. The trial with a 15 ps hold margin was
+  routed but not signed off.
+- ``make family-slack`` timed the grade's first layout 0.7 ps more pessimistically than sign-off (33.2 against
+  33.9 ps), and A0's lane subtract 4.7 ps more, in the last gate before the register.
 - The DRC windows are drawn by the sign-off command, so the two layouts' counts come from different windows of the same
   size and number.
