@@ -1,13 +1,14 @@
 # ECO LEVELS
 # A level is A0's sources with the level's patches applied in a copy, its resynthesized netlist, and
 # its ECO stage run on the routed database of the level before it. eco2-alone applies ECO 2 to A0
-# without ECO 1, for its equivalence only.
+# without ECO 1, for its equivalence only. eco3 is the B2 stepping, a metal-only change on B1.
 
 ECO_SOURCES = design.json rtl model tests tb doc
-ECO_LEVELS = eco1 eco2 eco2-alone
+ECO_LEVELS = eco1 eco2 eco2-alone eco3
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
 ECO2-ALONE_PATCHES = eco/eco2/rtl.patch
+ECO3_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
 
 ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f)
 level_patches = $($(shell echo $(1) | tr a-z A-Z)_PATCHES)
