@@ -30,13 +30,14 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1, ECO 2 and the speed grade from a clean checkout to GDS, the sign-off command and"
+	@echo "make signoff     A0, ECO 1, B1, B2 and the speed grade from a clean checkout to GDS, the sign-off command and"
 	@echo "                 own checks"
+	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
 	@echo "make handoff     the hand-off views of A0, B1 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
-	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-mutant-proof per level)"
+	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
 
 # TEST VECTORS
 cases:
@@ -90,6 +91,8 @@ signoff: layout eco-layout fast-layout
 		$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_$$level || status=1; \
 		$(MAKE) --no-print-directory $$level-checks || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_eco3 || status=1; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
 	$(MAKE) --no-print-directory compare-levels compare-levels-fails || status=1; \
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_fast || status=1; \
 	for check in fast-checks fast-checks-fails compare-levels-fast compare-levels-fast-fails; do \

@@ -17,8 +17,8 @@ level_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BU
 SYNTH_SETUP = $(filter-out $(RTL),$(SYNTH_INPUTS))
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
-	eco1-layout eco2-layout eco2-alone-layout eco1-checks eco2-checks \
-	eco1-mutant-proof eco2-mutant-proof
+	eco1-layout eco2-layout eco2-alone-layout eco3-layout eco3-trial eco3-base-fails eco1-checks eco2-checks eco3-checks \
+	eco1-mutant-proof eco2-mutant-proof eco3-mutant-proof
 
 # SOURCES
 # The patched generator writes every case again with the level's expected outputs.
@@ -99,8 +99,56 @@ $(eval $(call eco_stage_rule,eco2,eco2,$(LAYOUT_DIR)/results/asap7/elmvale_csi/e
 $(eval $(call eco_stage_rule,eco2-alone,eco2,$(LAYOUT_RESULTS)))
 
 $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco1/6_final.odb: $(BUILD)/eco1/final.def
+$(LAYOUT_DIR)/results/asap7/elmvale_csi/eco2/6_final.odb: $(BUILD)/eco2/final.def
 
-eco-layout: eco1-layout eco2-layout
+# B2 STAGE
+# Metal only: the patch is a table of B1's spare gates and flops (eco/eco3/gates.tcl), routed on
+# B1's database with no cell added, removed or moved. The resynthesized netlist gives the new
+# registers' names. The trial runs the same patch on a copy of B1 and tries every candidate scan link.
+ECO3_STAGE_INPUTS = eco/eco3/eco.tcl eco/eco3/gates.tcl eco/metal.tcl $(ECO_PROCS)
+ECO3_START = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco2
+eco3_variant_dirs = $(foreach kind,results logs reports objects,$(LAYOUT_DIR)/$(kind)/asap7/elmvale_csi/$(1))
+eco3_stage_vars = ECO_PROCS=$(abspath eco/patch.tcl) ECO_METAL_PROCS=$(abspath eco/metal.tcl) \
+	ECO_GATES=$(abspath eco/eco3/gates.tcl)
+
+$(BUILD)/eco3/final.def: $(ECO3_START)/6_final.odb $(BUILD)/eco3/synth/elmvale_csi.v \
+		$(call content_stamp,eco3_stage,$(ECO3_STAGE_INPUTS))
+	rm -rf $(call eco3_variant_dirs,eco3)
+	mkdir -p $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3
+	cp $(ECO3_START)/6_final.odb $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_0_start.odb
+	cp $(ECO3_START)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_0_start.sdc
+	cp $(ECO3_START)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/5_route.sdc
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath eco/eco3/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		$(eco3_stage_vars) ECO_SYNTH_NETLIST=$(abspath $(BUILD)/eco3/synth/elmvale_csi.v)
+	test -f $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_1_fill.odb
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco3 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
+		LAYOUT_DEF=$(abspath $@) RUN_LOG_NAME_STEM=6_final_def
+	cp $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_final.gds $(BUILD)/eco3/final.gds
+
+eco3-layout: $(BUILD)/eco3/final.def
+
+eco3-trial: $(ECO3_START)/6_final.odb
+	rm -rf $(call eco3_variant_dirs,eco3-trial)
+	mkdir -p $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-trial $(BUILD)/eco3
+	cp $(ECO3_START)/6_final.odb $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-trial/6_0_start.odb
+	cp $(ECO3_START)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-trial/6_0_start.sdc
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco3-trial run RUN_SCRIPT=$(abspath eco/eco3/trial.tcl) RUN_LOG_NAME_STEM=6_0_trial \
+		$(eco3_stage_vars)
+	grep -E '^(\[INFO ECO-008[0-5]\]|TRIAL )' $(LAYOUT_DIR)/logs/asap7/elmvale_csi/eco3-trial/6_0_trial.log > $(BUILD)/eco3/trial.txt
+	grep -c '^TRIAL link' $(BUILD)/eco3/trial.txt
+
+# The stage's base-layer guard must stop on a copy of B1 with one fill cell moved.
+eco3-base-fails: $(ECO3_START)/6_final.odb
+	rm -rf $(call eco3_variant_dirs,eco3-bad)
+	mkdir -p $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-bad
+	cp $(ECO3_START)/6_final.odb $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-bad/6_0_start.odb
+	cp $(ECO3_START)/6_final.sdc $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3-bad/6_0_start.sdc
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco3-bad run RUN_SCRIPT=$(abspath eco/eco3/base_fails.tcl) RUN_LOG_NAME_STEM=6_0_bad \
+		$(eco3_stage_vars)
+	grep -E 'guard stopped: .*ECO-0087' $(LAYOUT_DIR)/logs/asap7/elmvale_csi/eco3-bad/6_0_bad.log
+
+eco-layout: eco1-layout eco2-layout eco3-layout
 
 # OWN CHECKS OF A LEVEL
 # The same checks as A0's, on the level's routed DEF, its scan report, its sign-off run's parasitics, its
@@ -123,7 +171,7 @@ $(1)-checks:
 	exit $$$$status
 endef
 
-$(foreach level,eco1 eco2,$(eval $(call eco_checks_rule,$(level))))
+$(foreach level,eco1 eco2 eco3,$(eval $(call eco_checks_rule,$(level))))
 
 # SURVIVING MUTANTS OF A LEVEL
 # A0's two survivors survive on each level's bench too, so the proof runs again on the patched RTL.
@@ -133,7 +181,7 @@ $(1)-mutant-proof: $(BUILD)/$(1)/design.json
 		MUTANT_DIR=$(BUILD)/$(1)/checks/mutants
 endef
 
-$(foreach level,eco1 eco2,$(eval $(call eco_mutant_rule,$(level))))
+$(foreach level,eco1 eco2 eco3,$(eval $(call eco_mutant_rule,$(level))))
 
 # SLACK OF THE RUNNING-BEST LOOP
 # At the slow corner on a level's routed DEF with its sign-off run's parasitics (A0 unless LOOP_LEVEL
@@ -155,9 +203,10 @@ loop-slack:
 .PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack eco2-alone-equiv
 
 eco-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 8
-eco-mutants: eco1-sources eco2-sources
+eco-mutants: eco1-sources eco2-sources eco3-sources
 	$(call signoff_run,eco1-mutants,signoff/elmvale_csi_eco1.toml)
 	$(call signoff_run,eco2-mutants,signoff/elmvale_csi_eco2.toml)
+	$(call signoff_run,eco3-mutants,signoff/elmvale_csi_eco3.toml)
 
 define eco_early_rule
 $(1)-early: SIGNOFF_ARGS = --early $(BUILD)/$(1)/synth/elmvale_csi.v
@@ -165,9 +214,9 @@ $(1)-early: $(1)-synth
 	$$(call signoff_run,$(1)-early,signoff/elmvale_csi_$(1).toml)
 endef
 
-$(foreach level,eco1 eco2,$(eval $(call eco_early_rule,$(level))))
+$(foreach level,eco1 eco2 eco3,$(eval $(call eco_early_rule,$(level))))
 
-eco-early: eco1-early eco2-early
+eco-early: eco1-early eco2-early eco3-early
 
 # ECO 2 WITHOUT ECO 1
 # Shown once, through the ECO stage on A0 and the sign-off command's equivalence and frozen checks;
