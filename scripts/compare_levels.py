@@ -39,7 +39,7 @@ COMPONENT = re.compile(r"- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|COVER
 ROW = re.compile(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+)(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)? ;")
 HEADER_STATEMENTS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
                      "GCELLGRID", "TECHNOLOGY")
-SKIPPED_SECTIONS = ("VIAS", "NONDEFAULTRULES", "BLOCKAGES")
+SKIPPED_SECTIONS = ("NONDEFAULTRULES", "BLOCKAGES")
 NET_KEYWORDS = ("USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN")
 
 
@@ -47,11 +47,20 @@ class ParseError(Exception):
     pass
 
 
+# A wire statement without its lead word and end, so that a segment reads the same whether it comes first
+# in its net or not
+def wire_key(line):
+    words = line.split()
+    if words[-1] == ";":
+        words.pop()
+    return " ".join(words[1:] if words[0] == "NEW" else words[2:])
+
+
 # LEF
 
 def read_lef(paths):
-    """Master classes and site sizes (in microns) from the LEF files."""
-    classes, sites = {}, {}
+    """Master classes, site sizes (in microns) and the layers of each fixed via from the LEF files."""
+    classes, sites, vias = {}, {}, {}
     for path in paths:
         with open(path) as lef:
             block, name = None, None
@@ -61,12 +70,19 @@ def read_lef(paths):
                     continue
                 if block is None and words[0] in ("MACRO", "SITE") and len(words) == 2:
                     block, name = words
+                elif block is None and words[0] == "VIA" and len(words) in (2, 3):
+                    block, name = words[:2]
+                    vias[name] = set()
                 elif block and words == ["END", name]:
                     if block == "MACRO" and name not in classes:
                         raise ParseError(f"{path}:{number}: macro {name} has no CLASS")
                     if block == "SITE" and name not in sites:
                         raise ParseError(f"{path}:{number}: site {name} has no SIZE")
+                    if block == "VIA" and not vias[name]:
+                        raise ParseError(f"{path}:{number}: via {name} has no LAYER")
                     block, name = None, None
+                elif block == "VIA" and words[0] == "LAYER":
+                    vias[name].add(words[1])
                 elif block == "MACRO" and words[0] == "CLASS" and name not in classes:
                     classes[name] = " ".join(words[1:]).rstrip(" ;").strip()
                 elif block == "SITE" and words[0] == "SIZE":
@@ -75,7 +91,7 @@ def read_lef(paths):
                     sites[name] = (float(words[1]), float(words[3]))
             if block:
                 raise ParseError(f"{path}: {block} {name} has no END")
-    return classes, sites
+    return classes, sites, vias
 
 
 # DEF
@@ -90,6 +106,9 @@ class Layout:
         self.pins = {}
         self.nets = {}
         self.cell_pins = defaultdict(dict)
+        self.vias = {}
+        self.wiring = {}
+        self.special_wiring = {}
         self.read()
 
     def fail(self, number, message):
@@ -125,6 +144,8 @@ class Layout:
                 index = self.statements(index, keyword, words, self.component)
             elif keyword == "PINS":
                 index = self.statements(index, keyword, words, self.pin)
+            elif keyword == "VIAS":
+                index = self.statements(index, keyword, words, self.via)
             elif keyword in ("NETS", "SPECIALNETS"):
                 index = self.net_section(index, keyword, words)
             else:
@@ -257,6 +278,18 @@ class Layout:
             self.fail(number, f"unknown orientation {place[3]}")
         self.components[name] = (master, place)
 
+    def via(self, number, statement):
+        words = statement.split()
+        layers = set()
+        for position, word in enumerate(words[:-1]):
+            if word == "LAYERS":
+                layers.update(words[position + 1:position + 4])
+            elif word in ("RECT", "POLYGON"):
+                layers.add(words[position + 1])
+        if words[0] != "-" or len(words) < 3 or not layers or words[1] in self.vias:
+            self.fail(number, f"unparsed via: {statement[:80]}")
+        self.vias[words[1]] = layers
+
     def pin(self, number, statement):
         words = statement.split()
         name = words[1]
@@ -317,17 +350,19 @@ class Layout:
             if header is None:
                 if not line.startswith("- "):
                     self.fail(position + 1, f"unparsed line: {line[:80]}")
-                header, first, routing = [], position + 1, False
+                header, first, routing, wires = [], position + 1, False, []
             if line.startswith(("NEW ", "+ ROUTED ", "+ FIXED ", "+ COVER ", "+ NOSHIELD ")):
                 if not wire.fullmatch(line) and not wire.fullmatch(" ".join(line.split())):
                     self.fail(position + 1, f"unparsed wire: {line[:80]}")
                 routing = True
+                wires.append(wire_key(line))
             elif routing:
                 self.fail(position + 1, f"unparsed line: {line[:80]}")
             else:
                 header.append(line)
             if line.endswith(";"):
-                self.net(first, " ".join(header), special)
+                name = self.net(first, " ".join(header), special)
+                (self.special_wiring if special else self.wiring)[name] = tuple(sorted(wires))
                 statements += 1
                 header = None
         if header is not None:
@@ -359,13 +394,16 @@ class Layout:
                 use = words[position + 2]
             position += 3
         if special:
-            return
+            if name in self.special_wiring:
+                self.fail(number, f"special net {name} appears twice")
+            return name
         if name in self.nets:
             self.fail(number, f"net {name} appears twice")
         self.nets[name] = (use, tuple(connections))
         for cell, pin in connections:
             if cell != "PIN":
                 self.cell_pins[cell][pin] = name
+        return name
 
 
 # OUTLINE
@@ -780,6 +818,152 @@ def compare_cells(start, end, classes, limit):
     return not problems, lines, renamed
 
 
+# METAL-ONLY CHANGE
+# Fill and macros are held to their places like every other cell. Wiring is compared by segment, because the
+# router may write a net's segments in another order.
+METAL_ONLY_LAYERS = tuple(f"M{level}" for level in range(1, 8)) + tuple(f"V{level}" for level in range(1, 7))
+WIRE_WORDS = {"RECT", "VIRTUAL", "MASK", "TAPER", "TAPERRULE", "STYLE", "SHAPE", "DO", "BY", "STEP", "+"}
+
+
+def clock_leaves(layout, clock_port):
+    leaves = defaultdict(dict)
+    for (cell, pin), (net, _) in clock_tree(layout, clock_port)[1].items():
+        leaves[cell][pin] = net
+    return leaves
+
+
+def leaf_text(pins):
+    return ", ".join(f"{pin} on {net}" for pin, net in sorted(pins.items())) or "no clock pin"
+
+
+def compare_cells_metal(start, end, classes, clock_port):
+    def physical(master):
+        return classes[master].startswith(PHYSICAL_CLASSES)
+
+    for layout in (start, end):
+        for name, (master, _) in layout.components.items():
+            if master not in classes:
+                raise ParseError(f"{layout.path}: master {master} of {name} is in no LEF")
+    start_cells, end_cells = start.components, end.components
+    start_leaves, end_leaves = clock_leaves(start, clock_port), clock_leaves(end, clock_port)
+    removed = sorted(set(start_cells) - set(end_cells))
+    added = sorted(set(end_cells) - set(start_cells))
+
+    # Renames, matched by origin. A logic cell at a filler's origin is an added cell, not a rename.
+    by_origin = defaultdict(list)
+    for name in added:
+        place = end_cells[name][1]
+        if place[1] is not None:
+            by_origin[place[1:3]].append(name)
+    renamed, pairs, changed, taken = [], {}, [], set()
+    for name in removed:
+        master, place = start_cells[name]
+        candidates = [candidate for candidate in by_origin.get(place[1:3], []) if candidate not in taken
+                      and physical(end_cells[candidate][0]) == physical(master)]
+        if place[1] is None or not candidates:
+            continue
+        new_name = candidates[-1]
+        taken.add(new_name)
+        pairs[name] = new_name
+        new_master, new_place = end_cells[new_name]
+        before, after = start_leaves.get(name, {}), end_leaves.get(new_name, {})
+        differences = []
+        if new_master != master:
+            differences.append(f"master {master} -> {new_master}")
+        if new_place[3] != place[3]:
+            differences.append(f"orientation {place[3]} -> {new_place[3]}")
+        if before != after:
+            differences.append(f"clock leaf {leaf_text(before)} -> {leaf_text(after)}")
+        if differences:
+            changed.append(f"  renamed {name} -> {new_name} at ( {place[1]} {place[2]} ) with "
+                           f"{', '.join(differences)}")
+        else:
+            renamed.append(f"  renamed {name} -> {new_name} {master} at ( {place[1]} {place[2]} ) {place[3]}, "
+                           f"clock leaf {leaf_text(before)}, same")
+    removed = [name for name in removed if name not in pairs]
+    added = [name for name in added if name not in taken]
+
+    moved, turned, resized = [], [], []
+    for name in sorted(set(start_cells) & set(end_cells)):
+        (master, place), (new_master, new_place) = start_cells[name], end_cells[name]
+        if place[1:3] != new_place[1:3]:
+            moved.append(f"  moved {name} {master} {place_text(place)} -> {place_text(new_place)}")
+        elif place[3] != new_place[3]:
+            turned.append(f"  re-oriented {name} {master} {place_text(place)} -> {place_text(new_place)}")
+        if master != new_master:
+            resized.append(f"  resized {name} {master} -> {new_master}")
+
+    fill = sum(1 for master, _ in start_cells.values() if physical(master))
+    problems = [f"{len(group)} {label}" for group, label in (
+        (added, "added"), (removed, "removed"), (moved, "moved"), (turned, "re-oriented"), (resized, "resized"),
+        (changed, "renamed with changes")) if group]
+    verdict = "FAIL" if problems else "PASS"
+    lines = [f"{verdict} cells: {len(start_cells)} compared ({len(start_cells) - fill} logic and macros, "
+             f"{fill} fill, decap and tap), {len(end_cells)} after; {len(added)} added, {len(removed)} removed, "
+             f"{len(moved)} moved, {len(turned)} re-oriented, {len(resized)} resized, {len(renamed)} renamed, "
+             f"{len(changed)} renamed with changes" + (f"; not metal-only: {', '.join(problems)}" if problems else "")]
+    lines += limited([f"  removed {name} {start_cells[name][0]} {place_text(start_cells[name][1])}"
+                      for name in removed])
+    lines += limited([f"  added {name} {end_cells[name][0]} {place_text(end_cells[name][1])}" for name in added])
+    lines += limited(moved) + limited(turned) + limited(resized) + limited(changed) + limited(renamed)
+    return not problems, lines, pairs
+
+
+def wire_layers(statements, vias, path):
+    layers = set()
+    for statement in statements:
+        words = statement.split()
+        layers.add(words[0])
+        for position, word in enumerate(words[1:], start=1):
+            if word[0].isalpha() and word not in WIRE_WORDS and words[position - 1] not in ("SHAPE", "TAPERRULE",
+                                                                                         "MASK", "STYLE"):
+                if word not in vias:
+                    raise ParseError(f"{path}: via {word} is in neither the LEF nor the DEF's VIAS")
+                layers.update(vias[word])
+    return layers
+
+
+def wiring_changes(start_wiring, end_wiring, start_vias, end_vias, end_path):
+    changed, layers = [], set()
+    for name in sorted(set(start_wiring) | set(end_wiring)):
+        before, after = Counter(start_wiring.get(name, ())), Counter(end_wiring.get(name, ()))
+        if before == after:
+            continue
+        changed.append(name)
+        layers |= wire_layers(before - after, start_vias, end_path)
+        layers |= wire_layers(after - before, end_vias, end_path)
+    return changed, layers
+
+
+def compare_nets(start, end, pairs, lef_vias):
+    start_vias, end_vias = {**lef_vias, **start.vias}, {**lef_vias, **end.vias}
+    removed = sorted(set(start.nets) - set(end.nets))
+    added = sorted(set(end.nets) - set(start.nets))
+    reconnected = []
+    for name in sorted(set(start.nets) & set(end.nets)):
+        before = {(pairs.get(cell, cell), pin) for cell, pin in start.nets[name][1]}
+        if before != set(end.nets[name][1]):
+            reconnected.append(name)
+    rewired, layers = wiring_changes(start.wiring, end.wiring, start_vias, end_vias, end.path)
+    special, special_layers = wiring_changes(start.special_wiring, end.special_wiring, start_vias, end_vias,
+                                             end.path)
+    layers |= special_layers
+    strays = sorted(layer for layer in layers if layer not in METAL_ONLY_LAYERS)
+    layer_text = ", ".join(sorted(layers, key=lambda layer: (layer[0], int(layer[1:]) if layer[1:].isdigit() else 0)))
+    summary = (f"nets {len(start.nets)} before, {len(end.nets)} after; {len(added)} added, {len(removed)} removed, "
+               f"{len(reconnected)} of the others reconnected; wiring differs on {plural(len(rewired), 'net')} "
+               f"(added and removed ones included) and {len(special)} of {len(start.special_wiring)} special nets, "
+               f"on {layer_text or 'no layer'}")
+    details = limited([f"  net added {name}" for name in added])
+    details += limited([f"  net removed {name}" for name in removed])
+    details += limited([f"  net reconnected {name}" for name in reconnected])
+    details += limited([f"  special net rewired {name}" for name in special])
+    if strays:
+        return False, [f"FAIL wiring: {summary}; changed on {', '.join(strays)}, outside M1 to M7 and their "
+                       f"vias"] + details
+    return True, [f"PASS wiring: {summary}"] + details
+
+
 def plural(count, noun):
     return f"{count} {noun}" + ("" if count == 1 else "s")
 
@@ -799,19 +983,33 @@ def main():
     parser.add_argument("--max-changed", type=int, help="limit on added plus moved cells")
     parser.add_argument("--footprint", action="store_true",
                         help="compare the outline, pins, macros, supply pins and scan ports only")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="hold every cell, fill included, to its place and master, and allow wiring changes "
+                             "on M1 to M7 only")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--name", default="", help="label of the comparison, such as A0 to eco1")
     options = parser.parse_args()
-    if not options.footprint and options.max_changed is None:
-        parser.error("--max-changed is needed unless --footprint is given")
+    if not (options.footprint or options.metal_only) and options.max_changed is None:
+        parser.error("--max-changed is needed unless --footprint or --metal-only is given")
+    if options.footprint and options.metal_only:
+        parser.error("--footprint and --metal-only exclude each other")
     label = options.name or f"{options.start} to {options.end}"
 
     try:
-        classes, sites = read_lef(options.lef)
+        classes, sites, vias = read_lef(options.lef)
         start = Layout(options.start)
         end = Layout(options.end)
         if options.footprint:
             results = compare_footprint(start, end, classes, sites)
+        elif options.metal_only:
+            cells_passed, cell_lines, pairs = compare_cells_metal(start, end, classes, options.clock_port)
+            results = [
+                ("outline", compare_outline(start, end, sites)),
+                ("pins", compare_pins(start, end)),
+                ("clock tree", compare_clock(start, end, options.clock_port, pairs)),
+                ("cells", (cells_passed, cell_lines)),
+                ("wiring", compare_nets(start, end, pairs, vias)),
+            ]
         else:
             cells_passed, cell_lines, renamed = compare_cells(start, end, classes, options.max_changed)
             results = [

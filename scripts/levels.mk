@@ -1,20 +1,29 @@
 # ECO LEVELS AGAINST THEIR START
 # Each ECO may add or move 200 cells against the routed level it starts from. B1 against A0 carries
-# both ECOs, so it is held to twice that. The routed DEFs are taken as they stand, and a missing one
-# fails its comparison.
+# both ECOs, so it is held to twice that. B2 is a metal-only change on B1, so it may add, remove, move or
+# resize no cell at all, fill included, and a spare it renames must keep its master, place and clock leaf.
+# The routed DEFs are taken as they stand, and a missing one fails its comparison.
 LEVELS_DIR ?= $(CHECKS_DIR)/levels
 LEVEL_CELL_LIMIT = 200
 LEVEL_A0_DEF ?= $(FINAL_DEF)
 LEVEL_ECO1_DEF ?= $(BUILD)/eco1/final.def
 LEVEL_ECO2_DEF ?= $(BUILD)/eco2/final.def
+LEVEL_ECO3_DEF ?= $(BUILD)/eco3/final.def
 
-.PHONY: compare-levels compare-levels-fails
+.PHONY: compare-levels compare-levels-fails compare-levels-metal-fails
 
 # Words: label, start DEF, end DEF, limit on added and moved cells, report name.
 define compare_levels
 { python3 scripts/compare_levels.py --name '$(1)' --start $(2) --end $(3) --max-changed $(4) \
 	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $(LEVELS_DIR)/$(5).txt; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(LEVELS_DIR)/$(5).txt; test $$status -eq 0; }
+endef
+
+# Words: label, start DEF, end DEF, report name.
+define compare_metal
+{ python3 scripts/compare_levels.py --metal-only --name '$(1)' --start $(2) --end $(3) \
+	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) > $(LEVELS_DIR)/$(4).txt; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(LEVELS_DIR)/$(4).txt; test $$status -eq 0; }
 endef
 
 compare-levels:
@@ -26,6 +35,7 @@ compare-levels:
 		|| status=1; \
 	$(call compare_levels,A0 to eco2,$(LEVEL_A0_DEF),$(LEVEL_ECO2_DEF),$$(( 2 * $(LEVEL_CELL_LIMIT) )),a0_to_eco2) \
 		|| status=1; \
+	$(call compare_metal,eco2 to eco3,$(LEVEL_ECO2_DEF),$(LEVEL_ECO3_DEF),eco2_to_eco3) || status=1; \
 	exit $$status
 
 # A copy of eco2 with the clock root buffer one site (54 units) to the east and sinr_data[0] one M4
@@ -52,6 +62,63 @@ compare-levels-fails:
 		$(LEVEL_ECO2_DEF) > $(LEVELS_BAD)/cut.def
 	! $(call compare_levels,eco1 to cut eco2,$(LEVEL_ECO1_DEF),$(LEVELS_BAD)/cut.def,$(LEVEL_CELL_LIMIT),damaged/cut)
 	grep -q '^FAIL levels eco1 to cut eco2: .*cut.def:[0-9]*: unparsed wire' $(LEVELS_BAD)/cut.txt
+	$(MAKE) --no-print-directory compare-levels-metal-fails
+
+# Copies of eco3 that must fail the metal-only comparison against eco2: the first logic cell one site (54
+# units) to the east, the flop at spare_parser1_flop1's place with its CLK pin on the next clock leaf, the same
+# flop as SDFHx2, one buffer added, and the first M7 segment of the signal nets put on M8. The flop is found by
+# the spare's place in eco2, because eco3 may give it a register's name.
+LEVELS_METAL_BAD = $(LEVELS_DIR)/metal_damaged
+LEVEL_SPARE_FLOP = spare_parser1_flop1
+
+compare-levels-metal-fails:
+	mkdir -p $(LEVELS_METAL_BAD)
+	awk '/^COMPONENTS /, /^END COMPONENTS/ { \
+			if (!moved && $$1 == "-" && $$3 !~ /^(FILLER|DECAP|TAPCELL|fakeram)/) \
+				for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; moved = 1; break } } \
+		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/moved.def
+	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/moved.def | grep -c '^>') -eq 1
+	! $(call compare_metal,eco2 to moved eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/moved.def,metal_damaged/moved)
+	grep -q '^FAIL cells: .*; not metal-only: 1 moved$$' $(LEVELS_METAL_BAD)/moved.txt
+	grep -q '^  moved ' $(LEVELS_METAL_BAD)/moved.txt
+	grep -q '^PASS wiring' $(LEVELS_METAL_BAD)/moved.txt
+	place=$$(awk '/^COMPONENTS /, /^END COMPONENTS/ { if ($$2 == "$(LEVEL_SPARE_FLOP)") \
+			for (i = 3; i < NF; i++) if ($$i == "(") { print $$(i + 1), $$(i + 2); exit } }' $(LEVEL_ECO2_DEF)); \
+	flop=$$(awk -v place="$$place" '/^COMPONENTS /, /^END COMPONENTS/ { \
+			for (i = 3; i < NF; i++) if ($$i == "(") { if ($$(i + 1) " " $$(i + 2) == place) print $$2; break } }' \
+		$(LEVEL_ECO3_DEF)); \
+	test -n "$$place" && test $$(echo "$$flop" | wc -w) -eq 1 && \
+	FLOP="$$flop" awk '/^NETS / { nets = 1 } \
+		nets && !cut && (at = index($$0, "( " ENVIRON["FLOP"] " CLK )")) { \
+			print substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["FLOP"]) + 8); cut = 1; next } \
+		cut && !hung && $$1 == "-" && $$2 ~ /^clknet_leaf_/ { $$2 = $$2 " ( " ENVIRON["FLOP"] " CLK )"; hung = 1 } \
+		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/rehung.def && \
+	FLOP="$$flop" awk '/^COMPONENTS /, /^END COMPONENTS/ { if ($$2 == ENVIRON["FLOP"]) $$3 = "SDFHx2_ASAP7_75t_L" } \
+		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/resized.def
+	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/rehung.def | grep -c '^>') -eq 2
+	! $(call compare_metal,eco2 to rehung eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/rehung.def,metal_damaged/rehung)
+	grep -q '^FAIL cells: .*; not metal-only: 1 renamed with changes$$' $(LEVELS_METAL_BAD)/rehung.txt
+	grep -q '^  renamed $(LEVEL_SPARE_FLOP) -> .* with clock leaf CLK on [^ ]* -> CLK on clknet_leaf_' \
+		$(LEVELS_METAL_BAD)/rehung.txt
+	grep -q '^FAIL clock tree: 1 sink changed leaf' $(LEVELS_METAL_BAD)/rehung.txt
+	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/resized.def | grep -c '^>') -eq 1
+	! $(call compare_metal,eco2 to resized eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/resized.def,metal_damaged/resized)
+	grep -q '^FAIL cells: .*; not metal-only: 1 renamed with changes$$' $(LEVELS_METAL_BAD)/resized.txt
+	grep -q '^  renamed $(LEVEL_SPARE_FLOP) -> .* with master SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L$$' \
+		$(LEVELS_METAL_BAD)/resized.txt
+	awk '$$1 == "COMPONENTS" { print "COMPONENTS", $$2 + 1, ";"; \
+			print "    - levels_extra_buffer BUFx2_ASAP7_75t_R + PLACED ( 2160 2160 ) N ;"; next } \
+		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/added.def
+	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/added.def | grep -c '^>') -eq 2
+	! $(call compare_metal,eco2 to added eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/added.def,metal_damaged/added)
+	grep -q '^FAIL cells: .*; not metal-only: 1 added$$' $(LEVELS_METAL_BAD)/added.txt
+	grep -q '^  added levels_extra_buffer BUFx2_ASAP7_75t_R ' $(LEVELS_METAL_BAD)/added.txt
+	awk '/^NETS / { nets = 1 } nets && !lifted && $$1 == "NEW" && $$2 == "M7" { $$2 = "M8"; lifted = 1 } { print }' \
+		$(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/lifted.def
+	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/lifted.def | grep -c '^>') -eq 1
+	! $(call compare_metal,eco2 to lifted eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/lifted.def,metal_damaged/lifted)
+	grep -q '^FAIL wiring: .*; changed on M8, outside M1 to M7' $(LEVELS_METAL_BAD)/lifted.txt
+	grep -q '^PASS cells' $(LEVELS_METAL_BAD)/lifted.txt
 
 # THE SPEED GRADE AGAINST B1
 # The grade is a new layout in B1's slot, so only the footprint is compared: outline, every pin's shape, layer,
