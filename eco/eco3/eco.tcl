@@ -35,6 +35,9 @@ foreach {name cluster next_state chain_next} $registers {
   metal_join_chain [eco_register u_ingress.$name] [eco_register $chain_next]
 }
 
+# SPARES LEFT
+metal_report_spares {parser0 parser1 rate0 rate1}
+
 # ROUTE
 metal_route
 metal_check_base $base_before
