@@ -197,10 +197,28 @@ loop-slack:
 		|| { tail -5 $(BUILD)/checks/loop/$(LOOP_LEVEL).log; exit 1; }
 	grep -E '^(loop|patch) slack' $(BUILD)/checks/loop/$(LOOP_LEVEL).log
 
+# B2'S PATCH NETS
+# Load, slew, setup and hold on the nets that B2 made or rewired, at one corner (PATCH_CORNER) with the
+# level's sign-off parasitics, for the run record.
+PATCH_CORNER ?= SS
+PATCH_LEVEL ?= elmvale_csi_eco3
+PATCH_NETS ?= eco3_* u_ingress.*_mode_qn eco2_net01 eco2_net02 eco2_net06 eco2_net07 eco2_net08 _00474_ _01035_ _01553_ \
+	_01554_ _01555_ _05516_ net396 _02727_ net2345 net2711 net4335
+
+patch-nets:
+	mkdir -p $(BUILD)/checks/patch
+	CLOCK_LEFS='$(LAYOUT_LEFS)' CLOCK_LIBS='$(subst _SS_,_$(PATCH_CORNER)_,$(CLOCK_LIBS))' \
+		CLOCK_DEF=$(BUILD)/$(subst elmvale_csi_,,$(PATCH_LEVEL))/final.def \
+		CLOCK_SPEF=$(BUILD)/signoff/$(PATCH_LEVEL)/parasitics/$(PATCH_CORNER).spef CLOCK_SDC=constraints/func.sdc \
+		PATCH_NETS='$(PATCH_NETS)' $(CHECK_TIMER) -exit -no_init scripts/patch_nets.tcl \
+		> $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log 2>&1 \
+		|| { tail -5 $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log; exit 1; }
+	grep -E '^(net|  pin) ' $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log
+
 # LANDING CHECKS OF THE ECO LEVELS
 # The bench, mutants and coverage on each level's changed RTL, and the early run on its resynthesized
 # netlist, since the landing checks do not run the ECO stages.
-.PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack eco2-alone-equiv
+.PHONY: eco-mutants eco-early eco1-early eco2-early loop-slack patch-nets eco2-alone-equiv
 
 eco-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 8
 eco-mutants: eco1-sources eco2-sources eco3-sources
