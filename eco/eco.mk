@@ -89,9 +89,12 @@ $(BUILD)/$(1)/final.def: $(3)/6_final.odb $(BUILD)/$(1)/patch/patch.tcl $(BUILD)
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
 		LAYOUT_DEF=$(abspath $$@) RUN_LOG_NAME_STEM=6_final_def
-	cp $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_final.gds $(BUILD)/$(1)/final.gds
 
-$(1)-layout: $(BUILD)/$(1)/final.def
+# The stage writes the flow's GDS before the DEF, and the final GDS is its copy with the dates cleared.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $$(GDS_DATES_STAMP)
+	python3 scripts/gds_dates.py $(LAYOUT_DIR)/results/asap7/elmvale_csi/$(1)/6_final.gds --out $$@
+
+$(1)-layout: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
 endef
 
 $(eval $(call eco_stage_rule,eco1,eco1,$(LAYOUT_RESULTS)))

@@ -137,13 +137,55 @@ layout-finish: layout-route $(LAYOUT_DIR)/finish.stamp
 FINAL_DEF = $(LAYOUT_DIR)/final.def
 FINAL_GDS = $(LAYOUT_DIR)/final.gds
 
+# The GDS writer dates the library and every structure with the time of writing, so two writes of one
+# database differ. A level's final GDS is the flow's with those dates cleared, and this step alone
+# follows a change of the script that clears them.
+GDS_DATES_STAMP = $(call content_stamp,gds_dates,scripts/gds_dates.py)
+
 layout: layout-finish
 	test $(FINAL_DEF) -nt $(LAYOUT_RESULTS)/6_final.odb || \
 		$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
 		LAYOUT_DEF=$(abspath $(FINAL_DEF)) RUN_LOG_NAME_STEM=6_final_def
-	test $(FINAL_GDS) -nt $(LAYOUT_RESULTS)/6_final.gds || cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+	test $(FINAL_GDS) -nt $(LAYOUT_RESULTS)/6_final.gds -a $(FINAL_GDS) -nt $(GDS_DATES_STAMP) || \
+		python3 scripts/gds_dates.py $(LAYOUT_RESULTS)/6_final.gds --out $(FINAL_GDS)
 
 $(FINAL_DEF) $(FINAL_GDS): layout
+
+# REPRODUCIBLE GDS
+# The flow's GDS step runs twice on copies of a level's final DEF, one second apart, and the two final
+# GDS files must be equal to each other and to the level's own. B1 is checked with GDS_TWICE_VARIANT=eco2
+# and GDS_TWICE_FINAL=build/eco2/final.gds.
+GDS_TWICE = $(BUILD)/gds-twice
+GDS_TWICE_LAYOUT ?= $(LAYOUT_DIR)
+GDS_TWICE_VARIANT ?= base
+GDS_TWICE_FINAL ?= $(FINAL_GDS)
+GDS_TWICE_RESULTS = results/asap7/elmvale_csi/$(GDS_TWICE_VARIANT)
+
+.PHONY: gds-write gds-twice gds-twice-fails
+
+gds-write:
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(GDS_TWICE_VARIANT) do-gds > $(LAYOUT_DIR)/gds.log 2>&1 || \
+		{ tail -5 $(LAYOUT_DIR)/gds.log; exit 1; }
+	python3 scripts/gds_dates.py $(LAYOUT_DIR)/$(GDS_TWICE_RESULTS)/6_final.gds --out $(FINAL_GDS)
+
+# Words: two GDS files.
+same_gds = sha256sum $(1) $(2); cmp $(1) $(2)
+
+gds-twice:
+	rm -rf $(GDS_TWICE)
+	for write in first second; do \
+		mkdir -p $(GDS_TWICE)/$$write/$(GDS_TWICE_RESULTS) $(GDS_TWICE)/$$write/logs/asap7/elmvale_csi/$(GDS_TWICE_VARIANT); \
+		cp $(GDS_TWICE_LAYOUT)/floorplan.mk $(GDS_TWICE)/$$write/; \
+		cp $(GDS_TWICE_LAYOUT)/$(GDS_TWICE_RESULTS)/6_final.def $(GDS_TWICE)/$$write/$(GDS_TWICE_RESULTS)/; \
+		sleep 1; \
+		$(MAKE) --no-print-directory gds-write LAYOUT_DIR=$(GDS_TWICE)/$$write || exit 1; \
+	done
+	$(call same_gds,$(GDS_TWICE)/first/final.gds,$(GDS_TWICE)/second/final.gds)
+	$(call same_gds,$(GDS_TWICE)/first/final.gds,$(GDS_TWICE_FINAL))
+
+# The flow's own two writes, before their dates are cleared, must fail the same comparison.
+gds-twice-fails: gds-twice
+	! { $(call same_gds,$(GDS_TWICE)/first/$(GDS_TWICE_RESULTS)/6_final.gds,$(GDS_TWICE)/second/$(GDS_TWICE_RESULTS)/6_final.gds); }
 
 # TIMING OF A STAGE
 # Placement estimates, at the stage named by LAYOUT_TIMING_STAGE. The final report times the

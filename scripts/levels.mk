@@ -100,3 +100,27 @@ compare-levels-fast-fails:
 	test $$(diff $(LEVEL_FAST_DEF) $(LEVELS_FAST_BAD)/wide.def | grep -c '^>') -eq 1
 	! $(call compare_footprint,eco2 to wide fast,$(LEVEL_ECO2_DEF),$(LEVELS_FAST_BAD)/wide.def,fast_damaged/wide)
 	grep -q '^FAIL outline: die ' $(LEVELS_FAST_BAD)/wide.txt
+
+# CHECKSUMS OF THE LEVELS
+# SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
+# not cleared, or a missing file, fails. Add eco3 to CHECKSUM_LEVELS once B2 is laid out.
+CHECKSUM_LEVELS ?= a0 eco1 eco2 fast
+CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
+CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
+CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
+CHECKSUM_FILES_eco3 = $(BUILD)/eco3/final.def $(BUILD)/eco3/final.gds
+CHECKSUM_FILES_fast = $(FAST_DEF) $(FAST_LAYOUT)/final.gds
+# A0 with the flow's own GDS, for the failing demonstration
+CHECKSUM_FILES_a0-dated = $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.gds
+
+.PHONY: layout-checksums layout-checksums-fails
+
+layout-checksums:
+	set -o pipefail; status=0; \
+	$(foreach level,$(CHECKSUM_LEVELS),\
+		python3 scripts/gds_dates.py --check $(word 2,$(CHECKSUM_FILES_$(level))) || status=1; \
+		sha256sum $(CHECKSUM_FILES_$(level)) | sed 's/^/$(level) /' || status=1;) \
+	exit $$status
+
+layout-checksums-fails:
+	! $(MAKE) --no-print-directory layout-checksums CHECKSUM_LEVELS=a0-dated
