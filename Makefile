@@ -21,6 +21,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include fast/fast.mk
 include scripts/levels.mk
+include scripts/masks.mk
 include flow/handoff.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
