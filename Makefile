@@ -93,12 +93,13 @@ signoff: layout eco-layout fast-layout
 		$(MAKE) --no-print-directory $$level-checks || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_eco3 || status=1; \
-	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	$(MAKE) -k --no-print-directory eco3-checks eco3-base-fails changed-masks changed-masks-fails || status=1; \
 	$(MAKE) --no-print-directory compare-levels compare-levels-fails || status=1; \
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_fast || status=1; \
 	for check in fast-checks fast-checks-fails compare-levels-fast compare-levels-fast-fails; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
 clean:

@@ -127,9 +127,11 @@ $(BUILD)/eco3/final.def: $(ECO3_START)/6_final.odb $(BUILD)/eco3/synth/elmvale_c
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco3 do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=6_final \
 		LAYOUT_DEF=$(abspath $@) RUN_LOG_NAME_STEM=6_final_def
-	cp $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_final.gds $(BUILD)/eco3/final.gds
 
-eco3-layout: $(BUILD)/eco3/final.def
+$(BUILD)/eco3/final.gds: $(BUILD)/eco3/final.def $(GDS_DATES_STAMP)
+	python3 scripts/gds_dates.py $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3/6_final.gds --out $@
+
+eco3-layout: $(BUILD)/eco3/final.def $(BUILD)/eco3/final.gds
 
 eco3-trial: $(ECO3_START)/6_final.odb
 	rm -rf $(call eco3_variant_dirs,eco3-trial)

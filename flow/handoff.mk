@@ -276,3 +276,10 @@ handoff-check-fails: $(HANDOFF_DIR)/a0/func.sdc $(HANDOFF_DIR)/a0/$(TOP).v $(HAN
 		> $(HANDOFF_BAD)/check.log; \
 		status=$$?; tail -4 $(HANDOFF_BAD)/check.log; \
 		test $$status -ne 0 && grep -q 'over .* sinr_' $(HANDOFF_BAD)/check.log
+
+# CHANGED MASKS OF B2
+# The GDS layers in which B2 differs from B1, which must hold no base layer.
+handoff-b2: $(HANDOFF_DIR)/b2/changed_masks.txt
+
+$(HANDOFF_DIR)/b2/changed_masks.txt: $(abspath $(HANDOFF_GDS_b1)) $(abspath $(HANDOFF_GDS_b2)) scripts/changed_masks.py
+	$(call changed_masks,$(HANDOFF_GDS_b1),$(HANDOFF_GDS_b2),$@)

@@ -170,8 +170,8 @@ compare-levels-fast-fails:
 
 # CHECKSUMS OF THE LEVELS
 # SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
-# not cleared, or a missing file, fails. Add eco3 to CHECKSUM_LEVELS once B2 is laid out.
-CHECKSUM_LEVELS ?= a0 eco1 eco2 fast
+# not cleared, or a missing file, fails.
+CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast
 CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
 CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
 CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
