@@ -46,6 +46,22 @@ elmvale_csi_eco2,setup_slack_ns,0.134308
 elmvale_csi_eco2,synth_cells,41553
 elmvale_csi_eco2,timed_endpoints,34177
 elmvale_csi_eco2,wire_length_um,283571
+elmvale_csi_eco3,bench_report_cycles,2387
+elmvale_csi_eco3,bench_result_latency_cycles,13
+elmvale_csi_eco3,cell_area_um2,6905.83
+elmvale_csi_eco3,core_area_um2,29582.9
+elmvale_csi_eco3,die_area_um2,31255
+elmvale_csi_eco3,eco_cells,2
+elmvale_csi_eco3,excepted_endpoints,4
+elmvale_csi_eco3,exceptions,6
+elmvale_csi_eco3,hold_slack_ns,0.008396
+elmvale_csi_eco3,max_delays_ns,0.943
+elmvale_csi_eco3,period_ns,0.943
+elmvale_csi_eco3,power_mw,88.2979
+elmvale_csi_eco3,setup_slack_ns,0.134308
+elmvale_csi_eco3,synth_cells,41586
+elmvale_csi_eco3,timed_endpoints,34185
+elmvale_csi_eco3,wire_length_um,284060
 elmvale_csi_fast,bench_report_cycles,2387
 elmvale_csi_fast,bench_result_latency_cycles,13
 elmvale_csi_fast,cell_area_um2,7009.58
