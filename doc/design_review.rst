@@ -274,6 +274,67 @@ LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78, and the check
        grade's drop per rail beside B1's: 1.24% on VDD and 1.30% on VSS, against 0.99% and 1.04%.
      - sign-off ``ir`` on the grade and on B1, Integration notes
 
+Metal-only change review
+------------------------
+
+The plan for B2 (code 5 and the index mode as a metal-only change on B1's routed database) was reviewed against the
+requirements, the plan and B1's ECO records before the patch was fixed. Five serious faults were found, and each
+below names the run or check that shows it on B2's record layout (``make signoff-run LEVEL=elmvale_csi_eco3
+SIGNOFF_EXTRA=--record`` on commit 1d40c24, and the checks of the run record B2 on the same layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every spare is an x1 cell and none lies between the parser and rate-search clusters, so the bit that crosses
+       and any scan link to a far chain flop is one x1 driver on a long net, with no buffer allowed. ECO 2's first
+       full run failed ``electrical`` at SS (347 ps against 320 ps) on such links.
+     - serious
+     - A trial of the stage on a copy of B1 measured the cluster distances (68.3 to 100.4 um across) and the slew of
+       the crossing and of 40 candidate links before the patch was fixed. Both flops went beside the parser, so the
+       active bit is the one crossing (224.9 ps in the trial, 162.5 ps at sign-off). A trial load on ECO 2's long
+       ``in_head[60]`` net (335 to 342 ps) moved the decode to another driver.
+     - ``make eco3-trial``; sign-off ``electrical`` on B2 (worst 258.3 ps, B1's pin); ``make patch-nets``
+   * - E2
+     - B1's chains hold 1,025 and 1,026 flops and the scan check allows one flop of spread, so a flop added to a
+       1,026 chain fails it, and the nearest 1,025 chain can be far off.
+     - serious
+     - Each flop joined a different 1,025 chain, chosen from the trial's nearest flops of each: the active bit chain 1
+       ahead of ``shadow_restrict[3]`` (0.7 um), the shadow bit chain 3 ahead of ``shadow_restrict[2]`` (22 um). Hold
+       at FF on the four links is 26.2 to 44.3 ps at sign-off.
+     - ``make eco3-checks`` (scan shift, 8 chains of 1,025 to 1,026, and the floorplan check's chain count);
+       ``make patch-nets PATCH_CORNER=FF``
+   * - E3
+     - The rate-search clusters have no inverter left, and a hold pair of NAND2 with joined inputs is followed by
+       neither the floorplan check's chain tracer nor the ECO stage's, so the chain list is cut short.
+     - serious
+     - The chosen neighbours needed no hold pair, so no pair is in a scan link and the tracers were left as they are.
+       A pair would need both tracers to follow a two-input gate whose inputs share one net, with a failing
+       demonstration each. The one joined NAND2 of B2 is a functional inverter (``e_index``).
+     - ``make eco3-checks`` (scan shift and chain trace), ``scan_chains.txt`` of B2
+   * - E4
+     - A spare flop renamed to its register's name reads to the sign-off ``frozen`` check as a cell and a sink removed
+       and added, and with ``base_layers`` and ``clock_tree`` kept and nothing excepted, B2 fails.
+     - serious
+     - The two flops stand under ``except`` with that reason, and the project's own level comparison matches them by
+       place and master and shows the same clock leaf (``clknet_leaf_44_clk``) for each, with every other cell of B1
+       where it was, fill included.
+     - sign-off ``frozen`` (``base_layers`` 0 changes); ``make compare-levels`` (eco2 to eco3 metal-only) and its
+       failing demonstrations
+   * - E5
+     - After the copy that follows reset, firmware sends only a code-5 word. B1's dirty term covers codes 0 to 4, so
+       no copy starts, and the next report runs with the mode clear.
+     - serious
+     - A code-5 word is a table write. In the netlist it joins the code-4 term of ECO 2's dirty gate, which feeds
+       every load of the dirty term, the ready decode's included.
+     - bench run ``index`` (a lone code-5 word between reports, one inside an open report); sign-off ``equiv`` on B2
+
 Surviving mutants
 -----------------
 

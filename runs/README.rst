@@ -23,6 +23,8 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 `fast`_ west and east   3         placement    -132.4    -1092  -13.7   -         -     6,870.5     49,075
 `fast`_ hold 15 ps      3         final        +18.2     0      +7.7    0         0     7,221.9     52,534
 `fast`_ (6962a78)       3         sign-off     +34.6     0      +9.4    0         0     7,009.6     51,135
+`eco3`_ first stage     3         ECO stage    +84.5     -      +10.0   -         0     6,905.8     B1 + 0
+`eco3`_ (1d40c24)       3         sign-off     +134.3    0      +8.4    -         0     6,905.8     B1 + 0
 ======================  ========  ===========  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -33,6 +35,7 @@ Run                     Groups    Stage        Setup     TNS    Hold    Overflow
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _fast: fast.rst
+.. _eco3: eco3.rst
 
 The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
 The placement row's are the flow's own, with estimated wires and ideal clocks. The ECO rows count instances as A0's
@@ -41,3 +44,7 @@ plus the cells that the ECOs added; their stages route incrementally, so they ha
 The ``fast`` rows are the speed grade at 750 ps. Its placement rows are the flow's own figures at 750 ps with
 estimated wires, and the row at stage final is the flow's report on the extracted layout of a trial that did not go
 to sign-off. Its instance counts are the flow's, before fill.
+
+The ``eco3`` rows are B2, the metal-only change on B1. Its first stage row holds the stage's own figures on
+global-route parasitics, from a scratch run whose ``in_head[60]`` load broke the slew limit (see its record). B2
+adds no instance, so its count is B1's.

@@ -1,0 +1,249 @@
+B2: index mode, metal only
+==========================
+
+B2 adds configuration code 5, the index mode, to B1 with wires and vias alone. Its stage (``eco/eco3/eco.tcl``) runs
+on B1's routed database and takes every gate and flop from the spares that B1 left. The level ``elmvale_csi_eco3``
+was signed off on commit 1d40c24 by ``make signoff-run LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record``. The own
+checks, the level comparison, the changed-mask list, the patch-net figures and the loop slack below ran on that
+layout afterwards (``make eco3-checks compare-levels changed-masks loop-slack patch-nets``). The B1 figures are those
+of B1's sign-off run in the same build, whose DEF is release 1.2's (``d9b851d7...``).
+
+The patch
+---------
+
+The RTL change (``eco/eco3/rtl.patch``) decodes a code-5 word as a table write, keeps the mode in a shadow bit and
+an active bit, and hides ``e_index`` from the running-best compare while the active bit is set. The netlist patch is
+written by hand in ``eco/eco3/gates.tcl`` as 13 spare gates and two spare flops. It reuses nets that B1 already has:
+ECO 2's code-4 write (both polarities), its table-reset and copy-last nets, and the ``in_head[60]`` driver beside the
+parser (``rebuffer396``). ECO 2's own ``in_head[60]`` net was the first choice, but it runs 112 um from an INVx1 and
+the first stage run put it at 335 to 342 ps of slew at SS with one more load (the stage's global-route
+estimate) (limit 320 ps), so the decode takes the
+INVx3 beside the parser instead.
+
+============  ===========  =======  ==========================================================================
+Gate          Spare        Cluster  Function
+============  ===========  =======  ==========================================================================
+NOR2x1        parser1_6    parser1  valid configuration word
+NOR2x1        parser1_7    parser1  ``in_head[61]`` set and ``in_head[60]`` clear
+NAND2x1       parser1_0    parser1  code 4 or 5, low
+NAND2x1       parser1_1    parser1  ``in_head[62]`` clear and not a code-4 write, low
+NOR2x1        parser1_8    parser1  code-5 write
+NOR2x1        parser1_9    parser1  no code-4 or code-5 write, into ECO 2's dirty gate (``eco2_cell42/B``)
+INVx1         parser0_13   parser0  code-5 write, low
+AOI22x1       parser0_20   parser0  shadow bit's next value, low
+INVx1         parser0_14   parser0  shadow bit's next value
+NOR2x1        parser1_10   parser1  shadow bit's D, cleared by the table reset
+AOI22x1       parser0_21   parser0  active bit's D, loaded at the copy's last entry
+NAND2x1       rate0_0      rate0    ``e_index`` (inputs joined, for the missing inverter)
+NAND2x1       rate0_1      rate0    ``e_index`` as seen by the compare, low
+============  ===========  =======  ==========================================================================
+
+The two flops are ``spare_parser1_flop1`` (now ``u_ingress.shadow_mode$_DFFE_PP_``) and ``spare_parser1_flop2``
+(now ``u_ingress.cfg_mode$_DFFE_PP_``). Both keep clock leaf ``clknet_leaf_44_clk``. The compare's two loads of
+``rate_err[3]`` (``_46794_/D`` and ``eco1_cell081/A``, the A0 compare and ECO 1's tie term) moved to the patch's
+output, and the result register keeps the real bit. The stage routed 38 nets and changed no instance.
+
+Spares by cluster
+-----------------
+
+The stage prints the free spares of each cluster (``metal_report_spares``). B2 used 13 of the 69 gates and both
+parser flops.
+
+=========  =====================================  =====================================  ===================
+Cluster    Free before B2                         Free after B2                          Used by B2
+=========  =====================================  =====================================  ===================
+parser0    6 NAND2, 6 NOR2, 3 INV, 3 AOI21,       6 NAND2, 6 NOR2, 1 INV, 3 AOI21        2 INV, 2 AOI22
+           2 AOI22
+parser1    6 NAND2, 6 NOR2, 3 AOI21, 2 flops      4 NAND2, 1 NOR2, 3 AOI21               2 NAND2, 5 NOR2,
+                                                                                         2 flops
+rate0      6 NAND2, 6 NOR2, 3 AOI21, 2 AOI22      4 NAND2, 6 NOR2, 3 AOI21, 2 AOI22      2 NAND2
+rate1      6 NAND2, 6 NOR2, 3 AOI21, 2 AOI22,     the same                               none
+           2 flops
+=========  =====================================  =====================================  ===================
+
+After B2, 56 spare gates and the two flops of cluster rate1 remain. No cluster has an AOI22 or a flop left beside the
+parser, and only parser0 has an inverter.
+
+Trial on a copy of B1
+---------------------
+
+``make eco3-trial`` runs the same patch on a copy of B1's database with placement parasitics, and tries each flop
+ahead of the four nearest flops of every 1,025-flop chain, one link at a time (40 links). The clusters lie 21.9 um
+apart beside the parser (parser0 to parser1), 10.3 um apart beside the rate search, and 68.3 um (parser1 to rate0) to
+100.4 um (parser0 to rate1) apart across, measured as x plus y between cluster centres.
+
+Both flops sit in parser1. The active bit's next value needs the copy-last nets and the shadow bit, which all lie
+beside the parser, so with the active flop there the only net that crosses is the active bit itself, to the NAND2 in
+rate0. An active flop in rate1 would have needed three crossings (both copy-last nets and the shadow bit) on ECO 2's
+x1 drivers. The crossing is the active flop's own QN:
+
+========================  ==========  ==========  ============  =============================================
+Net                       Load (fF)   Farthest    Worst slew    Source
+========================  ==========  ==========  ============  =============================================
+``u_ingress.cfg_mode_qn``  17.88       66.2 um     224.9 ps      trial, placement parasitics, SS
+``u_ingress.cfg_mode_qn``  12.63       -           162.5 ps      sign-off parasitics, SS (``make patch-nets``)
+========================  ==========  ==========  ============  =============================================
+
+The best link of each chain, from the trial (slew at SS, hold at FF, both with placement parasitics; "in" is the old
+link that now feeds the new flop, "out" the new flop's QN to the chain flop):
+
+========  =====  ============================================  =======  ===============  ===============
+Flop      Chain  Ahead of                                      Apart    In: slew, hold   Out: slew, hold
+========  =====  ============================================  =======  ===============  ===============
+shadow    1      ``u_ingress.shadow_restrict[3]``              0.8 um   160.4, 62.7      95.5, 29.3
+shadow    2      ``g_slice[13]...table_sum[1]``                78.7 um  204.7, 42.6      247.7, 67.0
+shadow    3      ``u_ingress.shadow_restrict[2]``              22.0 um  206.0, 44.8      96.0, 29.8
+shadow    4      ``g_slice[14]...grid_index[5]``               19.1 um  131.8, 17.5      115.2, 29.3
+shadow    5      ``u_ingress.shadow_beta[10][1]``              1.1 um   41.3, 5.5        95.1, 20.4
+active    1      ``u_ingress.shadow_restrict[3]``              0.7 um   160.3, 62.6      228.6, 55.5
+active    2      ``g_slice[13]...table_sum[1]``                78.1 um  204.1, 42.3      376.0, 91.3
+active    3      ``u_ingress.shadow_restrict[2]``              22.5 um  207.1, 45.0      228.8, 55.6
+active    4      ``g_slice[14]...grid_index[5]``               18.5 um  131.6, 17.3      246.6, 54.4
+active    5      ``u_ingress.shadow_beta[14][1]``              1.8 um   11.5, 22.5       228.7, 47.1
+========  =====  ============================================  =======  ===============  ===============
+
+Every link of chain 2 lies 78 um off or more, and the active flop's QN then passes the 320 ps limit (376 ps). The far
+links of chain 1 reach 455 ps. The nearest flops of chains 4 and 5 are fed by links with 2.9 to 6.4 ps of hold, under
+the 10 ps that ECO 2's stage held touched register inputs to. The active flop took chain 1, ahead of ECO 2's
+``shadow_restrict[3]`` 0.7 um away, which adds the least wire to the crossing net and has the most hold on both
+links. The shadow flop then took chain 3, ahead of ``shadow_restrict[2]`` in parser0, the best of the remaining
+chains (29.8 ps of hold on its thinner link). No link needed a pair of spare inverting gates, so the chain tracers were
+not changed. Chains 1 and 3 go from 1,025 to 1,026 flops, and the eight chains now hold 1,025 to 1,026.
+
+Slack, slew and hold
+--------------------
+
+=====================================  ============================  ============================
+Figure (sign-off, extracted)           B1                            B2
+=====================================  ============================  ============================
+Setup at SS, worst                     +134.3 ps (lane subtract)     +134.3 ps (same path)
+Hold at FF, worst                      +8.355 ps (``sinr_data[60]``)  +8.396 ps (same path)
+Slew at SS, worst                      258.3 ps (``rebuffer3163/Y``)  258.3 ps (same pin)
+Running-best loop at SS                206.9 ps                      206.2 ps
+Through ``eco2_dirty_seen_n`` at SS    305.8 ps                      186.8 ps
+Through ``eco3_index_seen_n`` at SS    -                             219.6 ps
+Power (workload, TT)                   88.296 mW                     88.298 mW
+Static drop VDD, VSS                   0.99%, 1.04%                  0.99%, 1.04%
+=====================================  ============================  ============================
+
+The dirty term lost 119 ps, because the code-5 decode now sits in front of ECO 2's dirty gate. The path runs from
+``in_head[60]`` through ECO 2's decode and B2's NOR2 to the copy control, and keeps 186.8 ps. The patch's own
+registers, from ``make patch-nets`` on the sign-off parasitics:
+
+========================================  ==========  ==========  ===============================
+Pin                                       Setup, SS   Hold, FF    Slew at SS on its net
+========================================  ==========  ==========  ===============================
+``u_ingress.shadow_mode/D``               370.1 ps    54.7 ps     31.4 ps
+``u_ingress.cfg_mode/D``                  483.8 ps    45.5 ps     76.7 ps
+``u_ingress.shadow_mode/SI`` (chain 3)    729.4 ps    29.9 ps     153.2 ps
+``u_ingress.shadow_restrict[2]/SI``       782.4 ps    26.2 ps     82.0 ps
+``u_ingress.cfg_mode/SI`` (chain 1)       704.2 ps    43.4 ps     124.0 ps
+``u_ingress.shadow_restrict[3]/SI``       747.1 ps    44.3 ps     162.5 ps
+========================================  ==========  ==========  ===============================
+
+The busiest net that B2 loaded further is ``in_body[0]`` (``_01035_``, SDFHx1), at 244.6 ps of slew at SS with
+18.9 fF. Every slew lies under the 320 ps limit.
+
+Changed masks and frozen figures
+--------------------------------
+
+``make changed-masks`` compares B1's and B2's GDS layer by layer (XOR of the flattened top cells):
+
+.. code-block:: text
+
+   layer                    number   class        area um2  texts
+   M2 drawing               20/0     metal          1.4021  0
+   V1 drawing               21/0     metal          0.0311  0
+   V2 drawing               25/0     metal          0.0729  0
+   M3 drawing               30/0     metal          1.7321  0
+   V3 drawing               35/0     metal          0.0747  0
+   M4 drawing               40/0     metal          9.0255  0
+   V4 drawing               45/0     metal          0.0852  0
+   M5 drawing               50/0     metal          7.7907  0
+   V5 drawing               55/0     metal          0.0699  0
+   M6 drawing               60/0     metal         18.8668  0
+   V6 drawing               65/0     metal          0.0543  0
+   M7 drawing               70/0     metal          4.9857  0
+   PASS changed masks: no base layer differs, 12 metal and via layers differ, 119 s
+
+The DEF comparison finds changed wiring on M1 too (``compare-levels``), but the GDS shows no M1 difference, so those
+segments redraw the same M1 shapes. The failing demonstration (``make changed-masks-fails``) moves one NAND2 of B1's
+GDS 1.08 um east and lists 15 base layers. The sign-off command's ``frozen`` check and the level comparison agree:
+
+.. code-block:: text
+
+   frozen base_layers | 0 changes
+   frozen clock_tree | 0 changes
+   frozen pins | 0 changes
+   frozen pin_order | 0 changes
+   frozen outline | 0 changes
+   frozen figures: cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 38; eco_cells 2
+   PASS cells: 132020 compared (45896 logic and macros, 86124 fill, decap and tap), 132020 after; 0 added,
+        0 removed, 0 moved, 0 re-oriented, 0 resized, 2 renamed, 0 renamed with changes
+     renamed spare_parser1_flop1 -> u_ingress.shadow_mode$_DFFE_PP_ SDFHx1_ASAP7_75t_L at ( 200826 62100 ) N,
+        clock leaf CLK on clknet_leaf_44_clk, same
+     renamed spare_parser1_flop2 -> u_ingress.cfg_mode$_DFFE_PP_ SDFHx1_ASAP7_75t_L at ( 200772 62640 ) N,
+        clock leaf CLK on clknet_leaf_44_clk, same
+   PASS wiring: nets 49202 before, 49217 after; 15 added, 0 removed, 23 of the others reconnected; wiring differs on
+        38 nets (added and removed ones included) and 0 of 2 special nets, on M1, M2, M3, M4, M5, M6, M7, V1, V2, V3,
+        V4, V5, V6
+
+The two renamed flops stand under ``except`` in ``signoff/elmvale_csi_eco3.toml``, so the frozen figures count them
+as two cells removed and two added. The goal ``eco_cells`` (cells added, moved and resized) allows those two.
+
+The 38 rerouted nets are the 15 new ones (``eco3_*`` and the two flops' QN nets), the inputs that gained a load
+(``in_head[61]`` to ``in_head[63]``, ``in_valid``, ``in_body[0]``, ``rate_err[3]``, ECO 2's ``eco2_net01``,
+``02``, ``06``, ``07`` and ``08``, ``net396``), the scan links and enables that the flops joined (``_02727_``,
+``net4335``, ``net2345``, ``net2711``), and the tie nets that the used spares left.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed  (8207 of 8207 registers' next states proved equal)
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 97 (control): .../eco3/src/rtl/log_accumulator.sv:61: ... add_last stuck at 1
+           note: survivor 103 (control): .../eco3/src/rtl/log_accumulator.sv:45: ... check_wb stuck at 1
+   figures: ... synth_cells=41586 ... power_mw=88.298 setup_slack_ns=0.13431 hold_slack_ns=0.008396 ... eco_cells=2
+   SIGNOFF PASS elmvale_csi_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The bench has a new run ``index`` (cases ``index_a`` and ``index_b``). On B1's RTL with B2's bench the same run fails
+in every report that sees the mode set, and no other run fails. The mutant draw put no mutant in the new logic, and
+its two survivors are A0's control pair (see the proof below).
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS scan shift: 8 chains of 1025 to 1026 flops, 64-bit pattern back after the chain length
+   PASS reset (rtl): sinr_ready, res_valid and res_data known from edge 3 (a + 1 = 3) to edge 106, ...
+   PASS reset (netlist): the same, on the ECO layout netlist
+   PASS Vt mix: 219 SLVT of 45886 cells (0.48%, limit 28%)
+   PASS clock tree: insertion 217.2 ps (limit 350) over 8219 sinks, skew 7.6 ps (limit 30) over 114 port registers, SS
+   PASS clock tree: insertion 161.0 ps, skew 7.3 ps, TT
+   PASS clock tree: insertion 131.0 ps, skew 7.0 ps, FF
+   pass scan chains: 8 chains of 1025 to 1026 flops, 8205 of 8205 flops chained, 2 synchronizer flops outside
+   PASS levels eco2 to eco3
+   PASS changed masks: no base layer differs, 12 metal and via layers differ
+
+Each check has its failing demonstration. The new ones for B2: ``compare-levels-fails`` (a moved cell, a renamed
+flop on another clock leaf, a renamed flop resized, an added cell and an M7 segment lifted to M8 all fail the
+metal-only comparison), ``changed-masks-fails`` (above) and ``eco3-base-fails`` (the stage's base-layer guard stops
+on a copy of B1 with one fill cell moved one site).
+
+What failed on the way
+----------------------
+
+- The first stage run loaded ECO 2's ``in_head[60]`` net (``eco2_net04``, an INVx1 at x = 83 um driving a load at
+  x = 195 um). The stage's own report showed 335 to 342 ps of slew at SS on that net. The decode now takes
+  ``in_head[60]`` from the INVx3 beside the parser, and the same report shows no slew over the limit.
+- No run missed timing, slew or hold after that, so no other spare, neighbour or layer was tried.
