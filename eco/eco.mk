@@ -143,6 +143,12 @@ eco3-trial: $(ECO3_START)/6_final.odb
 	grep -E '^(\[INFO ECO-008[0-5]\]|TRIAL )' $(LAYOUT_DIR)/logs/asap7/elmvale_csi/eco3-trial/6_0_trial.log > $(BUILD)/eco3/trial.txt
 	grep -c '^TRIAL link' $(BUILD)/eco3/trial.txt
 
+# B2's picture: the patch's own nets over the routed cells, and the spares that the stage log names as used.
+doc/eco3_layout.png: $(BUILD)/eco3/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --nets 'eco3_*' 'u_ingress.*_mode_qn' --out $@ \
+		--used 'u_ingress.shadow_mode*' 'u_ingress.cfg_mode*' \
+		$$(grep -oE '\] spare_[a-z0-9_]+ \(' $(LAYOUT_DIR)/logs/asap7/elmvale_csi/eco3/6_0_eco.log | tr -d '] (')
+
 # The stage's base-layer guard must stop on a copy of B1 with one fill cell moved.
 eco3-base-fails: $(ECO3_START)/6_final.odb
 	rm -rf $(call eco3_variant_dirs,eco3-bad)

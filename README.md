@@ -7,13 +7,26 @@ highest CQI of each hypothesis that meets its threshold, picks the hypothesis wi
 winner's SINRs back from SRAM to give one CQI per subband. Results leave on a 48-bit valid-only stream at the east
 edge. The block is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat design of about 50,000
 instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes). A speed grade of B1 runs at
-1.33 GHz (750 ps at SS) in the same outline and pins.
+1.33 GHz (750 ps at SS) in the same outline and pins, and the B2 stepping adds an index mode to B1 with a metal-only
+change.
 
 ![Routed A0 layout](doc/layout.png)
 
 ![Routed speed grade layout](doc/fast_layout.png)
 
+![B2's patch nets over B1's cells: wires coloured by layer (M2 blue, M3 green, M4 yellow, M5 orange, M6 magenta, M7 cyan), used spares red](doc/eco3_layout.png)
+
 ## Status
+
+B2 (`elmvale_csi_eco3`) adds configuration code 5, whose value bit 0 lets a hypothesis whose only error is `e_index`
+compete for the running best. It is a metal-only change on B1's routed database: 13 of B1's spare gates and two of
+its spare flops, rewired on M1 to M7, with no cell added, removed, moved or resized and the fill unchanged
+(`runs/eco3.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record` on commit
+1d40c24, gave `SIGNOFF PASS elmvale_csi_eco3: 29 passed`, with `frozen` holding B1's base layers, clock tree, pins,
+pin order and outline. Its own checks (`make eco3-checks compare-levels changed-masks`) passed on the same layout, and
+the layer-by-layer comparison of B1's and B2's GDS lists M2 to M7 and V1 to V6 and no base layer. Release 1.3, one
+`make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout, is recorded in `runs/release-1.3.rst`
+once it has run; until then release 1.2 below is the released set.
 
 Release 1.2 adds the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
 synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
@@ -37,31 +50,33 @@ to the lower rank, then to the lower precoder (ECO 1), and configuration code 4 
 (ECO 2). Both ECOs are scripts on the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the
 clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 
-| Target | Limit | A0 | B1 | Grade (750 ps) | Source |
-|---|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met, same picoseconds | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | met | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | 13 | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 209.3 ps | `make clock-tree`, `make fast-checks` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | `make clock-tree`, `make fast-checks` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | `make vt-mix`, `make fast-checks` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
-| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | equal to B1 | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make fast-checks` |
-| Scan shift through every chain | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make fast-checks` |
-| Control outputs known after reset (four states) | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make fast-checks` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean, no new marker class | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | - | sign-off `frozen`, `make compare-levels` |
-| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | own tree; outline, pins, macros and supply pins equal to B1 | sign-off `frozen`, `make compare-levels`, `make compare-levels-fast` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | 47,099 cells, taps and end caps as B1, 10 macros | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | sign-off `power` |
+| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Source |
+|---|---|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | `make clock-tree`, `make fast-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | `make clock-tree`, `make fast-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | `make vt-mix`, `make fast-checks` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
+| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
+| Scan shift through every chain | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
+| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | layout |
+| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
-from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), and the grade's from its whole run
+from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), B2's from its whole run with
+`--record` on commit 1d40c24 and `make eco3-checks compare-levels changed-masks` on the same layout (`runs/eco3.rst`),
+and the grade's from its whole run
 with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
 The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
@@ -77,6 +92,14 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
+- B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
+  NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
+- B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
+- The sign-off mutant draw put no mutant into B2's new logic. The index-mode bench run was seen to catch both new
+  registers stuck at 0 and at 1 in a scratch build only, and a mutant of the code-5 dirty term was not tried.
+- The bench has 12 runs, the most the sign-off command takes, so a later case must join an existing run.
+- No scan link of B2 needed a pair of spare inverting gates, so the chain tracers still follow buffers and inverters
+  only.
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
 - The mutant proofs start with every register at zero, which the reset synchronizer reads as reset, and then take
@@ -101,18 +124,21 @@ a report, a review or a failing test.
 The test command is `make ci` (what `.ci/run` calls). It runs the reference model's self-test, the sign-off command's
 bench, mutant and coverage checks, synthesis, placement with the grid, macro and constraint checks, the floorplan,
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
-placed design. For the two ECO levels it builds each level's patched sources, runs the bench, mutants and coverage on
-the changed RTL, and the early run on the resynthesized netlist. It ends with the speed grade's synthesis at 750 ps
-and the early run on its netlist. It takes about 25 minutes.
+placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level's patched sources, runs the bench,
+mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It ends with the speed
+grade's synthesis at 750 ps and the early run on its netlist.
 
 `make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
-databases, and then runs the whole sign-off and the project's own checks at each level in turn, and the comparisons
-of the levels. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
+databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
+comparisons of the levels, B2's changed-mask list against B1 and the DEF and GDS checksums of every level. A GDS is
+the flow's with its dates cleared, so one database always gives the same file (`make gds-twice`). `make
+eco3-trial` runs B2's patch on a copy of B1 and measures the crossing net and every candidate scan link. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
 corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
 which `make compare-levels-fast` compares once more between the two routed DEFs. `make
-handoff` writes the hand-off views of A0, B1 and the speed grade (GDS, abstract LEF, Liberty models by mode and
-corner, netlist, SPEF, SDC, pin order, scan chains and timing reports) into `build/handoff/a0/`, `build/handoff/b1/`
-and `build/handoff/fast/`, as `doc/integration.rst` describes. `make help` lists the other targets.
+handoff` writes the hand-off views of A0, B1, B2 and the speed grade (GDS, abstract LEF, Liberty models by mode and
+corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's changed-mask list) into
+`build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/` and `build/handoff/fast/`, as `doc/integration.rst`
+describes. `make help` lists the other targets.
 
 The project needs:
 
@@ -128,11 +154,11 @@ The project needs:
 | `rtl/` | SystemVerilog, one module per file; `exp_table_pkg.sv` is generated by `model/exp_table.py` |
 | `model/` | bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the self-checking testbench, the vector generator and its cases, scan and reset benches, the cell models of the mutant proof |
-| `eco/` | the ECOs of the B1 stepping: source patches, patch logic, ECO stage scripts and their build rules |
+| `eco/` | the ECOs of the B1 stepping and the metal-only change of B2: source patches, patch logic, ECO stage scripts and their build rules |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan generator, pin order, grid, scan, clock-tree, route and finish scripts and settings |
 | `scripts/` | the project's own checks and build helpers |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of the three levels and the locked limits |
+| `signoff/` | sign-off configurations of the five levels and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
