@@ -3,11 +3,13 @@ Integration notes
 
 Elmvale-CSI is a hardened block of 279.612 x 111.780 um in ASAP7 with one clock, one reset, eight scan chains and one
 supply. The SINR stream enters on the west edge, the result stream leaves on the east edge, and clock, reset and scan
-sit on the north edge. Three levels are delivered with the same outline and pins. A0 is the base layout, and B1 is A0
+sit on the north edge. Four levels are delivered with the same outline and pins. A0 is the base layout, and B1 is A0
 with ECO 1 and ECO 2 applied to the routed database (sign-off level ``elmvale_csi_eco2``), so the two share one clock
-tree. The speed grade (sign-off level ``elmvale_csi_fast``) has B1's function at 750 ps and is a layout of its own,
-with its own netlist and clock tree. The behaviour at the ports is specified in the Interface document and the reasons
-behind the figures in the Elmvale-CSI specification.
+tree. B2 (sign-off level ``elmvale_csi_eco3``) is B1 with ECO 3 made in metal alone on B1's routed database, so it keeps
+B1's cells, base layers and clock tree and adds the index mode (configuration code 5). The speed grade (sign-off level
+``elmvale_csi_fast``) has B1's function at 750 ps and is a layout of its own, with its own netlist and clock tree. The
+behaviour at the ports is specified in the Interface document and the reasons behind the figures in the Elmvale-CSI
+specification.
 
 Figures below name the run that made them:
 
@@ -17,6 +19,12 @@ Figures below name the run that made them:
   ``SIGNOFF PASS elmvale_csi_eco2: 29 passed`` on the B1 layout whose DEF has the SHA-256 sum d9b851d71941... The
   B1 views are built from its output (``build/signoff/elmvale_csi_eco2``).
 - B1 level checks: ``make eco2-checks`` on the same B1 layout.
+- B2 sign-off: ``make signoff-run LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record`` on commit 1d40c24, which gave
+  ``SIGNOFF PASS elmvale_csi_eco3: 29 passed`` on the B2 layout whose DEF has the SHA-256 sum 019e80477704... The
+  B2 views are built from its output (``build/signoff/elmvale_csi_eco3``).
+- B2 level checks: ``make eco3-checks compare-levels changed-masks`` on the same B2 layout.
+- B2 hand-off: ``make handoff-b2 handoff-check-b2`` with the scripts of commit d56e3b6 on 23 December 2026, on the
+  same B2 layout and sign-off run. The check failed (see Hand-off check).
 - Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-b1 handoff-check-b1``) ran
   again on commit 503fd34, on views rebuilt from the B1 sign-off run of commit 906003e.
 - Speed grade sign-off: ``make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78, which
@@ -30,17 +38,19 @@ Figures below name the run that made them:
 Views
 -----
 
-``make handoff`` brings the three layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
-into ``build/handoff/b1/`` and those of the speed grade into ``build/handoff/fast/``. ``make handoff-views`` writes them
-from the routed databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1, fast) writes
-one level. The constraints of the timing models, the reference sessions and the checks go to ``build/handoff-work/``,
-which is not part of the hand-off. Nothing generated is committed.
+``make handoff`` brings the four layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
+into ``build/handoff/b1/``, those of B2 into ``build/handoff/b2/`` and those of the speed grade into
+``build/handoff/fast/``. ``make handoff-views`` writes them from the routed databases as they stand, without running the
+layout, and ``make handoff-LEVEL`` (a0, b1, b2, fast) writes one level. The constraints of the timing models, the
+reference sessions and the checks go to ``build/handoff-work/``, which is not part of the hand-off. Nothing generated is
+committed.
 
 ==================================  ===========================================================================
 File                                Contents and source
 ==================================  ===========================================================================
 ``elmvale_csi.gds``                 the GDS that sign-off checked (``build/layout/final.gds``, ``build/eco2/final.gds``,
-                                    ``build/fast/layout/final.gds``)
+                                    ``build/fast/layout/final.gds``), for B2 with its dates cleared
+                                    (``build/eco3/final.gds``)
 ``elmvale_csi.lef``                 abstract (``CLASS BLOCK``) written from the routed database
 ``elmvale_csi.v``                   netlist of the routed database, without taps, fill and supply connections
 ``elmvale_csi_CORNER.spef``         the parasitics that sign-off timed, copied from its ``parasitics/`` folder
@@ -50,14 +60,19 @@ File                                Contents and source
 ``scan_chains.txt``                 scan flops of each chain in shift order, from the layout's scan report
 ``timing/MODE_CORNER_*.rpt``        sign-off setup and hold reports, the five worst paths of each path group
 ``sources.txt``                     the sign-off run, DEF checksum and database behind this folder
+``changed_masks.txt``               B2 only: the GDS layers in which B2 differs from B1, from a layer-by-layer
+                                    comparison of the two GDS files (see B2)
 ==================================  ===========================================================================
 
 Note the following about these files:
 
 - The views of a level are built from the whole sign-off run of that level (``build/signoff/elmvale_csi``,
-  ``build/signoff/elmvale_csi_eco2`` and ``build/signoff/elmvale_csi_fast``), and ``sources.txt`` names that run and
-  its verdict. The build refuses a run whose DEF checksum differs from the layout's, so the parasitics always belong
-  to the database that the other views come from.
+  ``build/signoff/elmvale_csi_eco2``, ``build/signoff/elmvale_csi_eco3`` and ``build/signoff/elmvale_csi_fast``), and
+  ``sources.txt`` names that run and its verdict. The build refuses a run whose DEF checksum differs from the layout's,
+  so the parasitics always belong to the database that the other views come from.
+- B2's GDS has the dates of its library and cell records cleared, so that one database always gives the same bytes. The
+  record run checked the layout's GDS before that step (SHA-256 54962c3ea17e...), and a byte comparison of the two files
+  finds differences in the 153 date records alone.
 - The kit has one set of extraction rules, so sign-off extracts the layout once and the three SPEF files are equal.
   They are byte copies of sign-off's files, so the views carry no difference in parasitics from what sign-off timed.
 - The GDS holds ``fakeram_256x64`` as an empty cell, because the kit ships no layout for the SRAM. The chip's GDS merge
@@ -95,8 +110,9 @@ north  M5     ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 3,      ``scan_in[
 
 Each line of ``pin_order.txt`` gives an edge, a position and a port. The position is a fraction of the logic band on
 the west and east edges, counted from its bottom, and a fraction of the die width on the north edge, counted from the
-west. All three levels have the same pins in the same places. ``make compare-levels-fast`` finds the speed grade's
-outline, 137 pins, ten macros, supply pins and scan ports equal to B1's.
+west. All four levels have the same pins in the same places. ``make compare-levels-fast`` finds the speed grade's
+outline, 137 pins, ten macros, supply pins and scan ports equal to B1's. B2's abstract and ``pin_order.txt`` equal
+B1's byte for byte, and the B2 sign-off's frozen check finds no change to B1's outline, pins and pin order.
 
 Power
 -----
@@ -108,11 +124,11 @@ pin shapes. Signals use M1 to M7 only.
 
 The static IR drop limit is 2% of each rail (14 mV at 0.7 V), and it is shared between the block and the chip because
 their drops add. Sign-off computes the block's own drop with every M9 strap of a rail fed along its whole length as
-an ideal source. It takes each SRAM at 3.5 mW in A0 and B1, and at 4.4 mW in the speed grade, whose clock is faster by
-943/750:
+an ideal source. It takes each SRAM at 3.5 mW in A0, B1 and B2, and at 4.4 mW in the speed grade, whose clock is faster
+by 943/750:
 
 =====  ==============  =================  ==============  =================
-Rail   A0 and B1       Left for the chip  Speed grade     Left for the chip
+Rail   A0, B1, B2      Left for the chip  Speed grade     Left for the chip
 =====  ==============  =================  ==============  =================
 VDD    0.99% (6.9 mV)  1.01% (7.1 mV)     1.24% (8.7 mV)  0.76% (5.3 mV)
 VSS    1.04% (7.3 mV)  0.96% (6.7 mV)     1.30% (9.1 mV)  0.70% (4.9 mV)
@@ -133,7 +149,7 @@ Level        Period  Total  Macros  Clock    Logic  Workload  Energy
              (ps)    (mW)   (mW)    network  (mW)   (ns)      (nJ)
                                     (mW)
 ===========  ======  =====  ======  =======  =====  ========  ======
-A0 and B1    943     88.3   64.8    3.7      19.7   8,459     747
+A0, B1, B2   943     88.3   64.8    3.7      19.7   8,459     747
 speed grade  750     111.0  81.2    4.7      25.1   6,721     746
 ===========  ======  =====  ======  =======  =====  ========  ======
 
@@ -144,9 +160,9 @@ grade, against 10.3 mW and 9.4 mW in B1. The macro power and therefore the total
 Clock
 -----
 
-``clk`` is the only clock. The constraints name it ``core_clk`` in the functional mode (943 ps in A0 and B1, 750 ps in
-the speed grade) and ``scan_clk`` in the shift mode (10 ns), both with 28 ps of setup and 8 ps of hold uncertainty and
-5% on-chip variation. The SRAM clock pins hang on the register tree. The chip's tree must be balanced against the
+``clk`` is the only clock. The constraints name it ``core_clk`` in the functional mode (943 ps in A0, B1 and B2, 750 ps
+in the speed grade) and ``scan_clk`` in the shift mode (10 ns), both with 28 ps of setup and 8 ps of hold uncertainty
+and 5% on-chip variation. The SRAM clock pins hang on the register tree. The chip's tree must be balanced against the
 block's internal latency, because the port budgets count from the registers and not from the pin.
 
 ===========  =======  ============  ================  =====================  ===================
@@ -156,22 +172,30 @@ Level        Corner   Mean arrival  Model tree arcs   Port registers, worst  Ref
 A0           slow     202.2         169.0 to 216.4    6.8                    186.5 / 218.4
              typical  149.6         127.6 to 162.3    7.6                    138.4 / 161.3
              fast     120.4         103.5 to 132.8    7.7                    111.5 / 129.3
+B2           slow     202.3         169.0 to 216.5    6.8                    186.8 / 216.6
+             typical  149.7         127.6 to 162.4    7.5                    138.6 / 160.7
+             fast     120.5         103.5 to 132.8    7.6                    111.8 / 129.2
 speed grade  slow     192.2         154.2 to 195.3    10.8                   175.3 / 209.4
              typical  141.7         117.5 to 147.4    7.2                    129.7 / 153.6
              fast     113.4         96.3 to 121.0     7.2                    103.9 / 122.5
 ===========  =======  ============  ================  =====================  ===================
 
-- Mean arrival and the port-register offsets are from each level's sign-off (129 port registers in A0, 130 in the
-  speed grade). At the slow corner the project's clock-tree check on A0's run gives an insertion delay of 217.1 ps
-  (target 350 ps) and a spread of 7.6 ps between the 114 west and east port registers (target 30 ps). On the speed
-  grade's run, ``make fast-checks`` gives an insertion delay of 209.3 ps at the slow corner and a spread of 16.3,
-  10.9 and 10.0 ps between the same 114 port registers at the slow, typical and fast corners.
+- Mean arrival and the port-register offsets are from each level's sign-off (129 port registers in A0 and B2, 130
+  in the speed grade). At the slow corner the project's clock-tree check on A0's run gives an insertion delay of
+  217.1 ps (target 350 ps) and a spread of 7.6 ps between the 114 west and east port registers (target 30 ps). On the
+  speed grade's run, ``make fast-checks`` gives an insertion delay of 209.3 ps at the slow corner and a spread of
+  16.3, 10.9 and 10.0 ps between the same 114 port registers at the slow, typical and fast corners. On B2's run,
+  ``make eco3-checks`` gives an insertion delay of 217.2, 161.0 and 131.0 ps and a spread of 7.6, 7.3 and 7.0 ps at
+  the slow, typical and fast corners. The check's own mean over B2's 8,219 sinks, midway between early and late
+  arrival, is 202.2, 149.7 and 120.5 ps, within 0.03 ps of sign-off's.
 - The model tree arcs are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in the functional
   models, for a rising edge of 10 ps transition at the pin. They include the 5% on-chip variation.
 - The reference register and its early and late arrivals are from the hand-off check (see Port budgets).
-- B1's figures lie within 0.1 ps of A0's (see A0 and B1).
+- B1's figures lie within 0.1 ps of A0's (see A0 and B1). B2's lie within 0.1 ps of B1's, except for the reference
+  register, which is another pin in B2 (see Port budgets).
 
-The chip's tree is balanced to B1's mean arrival. The speed grade's registers see the clock earlier than B1's:
+The chip's tree is balanced to B1's mean arrival, which B2's matches within 0.02 ps at every corner. The speed
+grade's registers see the clock earlier than B1's:
 
 =======  ========  ===========  ================
 Corner   B1 (ps)   Speed grade  Speed grade less
@@ -210,12 +234,17 @@ before it. In the shift mode every input and output has 3.0 ns against the 10 ns
 every input with ``BUFx2_ASAP7_75t_R`` and loads ``res_valid`` and ``res_data`` with 10 fF and the other outputs with
 4 fF. ``sinr_ready``, ``res_valid`` and ``res_data`` come straight from registers.
 
-The standalone constraints express the mean clock arrival as the clock pin of one register, given as
-``-reference_pin`` of every port delay. It is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in A0 and B1 and
-``g_slice[9].u_slice.g_lane[1].u_lane.table_sum[4]$_DFF_P_/CLK`` in the speed grade. It is the register nearest the
-mean arrival over all three corners at once, found on the routed database with the sign-off parasitics, and it lies
-within 0.35 ps of the mean at every corner in every level. Sign-off picks the nearest register at each corner
-separately, which is why the port slacks of the hand-off views differ slightly from sign-off's.
+The standalone constraints express the mean clock arrival as the clock pin of one register, given as ``-reference_pin``
+of every port delay. It is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in A0 and B1 and
+``g_slice[9].u_slice.g_lane[1].u_lane.table_sum[4]$_DFF_P_/CLK`` in the speed grade. It is the register nearest the mean
+arrival over all three corners at once, found on the routed database with the sign-off parasitics, and it lies within
+0.35 ps of the mean at every corner in these levels. In B2 the nearest pin is the clock pin of an SRAM,
+``u_sinr_buffer.g_bank[0].g_macro[1].u_sram.u_macro/clk``, which lies 0.54 ps below the mean at the slow corner and
+within 0.06 ps of it at the other two. B2's clock tree is B1's, but 121 of its nets gain or lose up to 0.43 fF of
+extracted capacitance from the rerouted signal wires beside them. That moves some arrivals by up to 0.6 ps, and
+``read_valid`` now lies 0.71 ps above the mean at the slow corner (202.96 ps against 202.25 ps). Sign-off picks the
+nearest register at each corner separately, which is why the port slacks of the hand-off views differ slightly from
+sign-off's.
 
 A chip that reads the timing models has no inner pin to refer to, and counts the budgets from the clock edge at its
 own clock port instead. With the reference register's arrivals of the clock table above, an input gets
@@ -229,7 +258,7 @@ Hand-off check
 ``make handoff-check`` reads, for each mode and corner, the standalone constraints, the hand-off netlist, the kit's
 libraries and the hand-off SPEF into a fresh OpenSTA session, and compares the slack of every port path with the
 sign-off run's. It also times each timing model under a top with the specification's drivers and loads. A0 and
-B1 were checked on 22 December 2026 and the speed grade on 23 December 2026:
+B1 were checked on 22 December 2026, and the speed grade and B2 on 23 December 2026:
 
 =====  ==============================  ====================================================
 Level  Port paths against sign-off     Model against the layout netlist, worst per port
@@ -240,6 +269,9 @@ A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_d
 B1     2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
                                        hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
+B2     2,495, within 2.89 ps, failed   at most 6.09 ps more optimistic (``sinr_data[17]``
+       with 539 paths over 2 ps at     hold), at most 14.5 ps more pessimistic
+       the slow corner                 (``scan_out[5]`` hold)
 fast   2,462, within 0.61 ps           at most 4.60 ps more optimistic (``sinr_data[37]``
                                        hold), at most 19.8 ps more pessimistic
                                        (``scan_out[6]`` hold)
@@ -253,14 +285,22 @@ and the check then fails with differences of 9.07 ps at the west inputs. The fun
 comparison, because its bound from the pin (``set_max_delay -ignore_clock_latency``) has no counterpart in a model's
 setup arc.
 
+B2's check failed on the port paths and passed on the models. At the slow corner 131 functional and 408 shift port
+paths differ from sign-off's by 2.89 ps, and the others by 1.76 ps or less. At the typical and fast corners every
+path lies within 1.48 and 0.88 ps. At each corner the differences take two values, each the same on every path of its
+kind, so they come from the reference pin and not from the netlist or the parasitics. B1's views show the same
+pattern at 1.45 ps and 1.00 ps, from ``read_valid``. B2's reference is an SRAM clock pin whose early and late arrivals
+lie 29.8 ps apart at the slow corner, against 32.0 ps at ``read_valid`` (see Port budgets). Until the check passes,
+B2's standalone and model constraints are not confirmed against sign-off at the slow corner.
+
 West-input hold
 ---------------
 
 The west inputs go straight to input registers, and their hold margin at the fast corner rests on the specification's
-driver. A0 sign-off and B1 sign-off both give 8.4 ps on ``sinr_data[60]``, which is the worst hold slack of either
-revision. The speed grade's sign-off gives 12.8 ps on ``sinr_data[39]``, and its worst hold slack (9.4 ps) lies on a
-scan path inside the block. The hand-off check times every west input three ways: with the specification's driver on
-the layout netlist and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
+driver. The A0, B1 and B2 sign-off runs all give 8.4 ps on ``sinr_data[60]``, which is the worst hold slack of each of
+these revisions. The speed grade's sign-off gives 12.8 ps on ``sinr_data[39]``, and its worst hold slack (9.4 ps) lies
+on a scan path inside the block. The hand-off check times every west input three ways: with the specification's driver
+on the layout netlist and SPEF, with a sharp edge at the pin (no driver), and on the timing model with the driver.
 ``build/handoff-work/LEVEL/west_hold.txt`` lists every input at every corner. The fast corner binds. On the A0 views:
 
 =================  ============  ===========  ============  ==========================
@@ -291,12 +331,30 @@ other 58 data,     10.69 or more  1.39 or more  11.27 or more  none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 
+On the B2 views, from the failed check above, four of these inputs need a delay, and ``sinr_data[14]`` no longer does:
+
+=================  =============  ============  =============  ==========================
+Input              With driver    Sharp edge    Model          Least delay before the pin
+                   (ps)           (ps)          (ps)           (ps)
+=================  =============  ============  =============  ==========================
+``sinr_data[60]``  9.27           -2.38         12.02          2.38
+``sinr_data[17]``  13.02          -1.73         18.45          1.73
+``sinr_data[47]``  12.04          -0.75         13.71          0.75
+``sinr_data[30]``  11.88          -0.03         14.64          0.03
+``sinr_data[14]``  15.13          0.22          17.57          none
+other 58 data,     10.94 or more  1.65 or more  11.57 or more  none
+``sinr_valid``
+=================  =============  ============  =============  ==========================
+
 The least delay is the time from the reference register's early clock arrival to the earliest change of the input at
-the pin, with a sharp edge, that still meets hold at every corner. In either revision the chip must therefore change
-no west input earlier than 2.7 ps after that arrival (111.5 ps after the clock edge at ``clk`` at the fast corner), or
-drive the input through at least the specification's buffer and its own wire. With the specification's driver and
-loads, both revisions meet hold on their own hand-off views at every west input, with at least 9.00 ps on the layout
-netlist and 11.27 ps on the models. Note that the model reads west-input hold up to 6.1 ps better than the layout
+the pin, with a sharp edge, that still meets hold at every corner. In A0 and B1 the chip must therefore change no west
+input earlier than 2.7 ps after that arrival (111.5 ps after the clock edge at ``clk`` at the fast corner), or drive
+the input through at least the specification's buffer and its own wire. B2's reference pin sees the clock 0.23 ps
+later than B1's at the fast corner (111.8 ps), so its least delay is smaller by about as much. Counted from the clock
+edge at ``clk``, B2's earliest west-input change is 185.8, 136.4 and 114.1 ps after the edge at the slow, typical and
+fast corners, within 0.05 ps of B1's. With the specification's driver and loads, all three revisions meet hold on
+their own hand-off views at every west input, with at least 9.00 ps on the layout netlist and 11.27 ps on the models
+(9.27 ps and 11.57 ps in B2). Note that the model reads west-input hold up to 6.1 ps better than the layout
 netlist, so a chip that closes these inputs on the models must keep that much margin, or time the block flat.
 
 On the speed grade's views no west input needs a delay before the pin at any corner. The same two inputs have the
@@ -359,12 +417,15 @@ Level        Flops                         Chain lengths
 ===========  ============================  ==============================================
 A0           8,195                         1,025 on chains 2, 5 and 7, 1,024 on the others
 B1           8,203                         1,026 on chains 0, 6 and 7, 1,025 on the others
+B2           8,205                         1,026 on chains 0, 1, 3, 6 and 7, 1,025 on the others
 speed grade  8,203                         1,026 on chains 2, 5 and 7, 1,025 on the others
 ===========  ============================  ==============================================
 
-B1's eight rank-restriction flops joined the existing chains, and ``make eco2-checks`` finds all 8,203 B1 flops
-chained. The speed grade is stitched afresh from its own placement, so its chains hold the same 8,203 flops as B1's
-in another order. ``scan_chains.txt`` of each level lists the flops in shift order.
+B1's eight rank-restriction flops joined the existing chains, and ``make eco2-checks`` finds all 8,203 B1 flops chained.
+B2's two index-mode flops joined chains 1 and 3 by metal alone (``cfg_mode`` ahead of ``shadow_restrict[3]``,
+``shadow_mode`` ahead of ``shadow_restrict[2]``), and ``make eco3-checks`` finds all 8,205 B2 flops chained. The speed
+grade is stitched afresh from its own placement, so its chains hold the same 8,203 flops as B1's in another order.
+``scan_chains.txt`` of each level lists the flops in shift order.
 
 =============  ===========  =============  ===========================================
 Operation      ``scan_en``  ``scan_mode``  Notes
@@ -386,7 +447,8 @@ Every figure that rests on it is an estimate: the SRAM paths inside the block, t
 workload at A0 sign-off, 64.8 mW of it in the macros, and 111.0 mW with 81.2 mW in the macros in the speed grade) and
 the IR drop above, which takes each SRAM at a fixed 3.5 mW (4.4 mW in the speed grade).
 No path from or to a port passes through an SRAM, so the port budgets, the models' arcs and the west-input hold
-figures do not rest on its view.
+figures do not rest on its view. B2's budgets count from an SRAM clock pin (see Port budgets), whose arrival comes
+from the clock tree, so the view enters them only through that pin's load.
 
 A0 and B1
 ---------
@@ -427,14 +489,120 @@ The reference register is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in both revis
 within 0.1 ps of A0's, and the IR drop and power equal A0's to the digits given, so the Clock, Power and SRAM views
 sections hold for B1 as well. B1's hold is covered in West-input hold.
 
+B2
+--
+
+B2 is B1 with the index mode added in metal alone. Its outline, pins, pin order, macro places, clock tree, supply pins,
+scan ports and budgets are B1's, and its views are used in the same way. At the ports it differs from B1 only through
+configuration code 5 (Interface document, as patched for B2), which A0, B1 and the speed grade ignore as reserved.
+
+===========  ===========  ==============================================================================
+Bits         Field        Code-5 word
+===========  ===========  ==============================================================================
+63           kind         1, a configuration word
+62:59        code         5, index mode
+58:55        cqi          ignored
+54:16        reserved     ignored
+15:1         value        ignored
+0            value        index mode, 1 lets ``e_index`` alone leave a hypothesis eligible, 0 keeps B1's rule
+===========  ===========  ==============================================================================
+
+A hypothesis in which a word's subband index differs from its place gets ``e_index``, and its words are still used, each
+as the next subband. B1 never lets such a hypothesis win. With the index mode set, a hypothesis whose only error bit is
+``e_index`` stays eligible, so it competes and ties by B1's rule. Any other error bit and the rank restriction still
+make a hypothesis ineligible, and the result word reports ``e_index`` whatever the mode. Note the following for
+firmware:
+
+- A code-5 word is a table write. Like any other table write it asks for a copy to the active set, even when it leaves
+  the mode as it was, and ``sinr_ready`` is low for that copy. A source that still sends code 5 as a reserved code,
+  as it may to B1, therefore sees that stall in B2.
+- The mode is taken at the next report. A report is computed with the mode accepted before its first word, and a
+  code-5 word inside an open report takes effect after that report's pass.
+- After reset the mode is clear, so B2 behaves as B1 until a code-5 word sets it. Codes 6 to 15 still change nothing.
+
+The B2 sign-off's frozen check finds no change to B1's base layers, clock tree, pins, pin order and outline, and
+``make compare-levels`` finds all 132,020 cells of B1 on their places with their masters. Two of them are spare flops
+of B1, renamed to the mode's registers and kept on their clock leaf (``clknet_leaf_44_clk``). They joined scan chains
+1 and 3, which grow from 1,025 to 1,026 flops, so the eight chains hold 1,025 to 1,026 flops (see Scan). The abstract
+and ``pin_order.txt`` of B2's views are B1's byte for byte, and every other view is B2's own. The views add
+``changed_masks.txt``, and the standalone constraints count from another reference pin (see Port budgets).
+
+``changed_masks.txt`` is made by ``make handoff-b2`` from an XOR of the flattened top cells of B1's and B2's GDS,
+layer by layer. It lists M2 to M7 and V1 to V6, and no base layer:
+
+.. code-block:: text
+
+   layer                    number   class        area um2  texts
+   M2 drawing               20/0     metal          1.4021  0
+   V1 drawing               21/0     metal          0.0311  0
+   V2 drawing               25/0     metal          0.0729  0
+   M3 drawing               30/0     metal          1.7321  0
+   V3 drawing               35/0     metal          0.0747  0
+   M4 drawing               40/0     metal          9.0255  0
+   V4 drawing               45/0     metal          0.0852  0
+   M5 drawing               50/0     metal          7.7907  0
+   V5 drawing               55/0     metal          0.0699  0
+   M6 drawing               60/0     metal         18.8668  0
+   V6 drawing               65/0     metal          0.0543  0
+   M7 drawing               70/0     metal          4.9857  0
+
+   PASS changed masks: no base layer differs, 12 metal and via layers differ, 141 s
+
+Every other layer of the 44 in the GDS, M1 and every base layer included, is B1's. The changed-mask list of
+``make changed-masks`` (``build/eco3/changed_masks.txt``) gives the same twelve layers and areas.
+
+The B2 sign-off run passed at B1's limits. Its slacks in the functional mode lie beside B1's:
+
+=======  ================  ================  =================  ================
+Corner   Setup (ps)        Hold (ps)         Output setup (ps)  Output hold (ps)
+         B1, B2            B1, B2            B1, B2             B1, B2
+=======  ================  ================  =================  ================
+slow     134.31, 134.31    25.56, 25.57      231.91, 231.99     97.30, 97.29
+typical  264.97, 264.93    14.97, 14.97      327.52, 327.57     64.70, 64.70
+fast     321.29, 321.29    8.36, 8.40        357.75, 357.71     44.63, 44.59
+=======  ================  ================  =================  ================
+
+Each worst path is the same in both levels. Setup binds in the lane subtract at the slow corner and from
+``sinr_valid`` to the ``sinr_ready`` register at the other two, and hold binds on ``sinr_data[60]`` at the fast
+corner and on a scan path inside the block at the other two. Output setup binds on ``sinr_ready`` (``res_data[45]``
+at the fast corner), and output hold on ``scan_out[5]`` (``scan_out[3]`` at the fast corner). The shift mode's
+slacks lie within 0.1 ps of B1's. The other figures:
+
+============================  ===================================  ===================================  =============
+Figure                        B2                                   B1                                   Run
+============================  ===================================  ===================================  =============
+Mean clock arrival            202.3, 149.7 and 120.5 ps at the     202.3, 149.7 and 120.5 ps            sign-off
+                              slow, typical and fast corners
+Port-register offset          6.8, 7.5 and 7.6 ps at most from     6.8, 7.5 and 7.6 ps over 129         sign-off
+                              the mean, over 129 port registers    port registers
+Clock tree                    insertion 217.2, 161.0 and 131.0     insertion 217.1 ps, skew 7.6 ps      level checks
+                              ps, skew 7.6, 7.3 and 7.0 ps over    at the slow corner
+                              the 114 west and east port
+                              registers
+Reference pin                 SRAM clock pin, early 186.8, 138.6   ``read_valid`` register, early       hand-off
+                              and 111.8 ps, late 216.6, 160.7      186.5, 138.5 and 111.5 ps, late      views
+                              and 129.2 ps                         218.5, 161.3 and 129.3 ps
+Static IR drop                0.99% (6.9 mV) on ``VDD``, 1.04%     the same                             sign-off
+                              (7.3 mV) on ``VSS``
+Power on the workload         88.3 mW, 64.8 mW of it in the        88.3 mW, 64.8 mW of it in the        sign-off
+                              macros (estimate)                    macros (estimate)
+Result latency and            13 and 2,387 cycles                  13 and 2,387 cycles                  sign-off
+report length
+============================  ===================================  ===================================  =============
+
+B2's power is 88.298 mW against B1's 88.296 mW, and the IR drop is equal to the digits that sign-off reports. The
+Clock, Power and SRAM views sections therefore hold for B2 as well. B2's hand-off check and west-input hold are
+covered in Hand-off check and West-input hold.
+
 Speed grade
 -----------
 
-The speed grade has B1's function and behaviour at the ports at 750 ps (1.33 GHz) at the slow corner. It is
-synthesized, placed, clocked and routed afresh in B1's outline, so its netlist, clock tree and internal timing are its
-own, while its die, pins, macro places and supply pins are B1's. Its views are used in the same way as B1's, with the
-750 ps functional constraints. On the sign-off workload the longest result latency is still 13 cycles and the longest
-full report still takes 2,387 cycles, so a report encoder that schedules by cycle count needs no change.
+The speed grade has B1's function and behaviour at the ports at 750 ps (1.33 GHz) at the slow corner. It does not have
+B2's index mode, so it ignores configuration code 5 as reserved, as B1 does. It is synthesized, placed, clocked and
+routed afresh in B1's outline, so its netlist, clock tree and internal timing are its own, while its die, pins, macro
+places and supply pins are B1's. Its views are used in the same way as B1's, with the 750 ps functional constraints.
+On the sign-off workload the longest result latency is still 13 cycles and the longest full report still takes 2,387
+cycles, so a report encoder that schedules by cycle count needs no change.
 
 The speed grade sign-off run passed at the grade's own limits, with these figures beside B1's:
 
