@@ -364,7 +364,9 @@ registers and gave no answer on this comparison (see ``tools/README.rst``), so t
 ``make mutant-proof-fails`` runs the same proof on a control mutant that the bench catches, and passes only when the
 proof finds the difference at an output.
 
-``make eco1-mutant-proof`` and ``make eco2-mutant-proof`` run both proofs on a level's patched sources. The figures
+``make eco1-mutant-proof``, ``make eco2-mutant-proof`` and ``make eco3-mutant-proof`` run both proofs on a level's
+patched sources. On B2's RTL the same two survive (97 and 103 of its draw), and ``make eco3-mutant-proof`` proved both
+with the scripts of commit ea91c17 on 23 December 2026 (B2's figures in the table). The figures
 below come from one run of ``make -j7 mutant-proof eco1-mutant-proof eco2-mutant-proof mutant-proof-fails`` with the
 scripts of commit 4bacd6f on 22 December 2026, on the A0 RTL of commit cdaee3f (unchanged since). The seven proofs
 ran side by side, one solver each.
@@ -386,8 +388,8 @@ ran side by side, one solver each.
      - none
      - None needed. The compare of the last slot overwrites the partial value in the cycle before it is sampled.
      - ``make mutant-proof``: no output or macro pin differs in 16 cycles, 7,723 register bits paired and 296 left free, base case
-       and induction closed within 12 cycles, 660 s. The same on ECO 1's RTL (1,119 s) and on B1's (7,731 paired,
-       774 s)
+       and induction closed within 12 cycles, 660 s. The same on ECO 1's RTL (1,119 s), on B1's (7,731 paired,
+       774 s) and on B2's (7,733 paired, 763 s)
    * - M102
      - Mutant 102: ``check_wb`` of the CQI 9 accumulator held at 1. ``wb_pass`` then takes the sign of the wideband
        sum in every cycle, and the slice's lane clock gate never closes. No bench run fails.
@@ -396,7 +398,7 @@ ran side by side, one solver each.
        holds the value that the written design compares.
      - ``make mutant-proof``: no output or macro pin differs in 16 cycles, 7,723 register bits
        paired and 299 left free, base case closed in 180 s and induction within 12 cycles, 1,158 s. The same on
-       ECO 1's RTL (1,022 s) and on B1's (7,731 paired, 1,046 s)
+       ECO 1's RTL (1,022 s), on B1's (7,731 paired, 1,046 s) and on B2's (7,733 paired, 990 s)
    * - ctl
      - Control for the proof: ``add_last`` of the CQI 15 accumulator held at 0, so that slice's pass bits never
        change. Every bench run fails.

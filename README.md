@@ -84,7 +84,8 @@ within 2% of these. Figures that touch the SRAM rest on its typical-only view an
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
 survivors 96 and 102 at A0). Both are proved to change no output or macro pin of the block, on the A0 RTL and on the
-patched RTL of ECO 1 and B1 (`make mutant-proof`, `make eco1-mutant-proof`, `make eco2-mutant-proof`; the grade's RTL
+patched RTL of ECO 1, B1 and B2 (`make mutant-proof`, `make eco1-mutant-proof`, `make eco2-mutant-proof`, `make
+eco3-mutant-proof`; the grade's RTL
 is B1's, file for file, and the same two survive its bench as 97 and 103), and the same
 proof finds the difference of a control mutant that the bench catches (`make mutant-proof-fails`). The runs, with the
 scripts of commit 4bacd6f, are in `doc/design_review.rst`, section Surviving mutants. They are not part of `make
