@@ -23,17 +23,17 @@ Figures below name the run that made them:
   ``SIGNOFF PASS elmvale_csi_eco3: 29 passed`` on the B2 layout whose DEF has the SHA-256 sum 019e80477704... The
   B2 views are built from its output (``build/signoff/elmvale_csi_eco3``).
 - B2 level checks: ``make eco3-checks compare-levels changed-masks`` on the same B2 layout.
-- B2 hand-off: ``make handoff-b2 handoff-check-b2`` with the scripts of commit d56e3b6 on 23 December 2026, on the
-  same B2 layout and sign-off run. The check failed (see Hand-off check).
-- Hand-off check: ``make handoff-check`` on 22 December 2026. The B1 part (``make handoff-b1 handoff-check-b1``) ran
-  again on commit 503fd34, on views rebuilt from the B1 sign-off run of commit 906003e.
+- B2 hand-off: ``make handoff-b2 handoff-check-b2`` on commit f940bbb on 23 December 2026, on the same B2 layout and
+  sign-off run, which passed. The first build of B2's views, with the scripts of commit d56e3b6, had failed the check
+  (see Hand-off check).
+- Hand-off check of A0 and B1: ``make handoff-a0 handoff-check-a0 handoff-b1 handoff-check-b1`` ran again on commit
+  f940bbb on 23 December 2026, on views rebuilt from the A0 and B1 sign-off runs above, and passed at both levels.
 - Speed grade sign-off: ``make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78, which
   gave ``SIGNOFF PASS elmvale_csi_fast: 28 passed`` on the grade's layout whose DEF has the SHA-256 sum
   1f91e92886a4... The grade's views are built from its output (``build/signoff/elmvale_csi_fast``).
-- Speed grade hand-off: ``make handoff-fast handoff-check-fast`` and ``make compare-levels-fast`` on commit d2b39a9 on
-  23 December 2026. ``make handoff-views handoff-check`` on the same commit then passed at all three levels, and
-  the A0 and B1 views it wrote equal the ones above byte for byte. ``make handoff-check-fails`` failed the damaged A0
-  copy as it should.
+- Speed grade hand-off: ``make compare-levels-fast`` on commit d2b39a9 on 23 December 2026, and
+  ``make handoff-fast handoff-check-fast`` on commit f940bbb the same day, which passed. ``make handoff-check-fails``
+  then failed the damaged A0 copy as it should.
 
 Views
 -----
@@ -172,11 +172,11 @@ Level        Corner   Mean arrival  Model tree arcs   Port registers, worst  Ref
 A0           slow     202.2         169.0 to 216.4    6.8                    186.5 / 218.4
              typical  149.6         127.6 to 162.3    7.6                    138.4 / 161.3
              fast     120.4         103.5 to 132.8    7.7                    111.5 / 129.3
-B2           slow     202.3         169.0 to 216.5    6.8                    186.8 / 216.6
-             typical  149.7         127.6 to 162.4    7.5                    138.6 / 160.7
-             fast     120.5         103.5 to 132.8    7.6                    111.8 / 129.2
-speed grade  slow     192.2         154.2 to 195.3    10.8                   175.3 / 209.4
-             typical  141.7         117.5 to 147.4    7.2                    129.7 / 153.6
+B2           slow     202.3         169.0 to 216.5    6.8                    184.7 / 218.7
+             typical  149.7         127.6 to 162.4    7.5                    137.2 / 161.4
+             fast     120.5         103.5 to 132.8    7.6                    110.7 / 129.5
+speed grade  slow     192.2         154.2 to 195.3    10.8                   175.3 / 209.5
+             typical  141.7         117.5 to 147.4    7.2                    129.7 / 153.7
              fast     113.4         96.3 to 121.0     7.2                    103.9 / 122.5
 ===========  =======  ============  ================  =====================  ===================
 
@@ -192,7 +192,7 @@ speed grade  slow     192.2         154.2 to 195.3    10.8                   175
   models, for a rising edge of 10 ps transition at the pin. They include the 5% on-chip variation.
 - The reference register and its early and late arrivals are from the hand-off check (see Port budgets).
 - B1's figures lie within 0.1 ps of A0's (see A0 and B1). B2's lie within 0.1 ps of B1's, except for the reference
-  register, which is another pin in B2 (see Port budgets).
+  register, which is another register in B2 (see Port budgets).
 
 The chip's tree is balanced to B1's mean arrival, which B2's matches within 0.02 ps at every corner. The speed
 grade's registers see the clock earlier than B1's:
@@ -235,16 +235,24 @@ every input with ``BUFx2_ASAP7_75t_R`` and loads ``res_valid`` and ``res_data`` 
 4 fF. ``sinr_ready``, ``res_valid`` and ``res_data`` come straight from registers.
 
 The standalone constraints express the mean clock arrival as the clock pin of one register, given as ``-reference_pin``
-of every port delay. It is ``u_sinr_buffer.read_valid$_DFF_P_/CLK`` in A0 and B1 and
-``g_slice[9].u_slice.g_lane[1].u_lane.table_sum[4]$_DFF_P_/CLK`` in the speed grade. It is the register nearest the mean
-arrival over all three corners at once, found on the routed database with the sign-off parasitics, and it lies within
-0.35 ps of the mean at every corner in these levels. In B2 the nearest pin is the clock pin of an SRAM,
-``u_sinr_buffer.g_bank[0].g_macro[1].u_sram.u_macro/clk``, which lies 0.54 ps below the mean at the slow corner and
-within 0.06 ps of it at the other two. B2's clock tree is B1's, but 121 of its nets gain or lose up to 0.43 fF of
-extracted capacitance from the rerouted signal wires beside them. That moves some arrivals by up to 0.6 ps, and
-``read_valid`` now lies 0.71 ps above the mean at the slow corner (202.96 ps against 202.25 ps). Sign-off picks the
-nearest register at each corner separately, which is why the port slacks of the hand-off views differ slightly from
-sign-off's.
+of every port delay. Each register's arrival is taken midway between early and late, and the reference is the
+rising-edge register whose largest offset from the registers' mean arrival over the three corners is the least. It is
+found on the routed database with the sign-off parasitics. The hand-off views of commit f940bbb give:
+
+===========  ===================================================================  ========================
+Level        Reference register                                                   Arrival less mean, slow,
+                                                                                  typical, fast (ps)
+===========  ===================================================================  ========================
+A0           ``u_sinr_buffer.read_valid$_DFF_P_/CLK``                             +0.28, +0.24, -0.07
+B1           ``u_sinr_buffer.read_valid$_DFF_P_/CLK``                             +0.24, +0.22, -0.08
+B2           ``g_slice[10].u_slice.g_lane[1].u_lane.table_sum[11]$_DFF_P_/CLK``   -0.56, -0.39, -0.38
+speed grade  ``g_slice[9].u_slice.g_lane[1].u_lane.table_carry[6]$_DFF_P_/CLK``   +0.20, +0.02, -0.18
+===========  ===================================================================  ========================
+
+B2's clock tree is B1's, but 121 of its nets gain or lose up to 0.43 fF of extracted capacitance from the rerouted
+signal wires beside them. That moves some arrivals by up to 0.6 ps, so ``read_valid`` is no longer the nearest register
+in B2. Sign-off picks the nearest register at each corner separately, which is why the port slacks of the hand-off
+views differ slightly from sign-off's.
 
 A chip that reads the timing models has no inner pin to refer to, and counts the budgets from the clock edge at its
 own clock port instead. With the reference register's arrivals of the clock table above, an input gets
@@ -257,8 +265,8 @@ Hand-off check
 
 ``make handoff-check`` reads, for each mode and corner, the standalone constraints, the hand-off netlist, the kit's
 libraries and the hand-off SPEF into a fresh OpenSTA session, and compares the slack of every port path with the
-sign-off run's. It also times each timing model under a top with the specification's drivers and loads. A0 and
-B1 were checked on 22 December 2026, and the speed grade and B2 on 23 December 2026:
+sign-off run's. It also times each timing model under a top with the specification's drivers and loads. All four
+levels were checked on commit f940bbb on 23 December 2026:
 
 =====  ==============================  ====================================================
 Level  Port paths against sign-off     Model against the layout netlist, worst per port
@@ -269,10 +277,10 @@ A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_d
 B1     2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
                                        hold), at most 16.7 ps more pessimistic
                                        (``scan_out[5]`` hold)
-B2     2,495, within 2.89 ps, failed   at most 6.09 ps more optimistic (``sinr_data[17]``
-       with 539 paths over 2 ps at     hold), at most 14.5 ps more pessimistic
-       the slow corner                 (``scan_out[5]`` hold)
-fast   2,462, within 0.61 ps           at most 4.60 ps more optimistic (``sinr_data[37]``
+B2     2,495, within 0.73 ps           at most 6.13 ps more optimistic (``sinr_data[17]``
+                                       hold), at most 18.7 ps more pessimistic
+                                       (``scan_out[5]`` hold)
+fast   2,462, within 0.64 ps           at most 4.58 ps more optimistic (``sinr_data[37]``
                                        hold), at most 19.8 ps more pessimistic
                                        (``scan_out[6]`` hold)
 =====  ==============================  ====================================================
@@ -285,13 +293,11 @@ and the check then fails with differences of 9.07 ps at the west inputs. The fun
 comparison, because its bound from the pin (``set_max_delay -ignore_clock_latency``) has no counterpart in a model's
 setup arc.
 
-B2's check failed on the port paths and passed on the models. At the slow corner 131 functional and 408 shift port
-paths differ from sign-off's by 2.89 ps, and the others by 1.76 ps or less. At the typical and fast corners every
-path lies within 1.48 and 0.88 ps. At each corner the differences take two values, each the same on every path of its
-kind, so they come from the reference pin and not from the netlist or the parasitics. B1's views show the same
-pattern at 1.45 ps and 1.00 ps, from ``read_valid``. B2's reference is an SRAM clock pin whose early and late arrivals
-lie 29.8 ps apart at the slow corner, against 32.0 ps at ``read_valid`` (see Port budgets). Until the check passes,
-B2's standalone and model constraints are not confirmed against sign-off at the slow corner.
+The reference register is chosen among the rising-edge registers alone, and the mean is taken over them, because the
+router's session counts the SRAM clock pins as clock-tree sinks, which sign-off leaves out. The first build of B2's
+views had picked an SRAM clock pin (``u_sinr_buffer.g_bank[0].g_macro[1].u_sram.u_macro/clk``), and 539 port paths
+at the slow corner then differed from sign-off's by 2.89 ps, over the 2 ps tolerance. B2's port paths now lie within
+0.73, 0.72 and 0.54 ps of sign-off's at the slow, typical and fast corners.
 
 West-input hold
 ---------------
@@ -331,30 +337,30 @@ other 58 data,     10.69 or more  1.39 or more  11.27 or more  none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 
-On the B2 views, from the failed check above, four of these inputs need a delay, and ``sinr_data[14]`` no longer does:
+On the B2 views the same five inputs bind, each with about 0.8 ps less margin than in B1 at the fast corner:
 
 =================  =============  ============  =============  ==========================
 Input              With driver    Sharp edge    Model          Least delay before the pin
                    (ps)           (ps)          (ps)           (ps)
 =================  =============  ============  =============  ==========================
-``sinr_data[60]``  9.27           -2.38         12.02          2.38
-``sinr_data[17]``  13.02          -1.73         18.45          1.73
-``sinr_data[47]``  12.04          -0.75         13.71          0.75
-``sinr_data[30]``  11.88          -0.03         14.64          0.03
-``sinr_data[14]``  15.13          0.22          17.57          none
-other 58 data,     10.94 or more  1.65 or more  11.57 or more  none
+``sinr_data[60]``  8.20           -3.44         10.93          3.44
+``sinr_data[17]``  11.96          -2.79         17.35          2.79
+``sinr_data[47]``  10.98          -1.81         12.61          1.81
+``sinr_data[30]``  10.82          -1.10         13.54          1.10
+``sinr_data[14]``  14.07          -0.85         16.46          0.85
+other 58 data,     9.88 or more   0.58 or more  10.47 or more  none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 
 The least delay is the time from the reference register's early clock arrival to the earliest change of the input at
 the pin, with a sharp edge, that still meets hold at every corner. In A0 and B1 the chip must therefore change no west
 input earlier than 2.7 ps after that arrival (111.5 ps after the clock edge at ``clk`` at the fast corner), or drive
-the input through at least the specification's buffer and its own wire. B2's reference pin sees the clock 0.23 ps
-later than B1's at the fast corner (111.8 ps), so its least delay is smaller by about as much. Counted from the clock
-edge at ``clk``, B2's earliest west-input change is 185.8, 136.4 and 114.1 ps after the edge at the slow, typical and
-fast corners, within 0.05 ps of B1's. With the specification's driver and loads, all three revisions meet hold on
-their own hand-off views at every west input, with at least 9.00 ps on the layout netlist and 11.27 ps on the models
-(9.27 ps and 11.57 ps in B2). Note that the model reads west-input hold up to 6.1 ps better than the layout
+the input through at least the specification's buffer and its own wire. B2's reference register sees the clock
+0.82 ps earlier than B1's at the fast corner (110.7 ps), so its least delay is larger by about as much. Counted from
+the clock edge at ``clk``, B2's earliest west-input change is 185.7, 136.4 and 114.2 ps after the edge at the slow,
+typical and fast corners, within 0.05 ps of B1's. With the specification's driver and loads, all three revisions meet
+hold on their own hand-off views at every west input, with at least 9.00 ps on the layout netlist and 11.27 ps on the
+models (8.20 ps and 10.47 ps in B2). Note that the model reads west-input hold up to 6.1 ps better than the layout
 netlist, so a chip that closes these inputs on the models must keep that much margin, or time the block flat.
 
 On the speed grade's views no west input needs a delay before the pin at any corner. The same two inputs have the
@@ -364,9 +370,9 @@ least margin at every corner, and at the fast corner they give:
 Input              With driver    Sharp edge    Model          Least delay before the pin
                    (ps)           (ps)          (ps)           (ps)
 =================  =============  ============  =============  ==========================
-``sinr_data[39]``  12.91          2.54          15.02          none
-``sinr_data[40]``  16.04          2.67          18.29          none
-other 61 data,     17.60 or more  5.23 or more  20.03 or more  none
+``sinr_data[39]``  12.94          2.57          15.02          none
+``sinr_data[40]``  16.06          2.70          18.29          none
+other 61 data,     17.63 or more  5.26 or more  20.03 or more  none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 
@@ -381,9 +387,9 @@ Corner   Speed grade  Speed grade        B1 least     B1 earliest        Speed g
          (ps)         after the edge                  edge (ps)
                       (ps)
 =======  ===========  =================  ===========  =================  ================
-slow     -16.01       159.3              -0.73        185.7              -26.4
-typical  -7.85        121.8              -2.10        136.4              -14.5
-fast     -2.54        101.4              2.63         114.2              -12.8
+slow     -16.04       159.3              -0.73        185.7              -26.4
+typical  -7.88        121.8              -2.10        136.4              -14.6
+fast     -2.57        101.4              2.63         114.2              -12.8
 =======  ===========  =================  ===========  =================  ================
 
 The speed grade accepts a change at the west pins 12.8 ps earlier than B1 at the fast corner. A chip that meets B1's
@@ -446,9 +452,8 @@ SRAM views
 Every figure that rests on it is an estimate: the SRAM paths inside the block, the block's power (88.3 mW on the
 workload at A0 sign-off, 64.8 mW of it in the macros, and 111.0 mW with 81.2 mW in the macros in the speed grade) and
 the IR drop above, which takes each SRAM at a fixed 3.5 mW (4.4 mW in the speed grade).
-No path from or to a port passes through an SRAM, so the port budgets, the models' arcs and the west-input hold
-figures do not rest on its view. B2's budgets count from an SRAM clock pin (see Port budgets), whose arrival comes
-from the clock tree, so the view enters them only through that pin's load.
+No path from or to a port passes through an SRAM, and every level's budgets count from a register (see Port budgets),
+so the port budgets, the models' arcs and the west-input hold figures do not rest on its view.
 
 A0 and B1
 ---------
@@ -525,7 +530,7 @@ The B2 sign-off's frozen check finds no change to B1's base layers, clock tree, 
 of B1, renamed to the mode's registers and kept on their clock leaf (``clknet_leaf_44_clk``). They joined scan chains
 1 and 3, which grow from 1,025 to 1,026 flops, so the eight chains hold 1,025 to 1,026 flops (see Scan). The abstract
 and ``pin_order.txt`` of B2's views are B1's byte for byte, and every other view is B2's own. The views add
-``changed_masks.txt``, and the standalone constraints count from another reference pin (see Port budgets).
+``changed_masks.txt``, and the standalone constraints count from another reference register (see Port budgets).
 
 ``changed_masks.txt`` is made by ``make handoff-b2`` from an XOR of the flattened top cells of B1's and B2's GDS,
 layer by layer. It lists M2 to M7 and V1 to V6, and no base layer:
@@ -579,9 +584,9 @@ Clock tree                    insertion 217.2, 161.0 and 131.0     insertion 217
                               ps, skew 7.6, 7.3 and 7.0 ps over    at the slow corner
                               the 114 west and east port
                               registers
-Reference pin                 SRAM clock pin, early 186.8, 138.6   ``read_valid`` register, early       hand-off
-                              and 111.8 ps, late 216.6, 160.7      186.5, 138.5 and 111.5 ps, late      views
-                              and 129.2 ps                         218.5, 161.3 and 129.3 ps
+Reference register            ``table_sum[11]`` register, early    ``read_valid`` register, early       hand-off
+                              184.7, 137.2 and 110.7 ps, late      186.5, 138.5 and 111.5 ps, late      views
+                              218.7, 161.4 and 129.5 ps            218.5, 161.3 and 129.3 ps
 Static IR drop                0.99% (6.9 mV) on ``VDD``, 1.04%     the same                             sign-off
                               (7.3 mV) on ``VSS``
 Power on the workload         88.3 mW, 64.8 mW of it in the        88.3 mW, 64.8 mW of it in the        sign-off
