@@ -185,7 +185,7 @@ def check_utilization(checks, floorplan, masters, settings, target=True):
 # Outline, pins and their order, macros, supply pins and scan ports, each equal to the reference level's.
 def check_reference(checks, placed_path, reference_path, lefs):
     try:
-        classes, sites = compare_levels.read_lef(lefs)
+        classes, sites, _ = compare_levels.read_lef(lefs)
         reference = compare_levels.Layout(reference_path)
         placed = compare_levels.Layout(placed_path)
         results = compare_levels.compare_footprint(reference, placed, classes, sites)
