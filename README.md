@@ -18,17 +18,30 @@ change.
 
 ## Status
 
-B2 (`elmvale_csi_eco3`) adds configuration code 5, whose value bit 0 lets a hypothesis whose only error is `e_index`
-compete for the running best. It is a metal-only change on B1's routed database: 13 of B1's spare gates and two of
-its spare flops, rewired on M1 to M7, with no cell added, removed, moved or resized and the fill unchanged
-(`runs/eco3.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record` on commit
-1d40c24, gave `SIGNOFF PASS elmvale_csi_eco3: 29 passed`, with `frozen` holding B1's base layers, clock tree, pins,
-pin order and outline. Its own checks (`make eco3-checks compare-levels changed-masks`) passed on the same layout, and
-the layer-by-layer comparison of B1's and B2's GDS lists M2 to M7 and V1 to V6 and no base layer. Release 1.3, one
-`make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout, is recorded in `runs/release-1.3.rst`
-once it has run; until then release 1.2 below is the released set.
+Release 1.3 adds B2 (`elmvale_csi_eco3`) to A0, ECO 1, B1 and the speed grade. B2 adds configuration code 5,
+whose value bit 0 lets a hypothesis whose only error is `e_index` compete for the running best. It is a metal-only
+change on B1's routed database: 13 of B1's spare gates and two of its spare flops, rewired on M1 to M7, with no cell
+added, removed, moved or resized and the fill unchanged (`runs/eco3.rst`). Its record run, `make signoff-run
+LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record` on commit 1d40c24, gave `SIGNOFF PASS elmvale_csi_eco3: 29 passed`,
+with `frozen` holding B1's base layers, clock tree, pins, pin order and outline, and the layer-by-layer comparison of
+B1's and B2's GDS lists M2 to M7 and V1 to V6 and no base layer.
 
-Release 1.2 adds the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
+Release 1.3 is one `make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout of commit d794824
+(132 minutes, `runs/release-1.3.rst`):
+
+- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
+- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
+- B1 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
+- B2 (`elmvale_csi_eco3`): `SIGNOFF PASS elmvale_csi_eco3: 30 passed`
+- the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
+
+The A0, ECO 1, B1 and grade DEFs are those of release 1.2 (equal SHA-256 sums), B2's is that of its record run, and
+every GDS is now written reproducibly, so the record gives each level's GDS sum too. Every own check passed but one:
+the grade's floorplan check stopped on a changed reader interface, and the run ended with exit 2. That check was
+fixed (commit f099cd3) and passed, with its failing demonstration, when run again on the release build. A whole clean
+release run with the fix is still to be made. Nothing stands open in `signoff/pending`.
+
+Release 1.2 added the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
 synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
 (`runs/fast.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record` on commit
 6962a78, gave `SIGNOFF PASS elmvale_csi_fast: 28 passed`, and its own checks (`make fast-checks compare-levels-fast`)
@@ -44,7 +57,7 @@ checkout of commit 24b403f (119 minutes), with the project's own checks passing 
 The A0, ECO 1 and B1 DEFs are those of release 1.1 (equal SHA-256 sums), the grade's DEF is that of its record run,
 and nothing stands open in `signoff/pending`.
 
-Release 1.2 replaces release 1.1 (`runs/release-1.1.rst`, commit 503fd34), which signed off A0 and B1, and release
+Release 1.2 replaced release 1.1 (`runs/release-1.1.rst`, commit 503fd34), which signed off A0 and B1, and release
 1.0 (`runs/release-1.0.rst`, commit f6ce714) before it. B1 differs from A0 at the ports in two ways: a rate tie goes
 to the lower rank, then to the lower precoder (ECO 1), and configuration code 4 loads a rank-restriction bitmap
 (ECO 2). Both ECOs are scripts on the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the
@@ -93,6 +106,8 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
+- Release 1.3's make run ended with exit 2 on the grade's floorplan check, fixed in commit f099cd3 and passed on
+  the release build since; no whole clean release run on a commit with the fix has been made.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
@@ -127,7 +142,8 @@ bench, mutant and coverage checks, synthesis, placement with the grid, macro and
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
 placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level's patched sources, runs the bench,
 mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It ends with the speed
-grade's synthesis at 750 ps and the early run on its netlist.
+grade's synthesis at 750 ps and the early run on its netlist. It takes about 27 minutes (25 to 27 minutes on 7 to 8
+cores for commits ea91c17 and f67ab0d on clean clones).
 
 `make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
