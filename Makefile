@@ -36,9 +36,10 @@ help:
 	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
-	@echo "make handoff     the hand-off views of A0, B1 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
+	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
+	@echo "make eco3-hand-mutant-proof  the proof on B2's hand-made survivor (undecided so far)"
 
 # TEST VECTORS
 cases:

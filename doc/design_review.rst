@@ -364,6 +364,10 @@ registers and gave no answer on this comparison (see ``tools/README.rst``), so t
 ``make mutant-proof-fails`` runs the same proof on a control mutant that the bench catches, and passes only when the
 proof finds the difference at an output.
 
+The sign-off draw put no mutant into B2's new logic, so twelve were written by hand (``runs/eco3.rst``). Eleven
+fail the ``index`` run. The twelfth survives and is the last row of the table. The proof takes it as a patch to the
+RTL (``--patch``), applied to a copy of the level's sources.
+
 ``make eco1-mutant-proof``, ``make eco2-mutant-proof`` and ``make eco3-mutant-proof`` run both proofs on a level's
 patched sources. On B2's RTL the same two survive (97 and 103 of its draw), and ``make eco3-mutant-proof`` proved both
 with the scripts of commit ea91c17 on 23 December 2026 (B2's figures in the table). The figures
@@ -406,3 +410,13 @@ ran side by side, one solver each.
      - Not a fault of the design. It shows that the proof finds a difference at an output.
      - ``make mutant-proof-fails``: an output or macro pin differs in cycle 14, found in 171 s, so
        the target passes
+   * - H12
+     - B2, hand-made mutant 12 of 12 (``runs/eco3.rst``): the active index-mode bit is loaded at every entry of
+       the copy instead of the last, so it takes its new value up to 14 cycles early. No bench run fails.
+     - none found
+     - None made. No compare runs during a copy, because the copy waits for both banks' passes and a report's
+       first word waits for the copy.
+     - Not proved. ``make eco3-hand-mutant-proof``: no output or macro pin differs in 16 cycles and the base case
+       holds for 12, but the induction does not close in 12 cycles with the bit left free, 281 s (a listed miss).
+       A copy of B2's sources with the bit at X on every entry but the last passed all 12 bench runs.
+       ``make eco3-hand-mutant-proof-fails`` finds code 5 left out of the dirty term in cycle 3

@@ -18,7 +18,7 @@ SYNTH_SETUP = $(filter-out $(RTL),$(SYNTH_INPUTS))
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
 	eco1-layout eco2-layout eco2-alone-layout eco3-layout eco3-trial eco3-base-fails eco1-checks eco2-checks eco3-checks \
-	eco1-mutant-proof eco2-mutant-proof eco3-mutant-proof
+	eco1-mutant-proof eco2-mutant-proof eco3-mutant-proof eco3-hand-mutant-proof eco3-hand-mutant-proof-fails
 
 # SOURCES
 # The patched generator writes every case again with the level's expected outputs.
@@ -193,6 +193,20 @@ $(1)-mutant-proof: $(BUILD)/$(1)/design.json
 endef
 
 $(foreach level,eco1 eco2 eco3,$(eval $(call eco_mutant_rule,$(level))))
+
+# B2's hand-made survivor loads the active index-mode bit at every entry of the copy, not only at the last.
+# The bit may differ, and the proof has to show that no output does.
+eco3-hand-mutant-proof: $(BUILD)/eco3/design.json
+	python3 scripts/prove_mutant.py --work $(BUILD)/eco3/checks/mutants/active_every_entry --design $< \
+		--patch eco/eco3/mutants/active_every_entry.patch --free 'u_ingress\.cfg_mode'
+
+# Code 5 left out of the dirty term changes sinr_ready, and the proof must find it.
+eco3-hand-mutant-proof-fails: $(BUILD)/eco3/design.json
+	mkdir -p $(BUILD)/eco3/checks/mutants
+	python3 scripts/prove_mutant.py --work $(BUILD)/eco3/checks/mutants/dirty_term --design $< \
+		--patch eco/eco3/mutants/dirty_term.patch > $(BUILD)/eco3/checks/mutants/dirty_term.log; \
+		status=$$?; cat $(BUILD)/eco3/checks/mutants/dirty_term.log; \
+		test $$status -ne 0 && grep -q '^FAIL mutant proof: .* differs in cycle' $(BUILD)/eco3/checks/mutants/dirty_term.log
 
 # SLACK OF THE RUNNING-BEST LOOP
 # At the slow corner on a level's routed DEF with its sign-off run's parasitics (A0 unless LOOP_LEVEL

@@ -219,6 +219,61 @@ The bench has a new run ``index`` (cases ``index_a`` and ``index_b``). On B1's R
 in every report that sees the mode set, and no other run fails. The mutant draw put no mutant in the new logic, and
 its two survivors are A0's control pair (see the proof below).
 
+Hand-made mutants of the new logic
+----------------------------------
+
+Because the draw missed the new logic, twelve mutants were written into scratch copies of B2's patched sources (commit
+7c3d272), and each was run through the sign-off command's bench alone (``signoff run ... --only bench``), on the
+``index`` run and, for the survivor, on all 12 runs. They are not part of ``make signoff`` or ``make ci``.
+
+===========================================================  ===========================================================
+Mutant                                                       Result
+===========================================================  ===========================================================
+code 5 left out of the dirty term (``dirty_after``)          caught, ``index_a`` report word 0
+code 5 left out of the table write (gate enable and dirty)   caught, ``index_a`` report word 0
+shadow bit keeps its value on the table reset                caught, ``index_b`` report word 0 (reset case)
+code 6 also decoded as a code-5 write                        caught, ``index_b`` report word 15
+shadow bit loaded from value bit 1                           caught, ``index_a`` report word 0
+shadow bit never set, or never cleared                       both caught (``index_a``, ``index_b``)
+active bit ignored, or always set, at the compare            both caught (``index_a``, ``index_b``)
+``e_over`` dropped from the compare                          caught, ``index_b`` report word 117
+result word takes the compare's error bits                   caught, ``index_a`` result 0 (``e_index`` missing)
+active bit loaded at every entry of the copy, not the last   survives all 12 runs
+===========================================================  ===========================================================
+
+The survivor changes the active bit only while a copy runs. A copy starts only with no report open and both banks'
+passes finished, and a report's first word is taken only after the copy (the ingress assertion on ``in_opens``), so
+no compare reads the bit while the copy walks its entries. As a probe of that argument, a further copy drove the
+active bit to X on every entry but the last, and all 12 runs still passed in four states.
+
+The mutant proof now also takes a patch to the RTL (``scripts/prove_mutant.py --patch``), which it applies to a copy
+of the level's sources and prepares beside the sources as written. The survivor and the first mutant of the table
+are kept as patches in ``eco/eco3/mutants/``. On commit 7c3d272 with these scripts:
+
+.. code-block:: text
+
+   make eco3-hand-mutant-proof
+   FAIL mutant proof: patch active_every_entry.patch: undecided, the induction did not close within 12 cycles (281 s)
+   make eco3-hand-mutant-proof-fails
+   FAIL mutant proof: patch dirty_term.patch: an output or macro pin differs in cycle 3 (243 s)
+
+The search found no differing output or macro pin in 16 cycles, and the base case held for 12, but with the active
+bit left free the induction does not close. A state in which the two bits differ can last as long as no copy runs,
+and 12 cycles cannot rule out that a compare sees it. A second try flagged the bit only where it differs outside a
+copy, at depths of 20 and 28, and failed its base case in cycle 4. Replaying the trace showed why: a code-5 word
+taken at once, a copy started, and a reset in its second cycle stop the copy after the mutant has loaded the bit and
+before the design as written has. The two bits then differ with no copy running until the copy that follows reset,
+and no report can start before that copy. This is the mutant's expected behaviour and no output differs, but the
+pairing cannot tell it apart from a real fault, so it was not kept. A guard that also covered the wait for the copy
+after reset was not tried. It would still leave the induction to rule out compares in states that no report
+reaches, and we expect that to need a depth near a report's length. The survivor therefore stands as unproved, with the argument above, and
+``make eco3-hand-mutant-proof`` stays in as a failing check. The failing demonstration finds the dirty-term mutant
+through ``sinr_ready``.
+
+With the changed script, the held-register proofs gave the same results as before: ``make -j2 eco3-mutant-proof``
+proved both control survivors on B2's RTL again (7,733 register bits paired, 787 s and 1,182 s), and ``make
+mutant-proof-fails`` found the control mutant's difference in cycle 14 (207 s).
+
 Own checks
 ----------
 

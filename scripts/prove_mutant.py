@@ -15,10 +15,10 @@ LATCH_MAP = ROOT / "tb/formal/latch_as_wire.v"
 MACRO = "fakeram_256x64"
 
 # MITER
-# The block is read twice, once as written and once with one register's output held. Clock gates
-# become register enables, the macros are cut at their pins, which are compared like outputs, and
-# every register starts at zero.
-MITER_SCRIPT = """\
+# The block is read twice, once as written and once with one register's output held or with a patch
+# applied. Clock gates become register enables, the macros are cut at their pins, which are compared
+# like outputs, and every register starts at zero.
+PREPARE_SCRIPT = """\
 read_slang --ignore-assertions -G LANE_GROUPS={lane_groups} --top {top} {sources}
 hierarchy -top {top}
 proc
@@ -39,6 +39,9 @@ opt -fast
 dffunmap
 formalff -clk2ff
 select -assert-none t:$_DFF* t:$_DLATCH*
+"""
+
+HOLD_SCRIPT = """\
 rename {top} gold
 copy gold mutated
 
@@ -49,7 +52,17 @@ delete @driver
 connect -set \\{register} 1'{value}
 select -assert-min 1 w:{pattern} %co1 t:* %i
 cd
+"""
 
+# A patched copy is prepared alone and brought in beside the block as written.
+PATCH_SCRIPT = """\
+rename {top} mutated
+design -stash patched
+{prepare_gold}rename {top} gold
+design -copy-from patched -as mutated mutated
+"""
+
+MITER_SCRIPT = """\
 expose -evert gold/t:{macro} mutated/t:{macro}
 select -assert-none t:{macro}
 miter -equiv -flatten -make_outputs gold mutated miter
@@ -166,10 +179,33 @@ def run(command, work, log, timeout=None):
     return status, output
 
 
+def patched_sources(patch, sources, work):
+    """Copy the files that the patch names into the work folder, apply it there, and return the source list
+    with the copies in place of the originals."""
+    names = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.MULTILINE)
+    if not names:
+        return None
+    target = work / "patched"
+    result = list(sources)
+    for name in names:
+        matches = [index for index, source in enumerate(sources) if source.endswith("/" + name)]
+        if len(matches) != 1:
+            return None
+        copy = target / name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(Path(sources[matches[0]]).read_text())
+        result[matches[0]] = str(copy)
+    status = subprocess.run(["patch", "-p1", "--fuzz=0", "-s", "-d", str(target), "-i", str(patch.resolve())],
+                            capture_output=True, text=True).returncode
+    return result if status == 0 else None
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Prove that one register stuck at a value changes no output")
-    parser.add_argument("--register", required=True, help="flattened name, such as g_slice[11].u_slice.u_accumulator.add_last")
-    parser.add_argument("--stuck", choices=["0", "1"], required=True)
+    parser = argparse.ArgumentParser(description="Prove that a mutant changes no output: one register stuck at a "
+                                     "value, or a patch to the RTL")
+    parser.add_argument("--register", help="flattened name, such as g_slice[11].u_slice.u_accumulator.add_last")
+    parser.add_argument("--stuck", choices=["0", "1"])
+    parser.add_argument("--patch", help="unified diff against the design's sources, paths from its rtl/ folder up")
     parser.add_argument("--free", action="append", default=[], help="registers of the mutated copy that may differ")
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default=str(ROOT / "design.json"))
@@ -179,8 +215,10 @@ def main():
     parser.add_argument("--induction-cycles", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each solver run")
     options = parser.parse_args()
+    if bool(options.patch) == bool(options.register) or bool(options.register) != bool(options.stuck):
+        parser.error("give either --register and --stuck, or --patch")
 
-    name = f"{options.register} stuck at {options.stuck}"
+    name = f"patch {Path(options.patch).name}" if options.patch else f"{options.register} stuck at {options.stuck}"
     work = Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     design = json.loads(Path(options.design).read_text())
@@ -191,10 +229,21 @@ def main():
         return f"{time.time() - start:.0f} s"
 
     # BUILD
-    (work / "miter.ys").write_text(MITER_SCRIPT.format(
-        lane_groups=options.lane_groups, top=design["top"], sources=" ".join(sources), gates=options.clock_gates,
-        latch_map=LATCH_MAP, macro=MACRO, register=options.register,
-        pattern=re.sub(r"[\[\]]", "?", options.register), value=options.stuck))
+    def prepare(files):
+        return PREPARE_SCRIPT.format(lane_groups=options.lane_groups, top=design["top"], sources=" ".join(files),
+                                     gates=options.clock_gates, latch_map=LATCH_MAP)
+
+    if options.patch:
+        mutated = patched_sources(Path(options.patch), sources, work)
+        if mutated is None:
+            print(f"FAIL mutant proof: {name}: the patch does not apply to {options.design}'s sources")
+            return 1
+        script = prepare(mutated) + PATCH_SCRIPT.format(top=design["top"], prepare_gold=prepare(sources))
+    else:
+        script = prepare(sources) + HOLD_SCRIPT.format(top=design["top"], register=options.register,
+                                                       pattern=re.sub(r"[\[\]]", "?", options.register),
+                                                       value=options.stuck)
+    (work / "miter.ys").write_text(script + MITER_SCRIPT.format(top=design["top"], macro=MACRO))
     status, _ = run(["yosys", "-q", "-l", "miter.log", "miter.ys"], work, "miter.out")
     if status != 0:
         print(f"FAIL mutant proof: {name}: the miter was not built, see {work}/miter.log")

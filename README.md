@@ -111,8 +111,12 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
-- The sign-off mutant draw put no mutant into B2's new logic. The index-mode bench run was seen to catch both new
-  registers stuck at 0 and at 1 in a scratch build only, and a mutant of the code-5 dirty term was not tried.
+- The sign-off mutant draw put no mutant into B2's new logic. Of twelve mutants written by hand into scratch copies
+  of B2's sources (the code-5 dirty term and decode, both new registers stuck, the compare and the result word), the
+  bench's `index` run caught eleven. The twelfth loads the active bit at every entry of the copy instead of the last,
+  and survives all 12 runs. It is argued to change no output, since no compare runs during a copy, but its proof
+  (`make eco3-hand-mutant-proof`) ends undecided: no difference in 16 cycles, and the induction does not close in 12
+  (`runs/eco3.rst`, section Hand-made mutants of the new logic). That target fails and is listed here as a miss.
 - The bench has 12 runs, the most the sign-off command takes, so a later case must join an existing run.
 - No scan link of B2 needed a pair of spare inverting gates, so the chain tracers still follow buffers and inverters
   only.
