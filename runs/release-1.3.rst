@@ -2,16 +2,16 @@ Release 1.3
 ===========
 
 Release 1.3 adds B2 (``elmvale_csi_eco3``, ``runs/eco3.rst``) to A0, ECO 1, B1 and the speed grade. It rests on one
-``make signoff SIGNOFF_EXTRA=--release`` run from a clean checkout of commit d794824, with an empty build folder,
-started on 23 December 2026 at 08:48, which took 132 minutes on 8 threads. The run rebuilt A0 and the speed grade
-from synthesis to GDS, ran the ECO 1, ECO 2 and B2 stages on the routed databases, and then ran the whole sign-off
-and the project's own checks at each level in turn, B2's changed-mask list, the level comparisons and the DEF and GDS
-checksums. With ``--release`` nothing may stand open, and the figures are held to ``runs/signoff.csv``.
+``make signoff SIGNOFF_EXTRA=--release`` run from a clean checkout of commit 7c3d272, with an empty build folder,
+started on 23 December 2026 at 14:45, which took 140 minutes on 8 threads and ended with exit 0. The run rebuilt A0
+and the speed grade from synthesis to GDS, ran the ECO 1, ECO 2 and B2 stages on the routed databases, and then ran
+the whole sign-off and the project's own checks at each level in turn, B2's changed-mask list, the level comparisons
+and the DEF and GDS checksums. With ``--release`` nothing may stand open, and the figures are held to
+``runs/signoff.csv``.
 
-The sign-off command passed at all five levels. The make run itself ended with exit 2, because one own check of the
-grade crashed (see The grade's floorplan check). The crash was fixed in commit f099cd3, and the two failed targets
-were run again on the same release build after a fast-forward to that commit. A whole clean run on a commit with the
-fix has not been made.
+A first release run, on a clean checkout of commit d794824 earlier the same day, gave the same verdicts and the same
+DEF and GDS sums, but its make run ended with exit 2 because one own check of the grade crashed (see The grade's
+floorplan check). The run on 7c3d272 carries the fix and replaces it.
 
 Verdicts
 --------
@@ -85,8 +85,8 @@ Own checks
    PASS levels A0 to eco1, eco1 to eco2, A0 to eco2, eco2 to eco3 (metal only: 132020 cells in place, 2 renamed)
    grade PASS scan shift: 8 chains of 1025 to 1026 flops, reset, Vt mix 3258 SLVT of 47099 cells (6.92%)
          PASS clock tree: insertion 209.3 ps, skew 16.3 / 10.9 / 10.0 ps at SS / TT / FF
-         floorplan (rerun on f099cd3): 10 passed, 0 failed (utilization 46.17%; outline, pins, macros, supply pins
-         and scan ports equal to B1)
+         floorplan: 10 passed, 0 failed (utilization 46.17%; outline, pins, macros, supply pins and scan ports
+         equal to B1)
    PASS levels eco2 to fast (outline, 137 pins, 10 macros, supply pins, 18 scan ports equal)
    PASS gds dates at every level; DEF and GDS checksums above
 
@@ -98,8 +98,9 @@ whose dates are set.
 The grade's floorplan check
 ---------------------------
 
-The grade's floorplan check compares its layout with B1's through the level comparison's readers. The metal-only
-mode made the LEF reader return via layers too, and the floorplan check still took two values, so it stopped:
+The grade's floorplan check compares its layout with B1's through the level comparison's readers. In the first run
+(d794824) the metal-only mode had made the LEF reader return via layers too, and the floorplan check still took two
+values, so it stopped:
 
 .. code-block:: text
 
@@ -107,15 +108,12 @@ mode made the LEF reader return via layers too, and the floorplan check still to
         too many values to unpack (expected 2)
    floorplan: 5 passed, 1 failed
 
-Its failing demonstration stopped on the same line. Commit f099cd3 takes the third value. ``make fast-checks
-fast-checks-fails compare-levels-fast compare-levels-fast-fails`` then ran on the release build, with the layouts
-as the release run left them, and passed with exit 0 (floorplan 10 passed, the damaged copy failing on its macro, two
-pins and a scan port). The development build gave the same result.
+Its failing demonstration stopped on the same line. Commit f099cd3 takes the third value, and in the run on 7c3d272
+the check passed with 10 items and its damaged copy failed on its macro, two pins and a scan port, as it should.
 
 Not run
 -------
 
-- A whole ``make signoff SIGNOFF_EXTRA=--release`` on a clean checkout of a commit with the floorplan fix.
 - Antenna is not applicable at every level, because the kit's technology LEF has no antenna rules; rebuilt, levels and
   faults have nothing configured, and A0 and the grade have no frozen table.
 - The hand-off views are not part of ``make signoff``. They were rebuilt and checked for all four delivered levels

@@ -26,8 +26,8 @@ LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record` on commit 1d40c24, gave `SIGNOFF 
 with `frozen` holding B1's base layers, clock tree, pins, pin order and outline, and the layer-by-layer comparison of
 B1's and B2's GDS lists M2 to M7 and V1 to V6 and no base layer.
 
-Release 1.3 is one `make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout of commit d794824
-(132 minutes, `runs/release-1.3.rst`):
+Release 1.3 is one `make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout of commit 7c3d272
+(140 minutes, exit 0, `runs/release-1.3.rst`):
 
 - A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
 - A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
@@ -36,10 +36,11 @@ Release 1.3 is one `make signoff SIGNOFF_EXTRA=--release` of all five levels on 
 - the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
 
 The A0, ECO 1, B1 and grade DEFs are those of release 1.2 (equal SHA-256 sums), B2's is that of its record run, and
-every GDS is now written reproducibly, so the record gives each level's GDS sum too. Every own check passed but one:
-the grade's floorplan check stopped on a changed reader interface, and the run ended with exit 2. That check was
-fixed (commit f099cd3) and passed, with its failing demonstration, when run again on the release build. A whole clean
-release run with the fix is still to be made. Nothing stands open in `signoff/pending`.
+every GDS is now written reproducibly, so the record gives each level's GDS sum too. Every own check passed with its
+failing demonstration, among them B2's changed-mask list (M2 to M7 and V1 to V6, no base layer) and the metal-only
+level comparison of B1 and B2. An earlier release run on commit d794824 gave the same verdicts and sums but stopped
+with exit 2 on a crash of the grade's floorplan check, fixed in commit f099cd3. Nothing stands open in
+`signoff/pending`.
 
 Release 1.2 added the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
 synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
@@ -92,8 +93,8 @@ from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`
 and the grade's from its whole run
 with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
-The release run rebuilt the same A0 and B1 layouts (equal DEF checksums) and its record check held every figure to
-within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
+Release 1.3's run (commit 7c3d272) rebuilt the same layouts at all five levels (equal DEF checksums) and its record
+check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
 survivors 96 and 102 at A0). Both are proved to change no output or macro pin of the block, on the A0 RTL and on the
@@ -106,8 +107,6 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
-- Release 1.3's make run ended with exit 2 on the grade's floorplan check, fixed in commit f099cd3 and passed on
-  the release build since; no whole clean release run on a commit with the fix has been made.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
