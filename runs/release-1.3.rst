@@ -13,6 +13,9 @@ A first release run, on a clean checkout of commit d794824 earlier the same day,
 DEF and GDS sums, but its make run ended with exit 2 because one own check of the grade crashed (see The grade's
 floorplan check). The run on 7c3d272 carries the fix and replaces it.
 
+Commits after 7c3d272 add the proof of a patched mutant (``scripts/prove_mutant.py``, two make targets outside
+``make signoff``) and documents. No recipe that ``make signoff`` runs changed, so the release was not run again.
+
 Verdicts
 --------
 
