@@ -145,8 +145,8 @@ bench, mutant and coverage checks, synthesis, placement with the grid, macro and
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
 placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level's patched sources, runs the bench,
 mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It ends with the speed
-grade's synthesis at 750 ps and the early run on its netlist. It takes about 27 minutes (25 to 27 minutes on 7 to 8
-cores for commits ea91c17 and f67ab0d on clean clones).
+grade's synthesis at 750 ps and the early run on its netlist. It takes about 30 minutes (25 to 31 minutes on 8 cores
+for commits ea91c17, f67ab0d and f686e2d on clean clones).
 
 `make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
