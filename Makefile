@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include fast/fast.mk
+include compact/compact.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk

@@ -40,7 +40,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o check-klayout
 
 .PHONY: place layout layout-floorplan layout-place layout-cts layout-grt layout-route layout-finish \
-	layout-timing layout-figures layout-audit layout-check layout-check-fails layout-clean
+	layout-timing layout-stage-def layout-figures layout-audit layout-check layout-check-fails layout-clean
 
 # NETLIST AND FLOORPLAN SETTINGS
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -66,12 +66,12 @@ endif
 
 # STAGE INPUTS
 # The flow holds the copied netlist old and does not follow its hooks, so a new netlist, new
-# constraints or a changed placement script start the layout afresh. The settings and hooks of
+# constraints, a changed placement script or new fixed floorplan settings start the layout afresh. The settings and hooks of
 # a later stage restart the flow from that stage, and the stages after it follow the dates of
 # the flow's databases.
 PLACE_INPUTS = $(FLOW_SDC) flow/config.mk flow/floorplan.py flow/layer_rc.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pin_order.txt flow/pins.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/scan_swap.tcl \
-	flow/spares.tcl flow/tapcell.tcl $(LAYOUT_PLACE_INPUTS)
+	flow/spares.tcl flow/tapcell.tcl $(LAYOUT_PLACE_INPUTS) $(LAYOUT_FLOORPLAN)
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(LAYOUT_CTS_INPUTS)
 ROUTE_INPUTS = flow/route.mk flow/fill_pre.tcl $(LAYOUT_ROUTE_INPUTS)
 FINISH_INPUTS = flow/finish.mk flow/final_timing.tcl $(LAYOUT_FINISH_INPUTS)
@@ -195,6 +195,11 @@ LAYOUT_TIMING_STAGE ?= 3_place
 layout-timing: layout-place
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) LAYOUT_STAGE=$(LAYOUT_TIMING_STAGE) \
 		RUN_LOG_NAME_STEM=$(LAYOUT_TIMING_STAGE)_timing
+
+# The DEF of any saved stage, such as 5_1_grt for the congestion map.
+layout-stage-def:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl) LAYOUT_STAGE=$(LAYOUT_STAGE) \
+		RUN_LOG_NAME_STEM=$(LAYOUT_STAGE)_def
 
 layout-figures:
 	python3 flow/stage_figures.py $(LAYOUT_LOGS)

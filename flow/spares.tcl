@@ -9,7 +9,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+# A level may give its own mix a side.
 set gate_mix {NAND2x1 6 NOR2x1 6 INVx1 5 AOI21x1 3 AOI22x1 2}
+set side_mix [dict create parser $gate_mix rate $gate_mix]
+foreach {side variable} {parser SPARE_GATES_PARSER rate SPARE_GATES_RATE} {
+  if { [info exists ::env($variable)] } {
+    dict set side_mix $side $::env($variable)
+  }
+}
 set flops_per_cluster 3
 set bin [ord::microns_to_dbu 2.0]
 set window 5
@@ -98,7 +105,7 @@ foreach site $sites {
   set x [expr { [$core xMin] + $column * $bin }]
   set y [expr { [$core yMin] + $row * $bin }]
   set gates {}
-  foreach {cell count} $gate_mix {
+  foreach {cell count} [dict get $side_mix [string trimright $name 0123456789]] {
     for { set i 0 } { $i < $count } { incr i } {
       lappend gates [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] spare_${name}_[llength $gates]]
     }
