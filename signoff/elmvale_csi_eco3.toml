@@ -41,8 +41,8 @@ reason = "bit 48 of a SINR word is reserved, and the specification has the block
 [frozen]
 start = "build/eco2/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*_flop*", "u_ingress.shadow_mode*", "u_ingress.cfg_mode*"]
-reason = "B2 is a metal-only change on B1. Its two new flops are two of B1's spare flops, renamed to the registers of the changed RTL; each keeps the master, place and clock leaf it had from the start, so the check sees each as a removed cell and sink and an added one. Every other cell of B1, the fill, the clock tree, outline and pins stay."
+except = ["spare_parser1_flop1", "spare_parser1_flop2", "u_ingress.shadow_mode*", "u_ingress.cfg_mode*"]
+reason = "B2 is a metal-only change on B1. Its two new flops are B1's spare flops spare_parser1_flop1 and spare_parser1_flop2, renamed to the registers of the changed RTL; each keeps the master, place and clock leaf it had from the start, so the check sees each as a removed cell and sink and an added one. Every other cell of B1, the fill, the clock tree, outline and pins stay."
 
 [[goal]]
 figure = "eco_cells"
