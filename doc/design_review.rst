@@ -335,6 +335,69 @@ SIGNOFF_EXTRA=--record`` on commit 1d40c24, and the checks of the run record B2 
        every load of the dirty term, the ready decode's included.
      - bench run ``index`` (a lone code-5 word between reports, one inside an open report); sign-off ``equiv`` on B2
 
+Compact derivative review
+-------------------------
+
+The plan for the compact derivative (B2's function in a 250.0 x 100.0 um die) was reviewed against the requirements,
+the released floorplan, grid and run records before the level was built. Each finding names the run or check that
+shows it on the level's record layout (``signoff run signoff/elmvale_csi_compact.toml ... --record`` on commit
+94118a2, run record Compact derivative in 250.0 x 100.0 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 354-row core leaves about 13,000 um2 of band that can take cells. B1's 6,680 um2 at placement stand at 51%
+       there against a placement density of 0.60, and one site of padding on every cell would add about 1,280 um2.
+       Padding and a lower density in the slice array have no room, and the channel blockages are already in B1's
+       flow.
+     - serious
+     - The plan states the band's area budget, and the levers become the array's shape and place, the channel
+       width, the router's per-layer capacity and the feed broadcast's layers, then an RTL patch with a report. The
+       first global route on B1's arrangement had no overflow and no band bin over 71%, so only the channel width
+       was changed (14 to 10 um), which gives the band's ends about 1,100 um2.
+     - ``make compact-congestion`` on the first and later global routes, the channel attempts at 14, 12 and 10 um,
+       placement at 6,779 um2 (about 49% of the band with its ends)
+   * - c2
+     - B1's 46.00% of its core less macros and taps is about 6,470 um2 of cells at the floorplan, not 6,700, so the
+       compact level starts near 58%, not 59%.
+     - minor
+     - Figures corrected. The level's utilization is reported, not held to a target.
+     - the compact floorplan check: 57.96% at the floorplan
+   * - c3
+     - With equal margins the utilization-driven generator gives 24,998.6 or 25,001.2 um2, outside the locked
+       24,999 to 25,001 um2.
+     - minor
+     - The die, core, macro places and band are fixed settings of the level, with the north and east margins
+       taking the rounding (2.26 and 2.194 um).
+     - sign-off ``goals``: ``die_area_um2`` 25,000; the compact floorplan check
+   * - c4
+     - Sign-off charges the macros 64.8 mW (Liberty energy and 3.5 mW each), not 35 mW.
+     - minor
+     - Corrected. The drop estimate of about 1.3% scales a measured figure and stands as an estimate.
+     - sign-off ``ir``: 0.99% on VDD and 1.00% on VSS, macros 64.8 mW of 88.35 mW
+   * - c5
+     - The slices take the lane feed's 36 SINR bits and slot controls across the array, and the read buses keep
+       their channels, so those wires do not shrink with the die while the band's horizontal capacity falls by
+       about 18%.
+     - minor
+     - The plan names the feed broadcast and the channels as the wires at risk, and the first global route was read
+       per layer before timing work. The broadcast is about 15,300 um of wire and crowds no layer (at most 16% of
+       an M4 bin). The read buses run over the macros on M6 (hottest bins 64%) and leave the channels lightly.
+     - ``make compact-congestion`` (run record, first global route), sign-off ``routing`` and ``drc``
+   * - c6
+     - Two spare flops a side is a third of B1's twelve, and ECO 2 alone took four a side.
+     - minor
+     - At least B1's 88 gates and 12 flops, with more inverters and AOI22 gates beside the parser and one cell of
+       x2 drive in each cluster. The level has 102 gates and 12 flops.
+     - ``make compact-spares``, with its failing demonstration
+
 Surviving mutants
 -----------------
 

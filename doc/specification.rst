@@ -587,6 +587,78 @@ than at 943 ps. The static drop is therefore expected near 1.3% per rail, within
 (run record Speed grade at 750 ps) measured 1.24% on VDD and 1.30% on VSS, 111.0 mW on the workload against B1's
 88.3 mW, +34.6 ps of setup and +9.4 ps of hold, with 6.92% of the cells SLVT.
 
+Compact derivative
+------------------
+
+The compact derivative (sign-off level ``elmvale_csi_compact``) is B2's function in a die of exactly 250.0 x 100.0 um,
+80% of the released 31,255 um2, for a slot that the chip gives. Every other requirement holds as for B2: 943 ps at SS
+with 5% OCV, the port budgets, 14 cycles of result latency and 2,500 cycles a report, SLVT at most 28% of cells,
+signals on M1 to M7 with M8 and M9 the supply pins, and at most 2% static drop per rail. It is a new implementation of
+B2's RTL, synthesized, placed, clocked and routed afresh in a build folder of its own. An RTL change would be one more
+patch on B2's RTL in ``compact/`` and would keep B2's behaviour at the ports and its 13-cycle latency. None was needed.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is given, so the 46% starting utilization does not size it. A 250.0 x 100.0 um die does not divide into
+whole sites and rows with equal margins, so the die, core, macro places and logic band are fixed settings of the level
+(``flow/compact/floorplan.mk``). From a 2.16 um margin at the south and west the core is 4,549 sites by 354 rows, or
+245.646 x 95.58 um (23,479 um2), and the east and north margins come to 2.194 and 2.26 um.
+
+==========================================================  ============
+Item                                                        Area (um2)
+==========================================================  ============
+core, 245.646 x 95.58 um                                    23,479
+macros, 10 x 16.72 x 42 um                                  7,022
+logic band above the row and its halo, 52.5 x 245.6 um      12,896
+band ends beside the row, 2 x about 12.9 x 43.1 um          about 1,110
+cells and taps at the floorplan, after the scan swap        6,586
+==========================================================  ============
+
+The starting utilization is therefore 58% (57.96% measured on the floorplan DEF), against B1's 46%. About 13,900 um2
+of band and band ends can take cells, less about 100 um2 of taps. The cells stand there at about 49% at placement
+(6,779 um2) and 50% at sign-off (6,899 um2), against about 35% in B1 and a placement density target of 0.60. There is
+no room for padding or a lower density in the slice array, and the channels are already kept free of cells.
+
+Macro row
+~~~~~~~~~
+
+The row keeps B1's structure: ten macros along the south edge in five mirrored pairs, R0 or MY only, bank 0 in the
+west five. The pin channels are 10 um wide instead of 14, so the row is 217.6 um long and leaves 14.0 um at each end
+of the core. A 10 um channel gives about 640 vertical tracks on M3, M5 and M7 (278, 208 and 156) for the 276 signal
+wires of a pair. Most of those wires leave the pins on M4 and run over the macros on M5 and M6 to the read-back
+select, so at global route no channel carried more than 55 wires out past the macro tops, and 14 um channels carried
+at most 104 of their 900 tracks. The 20 um taken from the channels go to the band's ends beside the row.
+
+Logic band
+~~~~~~~~~~
+
+The band keeps B1's arrangement, following the data flow: the 15 slices as an array over the west four fifths of the
+band, the lane feed register above the middle of the row, and the rate search, the ingress tables and the result port
+at the east end beside the east pins. The wires that do not shrink with the die are the lane feed's broadcast of 36
+SINR bits and slot controls to all slices, and the five read buses of each bank. The band's horizontal capacity falls
+with its height, from 64.4 to 52.5 um, so the first global route was read per layer before any timing work. The
+band's layers came out about a third fuller than B1's, with no 5 um bin over 71% on any layer and no overflow
+(run record Compact derivative in 250.0 x 100.0 um).
+
+Four spare clusters sit near the parser and the rate search as in B1, with 102 gates and 12 flops. The two clusters
+beside the parser hold eight inverters and four AOI22 gates each, against B1's five and two, because B2 used up those
+kinds there, and every cluster holds a BUFx2 for a net that must cross the band.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep B1's names, sides and order from the committed pin order file. The west and east pins are spread over
+the 52.5 um band, at about 0.80 um on the west (66 pins) and 1.07 um on the east (49), and the north pins over the die
+width, with ``clk`` at 125.0 um. The power grid has B1's layers, widths and pitches over the smaller die, so each rail
+has 12 M9 straps instead of 13. The macros still draw 64.8 mW (their Liberty energy and 3.5 mW each), and the logic
+about what B1's does. The drop was expected to rise from 1.04% to about 1.3%. The record run measured 0.99% on VDD and
+1.00% on VSS, because the straps are shorter as well.
+
+The clock tree is new. Its insertion delay and port-register skew are held to 350 ps and 30 ps at each corner, and
+its mean arrival at the port registers is stated beside B1's in the integration notes, because the chip balances its
+tree to it.
+
 Figures and status
 ------------------
 
