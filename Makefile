@@ -25,18 +25,21 @@ include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk
 
-.PHONY: help cases model-test check-lock bench mutants coverage early ci signoff signoff-run clean
+.PHONY: help cases model-test check-lock bench mutants coverage early ci ci-fails signoff signoff-run clean
 
 help:
 	@echo "make ci          the landing checks (bench, mutants, placement, equivalence, early sign-off)"
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1, B1, B2 and the speed grade from a clean checkout to GDS, the sign-off command and"
-	@echo "                 own checks"
+	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade and the compact level from a clean checkout to GDS, the"
+	@echo "                 sign-off command and own checks"
 	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
+	@echo "make compact-layout  B2's function laid out afresh in the 250.0 x 100.0 um die (build/compact)"
+	@echo "make compact-congestion  the router's guides against the track supply, per layer, on the compact level"
+	@echo "make compact-checks  the compact level's own checks"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
@@ -86,7 +89,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: layout eco-layout fast-layout
+signoff: layout eco-layout fast-layout compact-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -101,6 +104,8 @@ signoff: layout eco-layout fast-layout
 	for check in fast-checks fast-checks-fails compare-levels-fast compare-levels-fast-fails; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_compact || status=1; \
+	$(MAKE) -k --no-print-directory compact-checks compact-checks-fails || status=1; \
 	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
@@ -135,8 +140,50 @@ equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST)
 
 # LANDING CHECKS
-CI_STEPS = model-test mutants synth place layout-audit layout-constraints layout-check scan-shift reset-known \
-	vt-mix equiv-placed early eco-mutants eco-early fast-early
+# Each row is a step (a make target), the steps that it needs, the cores that it keeps busy on average and its peak
+# memory in GB. A step starts once the steps that it needs have passed and its cores and memory fit beside the running
+# steps, within the cores that nproc counts and the memory free at the start. Earlier rows start first. Steps that
+# build or read one level's products form a chain, so that no two make processes build one target at once, and the
+# chains of the levels run side by side. ECO 1, B1 and B2 share their sources, which are made before the bench and
+# the early runs that read them. The recipes fix every thread count (synthesis, placement and equivalence at 8
+# threads, the bench and mutants at 8 jobs, each early run at 2), whatever nproc gives, so the placed DEFs do not
+# depend on the machine. Synthesis, placement and the mutants burst above their share of cores for a while.
+CI_STEPS = \
+	synth                       -                         2  1 \
+	place                       synth                     4  2 \
+	layout-audit                place                     1  1 \
+	layout-constraints          layout-audit              1  1 \
+	layout-check                layout-constraints        1  1 \
+	scan-shift                  layout-check              2  1 \
+	reset-known                 scan-shift                2  1 \
+	vt-mix                      reset-known               1  1 \
+	equiv-placed                vt-mix                    4  4 \
+	early                       equiv-placed              2  4 \
+	eco-sources                 -                         1  1 \
+	eco-mutants                 eco-sources               4  6 \
+	eco-early                   eco-sources               2  4 \
+	compact-place               -                         4  2 \
+	compact-early               compact-place             2  4 \
+	compact-layout-check-placed compact-early,place       1  1 \
+	mutants                     -                         4  6 \
+	fast-early                  -                         2  4 \
+	model-test                  -                         1  1
 
+# Left to its default, an early run started its six timing runs at once.
+CI_EARLY_JOBS = 2
+early eco1-early eco2-early eco3-early fast-early compact-early: SIGNOFF_ARGS += -j $(CI_EARLY_JOBS)
+
+# The stamps under build/stamps are written when make reads this file, before the first step starts, so the steps'
+# own make runs find them current and write none of them.
 ci:
-	python3 scripts/run_steps.py $(CI_STEPS)
+	python3 scripts/run_steps.py --logs $(BUILD)/ci $(CI_STEPS)
+
+# A step that cannot be made fails, and a step that needs it fails unrun.
+ci-fails:
+	! python3 scripts/run_steps.py --logs $(BUILD)/ci-fails ci-no-such-step - 1 1 model-test ci-no-such-step 1 1 \
+		help - 1 1 > $(BUILD)/ci-fails.log
+	cat $(BUILD)/ci-fails.log
+	grep -q '=== ci-no-such-step: FAIL' $(BUILD)/ci-fails.log
+	grep -q '=== model-test: FAIL (not run: ci-no-such-step failed)' $(BUILD)/ci-fails.log
+	grep -q '=== help: PASS' $(BUILD)/ci-fails.log
+	grep -q '^1 passed, 2 failed$$' $(BUILD)/ci-fails.log

@@ -99,6 +99,22 @@ class Def:
         self.special_layers = set()
         for statement in self.section(content, "SPECIALNETS"):
             self.special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", statement))
+        # Rows as (x, y, sites, step) in um, one site high each
+        self.rows = [(int(x) / self.units, int(y) / self.units, int(sites), int(step) / self.units)
+                     for x, y, sites, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1"
+                                                         r"\s+STEP\s+(\d+)\s+0\s*;", content, re.M)]
+        self.unread_rows = len(re.findall(r"^ROW\s", content, re.M)) - len(self.rows)
+        self.blockages = []
+        self.unread_blockages = []
+        for statement in self.section(content, "BLOCKAGES"):
+            if not re.match(r"-\s+PLACEMENT\b", statement):
+                continue
+            rect = re.fullmatch(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;?",
+                                statement)
+            if rect:
+                self.blockages.append(tuple(int(value) / self.units for value in rect.groups()))
+            else:
+                self.unread_blockages.append(statement)
 
     @staticmethod
     def section(content, name):
@@ -196,7 +212,8 @@ def check_reference(checks, placed_path, reference_path, lefs):
         checks.record(f"{name} against the reference", passed, lines)
 
 
-def check_macros(checks, design, masters, settings):
+# A level with fixed macro places holds each macro to them, and its channel widths follow from them.
+def check_macros(checks, design, masters, settings, fixed_places=False):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     halo_x, halo_y = [float(value) for value in settings["MACRO_HALO"].split()]
     channel = float(settings["MACRO_CHANNEL"])
@@ -220,10 +237,20 @@ def check_macros(checks, design, masters, settings):
         offset = (round((outline[0] - core[0]) * 1000), round((outline[1] - core[1]) * 1000))
         if offset[0] % round(SITE_WIDTH * 1000) or offset[1] % round(ROW_HEIGHT * 1000):
             faults.append(f"{name}: off the placement grid")
-    for index in range(0, len(macros) - 1, 2):
-        gap = macros[index + 1][0][0] - macros[index][0][2]
-        if abs(gap - channel) > 0.5:
-            faults.append(f"channel between {macros[index][1]} and {macros[index + 1][1]} is {gap:.2f} um")
+    if fixed_places:
+        places_x = [float(value) for value in settings["MACRO_ROW_X"].split()]
+        place_y = float(settings["MACRO_ROW_Y"])
+        if len(places_x) != len(macros):
+            faults.append(f"{len(places_x)} places in MACRO_ROW_X for {len(macros)} macros")
+        for (outline, name, component), x in zip(macros, places_x):
+            if abs(component["location"][0] - x) > 0.0005 or abs(component["location"][1] - place_y) > 0.0005:
+                faults.append(f"{name} at ({component['location'][0]:.3f}, {component['location'][1]:.3f}), "
+                              f"not at its place ({x:.3f}, {place_y:.3f})")
+    else:
+        for index in range(0, len(macros) - 1, 2):
+            gap = macros[index + 1][0][0] - macros[index][0][2]
+            if abs(gap - channel) > 0.5:
+                faults.append(f"channel between {macros[index][1]} and {macros[index + 1][1]} is {gap:.2f} um")
     for first, second in zip(macros, macros[1:]):
         if overlaps(first[0], second[0]):
             faults.append(f"{first[1]} overlaps {second[1]}")
@@ -249,7 +276,8 @@ def check_macros(checks, design, masters, settings):
                 faults.append(f"{name} ({component['master']}) lies in a macro keep-out")
                 break
     checks.report("macros", faults,
-                  f"{len(macros)} macros in one row on the south edge, MY/R0 pairs, {intruders} cells in keep-outs")
+                  f"{len(macros)} macros in one row on the south edge, MY/R0 pairs, {intruders} cells in keep-outs"
+                  + (", at the places of MACRO_ROW_X" if fixed_places else ""))
 
 
 def check_pins(checks, design, settings, order_path):
@@ -441,6 +469,158 @@ def check_layers(checks, design, settings):
                   f"signals up to {top}, supply pins on {sorted({l for p in supplies.values() for l in p['layers']})}")
 
 
+# FIXED OUTLINE
+# The die and core of a level whose outline is given, with the core counted in whole rows and sites.
+def check_outline(checks, design, settings, rows, sites):
+    die = [float(value) for value in settings["DIE_AREA"].split()]
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    faults = []
+    if any(abs(a - b) > 0.0005 for a, b in zip(die, design.die)):
+        faults.append(f"die {design.die} differs from the settings' {die}")
+    if design.unread_rows:
+        faults.append(f"{design.unread_rows} ROW statements not read")
+    if not design.rows:
+        checks.report("outline", faults + ["the DEF has no rows"], "no core")
+        return
+    settings_rows = (core[3] - core[1]) / ROW_HEIGHT
+    settings_sites = (core[2] - core[0]) / SITE_WIDTH
+    if abs(settings_rows - rows) > 1e-6 or abs(settings_sites - sites) > 1e-6:
+        faults.append(f"CORE_AREA holds {settings_rows:.3f} rows of {settings_sites:.3f} sites, "
+                      f"not {rows} of {sites}")
+    for x, y, count, step in design.rows:
+        if abs(step - SITE_WIDTH) > 1e-9:
+            faults.append(f"row at y {y:.3f} steps {step:.3f} um, not one site")
+            break
+    low_x = min(x for x, _, _, _ in design.rows)
+    low_y = min(y for _, y, _, _ in design.rows)
+    high_x = max(x + count * SITE_WIDTH for x, _, count, _ in design.rows)
+    heights = sorted({round((y - low_y) / ROW_HEIGHT, 6) for _, y, _, _ in design.rows})
+    if heights != [float(index) for index in range(len(heights))]:
+        faults.append("rows do not stand one above the other without gaps")
+    found_rows = len(heights)
+    found_sites = round((high_x - low_x) / SITE_WIDTH, 6)
+    if (found_rows, found_sites) != (rows, sites):
+        faults.append(f"core of {found_rows} rows by {found_sites:g} sites, not {rows} by {sites}")
+    if abs(low_x - core[0]) > 0.0005 or abs(low_y - core[1]) > 0.0005:
+        faults.append(f"core starts at ({low_x:.3f}, {low_y:.3f}), not at ({core[0]:.3f}, {core[1]:.3f})")
+    top = low_y + found_rows * ROW_HEIGHT
+    checks.report("outline", faults,
+                  f"die {design.die[2] - design.die[0]:.3f} x {design.die[3] - design.die[1]:.3f} um, core "
+                  f"{found_rows} rows by {found_sites:g} sites from ({low_x:.3f}, {low_y:.3f}), margins north "
+                  f"{design.die[3] - top:.3f} and east {design.die[2] - high_x:.3f} um")
+
+
+# PIN CHANNELS
+# The channel between the facing pin edges of a pair carries the read buses up to the logic band. Until the
+# fill a placement blockage keeps its rows free, and the fill removes the blockages, so a DEF with fill is held
+# only to having nothing in the channels but fill and taps.
+def check_channels(checks, design, masters, settings):
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    halo_x, halo_y = [float(value) for value in settings["MACRO_HALO"].split()]
+    macros = sorted(((box(component, masters), name) for name, component in design.components.items()
+                     if component["master"] == MACRO_MASTER), key=lambda entry: entry[0][0])
+    physical = ("CORE SPACER", "CORE WELLTAP")
+    filled = any(masters.get(component["master"], {}).get("class") == "CORE SPACER"
+                 for component in design.components.values())
+    faults = [f"unread blockage: {statement[:60]}" for statement in design.unread_blockages]
+    channels = []
+    for index in range(0, len(macros) - 1, 2):
+        left, right = macros[index][0], macros[index + 1][0]
+        channels.append((left[2], core[1], right[0], max(left[3], right[3]) + halo_y))
+    if not channels:
+        faults.append("no macro pairs, so no pin channels")
+
+    # BLOCKAGES BEFORE THE FILL
+    # A blockage stops at the end caps beside the halos, so half a micron is left at each side.
+    if not filled:
+        for channel in channels:
+            needed = (channel[0] + halo_x + 0.5, channel[1], channel[2] - halo_x - 0.5, channel[3])
+            if not any(blockage[0] <= needed[0] and blockage[1] <= needed[1] + 0.0005
+                       and blockage[2] >= needed[2] and blockage[3] >= needed[3] - 0.0005
+                       for blockage in design.blockages):
+                faults.append(f"no placement blockage over the channel from x {channel[0]:.3f} to {channel[2]:.3f} "
+                              f"up to y {channel[3]:.3f}")
+
+    # CELLS IN THE CHANNELS
+    intruders = 0
+    for name, component in design.components.items():
+        if component["location"] is None or component["master"] == MACRO_MASTER:
+            continue
+        master = masters.get(component["master"])
+        if master is None:
+            faults.append(f"{name}: no LEF for {component['master']}")
+            continue
+        if master["class"] in physical:
+            continue
+        outline = box(component, masters)
+        if any(overlaps(outline, channel) for channel in channels):
+            intruders += 1
+            faults.append(f"{name} ({component['master']}) lies in a pin channel")
+    widths = sorted({round(channel[2] - channel[0], 3) for channel in channels})
+    state = "fill and taps only, blockages removed at the fill" if filled else \
+        f"{len(design.blockages)} placement blockages"
+    checks.report("pin channels", faults,
+                  f"{len(channels)} channels {', '.join(f'{width:.3f}' for width in widths)} um wide, {state}, "
+                  f"{intruders} cells in them")
+
+
+# PIN NAMES, SIDES AND ORDER
+# A level whose pins are respaced keeps the reference level's names, directions, layers, sides and order on
+# every edge. Places are not compared.
+def check_pin_reference(checks, placed_path, reference_path):
+    try:
+        reference = compare_levels.Layout(reference_path)
+        placed = compare_levels.Layout(placed_path)
+    except (OSError, compare_levels.ParseError, ValueError) as error:
+        checks.report("pin order against the reference", [str(error)], "not compared")
+        return
+
+    def layers(pin):
+        return sorted({shape[0] for shapes, _ in pin[4] for shape in shapes})
+
+    def sides(layout):
+        return {name: compare_levels.pin_edge(pin, layout.die)[0] for name, pin in layout.pins.items()}
+
+    reference_sides, placed_sides = sides(reference), sides(placed)
+    reference_orders, placed_orders = compare_levels.edge_orders(reference), compare_levels.edge_orders(placed)
+    faults = [f"{name} is missing" for name in sorted(set(reference.pins) - set(placed.pins))]
+    faults += [f"{name} is not in the reference" for name in sorted(set(placed.pins) - set(reference.pins))]
+    for name in sorted(set(reference.pins) & set(placed.pins)):
+        before, after = reference.pins[name], placed.pins[name]
+        if before[1:3] != after[1:3]:
+            faults.append(f"{name}: {' '.join(before[1:3])} in the reference, {' '.join(after[1:3])} here")
+        if layers(before) != layers(after):
+            faults.append(f"{name}: on {','.join(layers(before))} in the reference, {','.join(layers(after))} here")
+        if reference_sides[name] != placed_sides[name]:
+            faults.append(f"{name}: {reference_sides[name]} in the reference, {placed_sides[name]} here")
+    for edge in sorted(set(reference_orders) | set(placed_orders)):
+        before, after = reference_orders.get(edge, []), placed_orders.get(edge, [])
+        if before != after:
+            first = next((index for index, pair in enumerate(zip(before, after)) if pair[0] != pair[1]),
+                         min(len(before), len(after)))
+            faults.append(f"order on the {edge} edge differs from pin {first + 1}: "
+                          f"{' '.join(before[first:first + 3])} -> {' '.join(after[first:first + 3])}")
+    counts = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(reference_orders.items()))
+    checks.report("pin order against the reference", faults,
+                  f"{len(reference.pins)} pins ({counts}), "
+                  + ("" if faults else "names, directions, layers, sides and order equal, ") + "places not compared")
+
+    scan = sorted(name for name in reference.pins if compare_levels.SCAN_PORT.fullmatch(name))
+    scan_faults = [fault for fault in faults if fault.split(":")[0].split(" ")[0] in scan]
+    for edge, names in sorted(reference_orders.items()):
+        before = [name for name in names if name in scan]
+        after = [name for name in placed_orders.get(edge, []) if name in scan]
+        if before != after:
+            scan_faults.append(f"scan ports on the {edge} edge in the order {' '.join(after[:4])} ..., "
+                               f"not {' '.join(before[:4])} ...")
+    if not scan:
+        scan_faults.append(f"{reference_path} has no scan ports")
+    scan_sides = sorted({reference_sides[name] for name in scan})
+    checks.report("scan ports against the reference", scan_faults,
+                  f"{len(scan)} ports on the {', '.join(scan_sides)} edge"
+                  + ("" if scan_faults else " in the reference's order"))
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold the floorplan and the placed design to the floorplan and scan targets, and to the "
@@ -454,6 +634,12 @@ def main():
     parser.add_argument("--reference-def", help="routed DEF of a level whose footprint the design must keep")
     parser.add_argument("--report-utilization", action="store_true",
                         help="report the utilization at the floorplan without holding it to the target")
+    parser.add_argument("--core-grid", type=int, nargs=2, metavar=("ROWS", "SITES"),
+                        help="the die and core are fixed settings, and the core holds this many rows and sites")
+    parser.add_argument("--macro-places", action="store_true",
+                        help="hold the macros to MACRO_ROW_X and MACRO_ROW_Y and the pin channels to their keep-outs")
+    parser.add_argument("--pin-reference", help="DEF of a level whose pin names, sides and order the design keeps, "
+                                                "wherever its pins lie")
     options = parser.parse_args()
 
     settings = read_settings(options.config, options.settings)
@@ -463,13 +649,20 @@ def main():
 
     checks = Checks()
     check_utilization(checks, floorplan, masters, settings, target=not options.report_utilization)
-    check_macros(checks, placed, masters, settings)
+    if options.core_grid:
+        check_outline(checks, placed, settings, *options.core_grid)
+    check_macros(checks, placed, masters, settings, fixed_places=options.macro_places)
+    if options.macro_places:
+        check_channels(checks, placed, masters, settings)
     check_pins(checks, placed, settings, options.pin_order)
     check_scan(checks, placed, settings)
     check_layers(checks, placed, settings)
     if options.reference_def:
         print(f"reference: {options.reference_def}")
         check_reference(checks, options.placed, options.reference_def, options.lef)
+    if options.pin_reference:
+        print(f"pin reference: {options.pin_reference}")
+        check_pin_reference(checks, options.placed, options.pin_reference)
     print(f"floorplan: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

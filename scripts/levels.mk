@@ -171,12 +171,13 @@ compare-levels-fast-fails:
 # CHECKSUMS OF THE LEVELS
 # SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
 # not cleared, or a missing file, fails.
-CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast
+CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact
 CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
 CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
 CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
 CHECKSUM_FILES_eco3 = $(BUILD)/eco3/final.def $(BUILD)/eco3/final.gds
 CHECKSUM_FILES_fast = $(FAST_DEF) $(FAST_LAYOUT)/final.gds
+CHECKSUM_FILES_compact = $(COMPACT_DEF) $(COMPACT_LAYOUT)/final.gds
 # A0 with the flow's own GDS, for the failing demonstration
 CHECKSUM_FILES_a0-dated = $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.gds
 
