@@ -43,7 +43,7 @@ help:
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
-	@echo "make eco3-hand-mutant-proof  the proof on B2's hand-made survivor (undecided so far)"
+	@echo "make eco3-hand-mutant-proof  the proof on B2's hand-made survivor, after its copy-window lemma (eco3-copy-lemma)"
 
 # TEST VECTORS
 cases:

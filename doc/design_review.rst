@@ -477,9 +477,12 @@ ran side by side, one solver each.
      - B2, hand-made mutant 12 of 12 (``runs/eco3.rst``): the active index-mode bit is loaded at every entry of
        the copy instead of the last, so it takes its new value up to 14 cycles early. No bench run fails.
      - none found
-     - None made. No compare runs during a copy, because the copy waits for both banks' passes and a report's
+     - None needed. No compare runs during a copy, because the copy waits for both banks' passes and a report's
        first word waits for the copy.
-     - Not proved. ``make eco3-hand-mutant-proof``: no output or macro pin differs in 16 cycles and the base case
-       holds for 12, but the induction does not close in 12 cycles with the bit left free, 281 s (a listed miss).
-       A copy of B2's sources with the bit at X on every entry but the last passed all 12 bench runs.
-       ``make eco3-hand-mutant-proof-fails`` finds code 5 left out of the dirty term in cycle 3
+     - ``make eco3-hand-mutant-proof`` proves first, on B2's RTL as written, that ``rate_valid`` is low while
+       ``copy_busy`` is set and from a reset to the end of the next copy (IC3 on a 57-register abstraction,
+       237 s), then that no output or macro pin differs, with the bits apart only in that window (8,032 register
+       bits paired, induction closed within 2 cycles, 334 s). ``make eco3-copy-lemma-fails`` finds a compare
+       inside the window in cycle 12 when a copy does not wait for the passes, and ``make
+       eco3-hand-mutant-proof-fails`` finds code 5 left out of the dirty term in cycle 3 and the bit loaded in
+       every cycle in cycle 5. Two earlier attempts were undecided (``runs/eco3.rst``)

@@ -18,7 +18,8 @@ SYNTH_SETUP = $(filter-out $(RTL),$(SYNTH_INPUTS))
 
 .PHONY: eco-sources eco-synth eco-layout $(foreach level,$(ECO_LEVELS),$(level)-sources $(level)-synth) \
 	eco1-layout eco2-layout eco2-alone-layout eco3-layout eco3-trial eco3-base-fails eco1-checks eco2-checks eco3-checks \
-	eco1-mutant-proof eco2-mutant-proof eco3-mutant-proof eco3-hand-mutant-proof eco3-hand-mutant-proof-fails
+	eco1-mutant-proof eco2-mutant-proof eco3-mutant-proof eco3-hand-mutant-proof eco3-hand-mutant-proof-fails \
+	eco3-copy-lemma eco3-copy-lemma-fails
 
 # SOURCES
 # The patched generator writes every case again with the level's expected outputs.
@@ -195,18 +196,42 @@ endef
 $(foreach level,eco1 eco2 eco3,$(eval $(call eco_mutant_rule,$(level))))
 
 # B2's hand-made survivor loads the active index-mode bit at every entry of the copy, not only at the last.
-# The bit may differ, and the proof has to show that no output does.
-eco3-hand-mutant-proof: $(BUILD)/eco3/design.json
-	python3 scripts/prove_mutant.py --work $(BUILD)/eco3/checks/mutants/active_every_entry --design $< \
-		--patch eco/eco3/mutants/active_every_entry.patch --free 'u_ingress\.cfg_mode'
+# The proof pairs it with B2's RTL and lets the two bits differ only inside the copy window, where the lemma
+# below shows that no hypothesis reaches the running-best compare.
+eco3-hand-mutant-proof: $(BUILD)/eco3/design.json eco3-copy-lemma
+	python3 scripts/prove_copy_window.py mutant --work $(BUILD)/eco3/checks/mutants/active_every_entry \
+		--design $< --patch eco/eco3/mutants/active_every_entry.patch --search-cycles 16
 
-# Code 5 left out of the dirty term changes sinr_ready, and the proof must find it.
+# Code 5 left out of the dirty term changes sinr_ready, which the search must find. The active bit loaded in
+# every cycle differs outside a copy, which the base case must find.
 eco3-hand-mutant-proof-fails: $(BUILD)/eco3/design.json
 	mkdir -p $(BUILD)/eco3/checks/mutants
-	python3 scripts/prove_mutant.py --work $(BUILD)/eco3/checks/mutants/dirty_term --design $< \
-		--patch eco/eco3/mutants/dirty_term.patch > $(BUILD)/eco3/checks/mutants/dirty_term.log; \
+	python3 scripts/prove_copy_window.py mutant --work $(BUILD)/eco3/checks/mutants/dirty_term --design $< \
+		--patch eco/eco3/mutants/dirty_term.patch --search-cycles 16 \
+		> $(BUILD)/eco3/checks/mutants/dirty_term.log; \
 		status=$$?; cat $(BUILD)/eco3/checks/mutants/dirty_term.log; \
 		test $$status -ne 0 && grep -q '^FAIL mutant proof: .* differs in cycle' $(BUILD)/eco3/checks/mutants/dirty_term.log
+	python3 scripts/prove_copy_window.py mutant --work $(BUILD)/eco3/checks/mutants/active_every_cycle --design $< \
+		--patch eco/eco3/mutants/active_every_cycle.patch --search-cycles 16 \
+		> $(BUILD)/eco3/checks/mutants/active_every_cycle.log; \
+		status=$$?; cat $(BUILD)/eco3/checks/mutants/active_every_cycle.log; \
+		test $$status -ne 0 && grep -q '^FAIL mutant proof: .* in cycle' $(BUILD)/eco3/checks/mutants/active_every_cycle.log
+
+# No hypothesis reaches the running-best compare while a copy runs, nor from a reset to the end of the first
+# copy after it, on B2's RTL as written.
+eco3-copy-lemma: $(BUILD)/eco3/design.json
+	python3 scripts/prove_copy_window.py lemma --work $(BUILD)/eco3/checks/mutants/copy_window --design $<
+
+# A copy that starts without waiting for both banks' passes lets the last hypotheses of a report reach the
+# compare while it runs, and the lemma must fail.
+eco3-copy-lemma-fails: $(BUILD)/eco3/design.json
+	mkdir -p $(BUILD)/eco3/checks/mutants
+	python3 scripts/prove_copy_window.py lemma --work $(BUILD)/eco3/checks/mutants/copy_ignores_banks --design $< \
+		--patch eco/eco3/mutants/copy_ignores_banks.patch \
+		> $(BUILD)/eco3/checks/mutants/copy_ignores_banks.log; \
+		status=$$?; cat $(BUILD)/eco3/checks/mutants/copy_ignores_banks.log; \
+		test $$status -ne 0 && grep -q '^FAIL copy window lemma: .* inside the window in cycle' \
+		$(BUILD)/eco3/checks/mutants/copy_ignores_banks.log
 
 # SLACK OF THE RUNNING-BEST LOOP
 # At the slow corner on a level's routed DEF with its sign-off run's parasitics (A0 unless LOOP_LEVEL

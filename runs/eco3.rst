@@ -248,7 +248,7 @@ active bit to X on every entry but the last, and all 12 runs still passed in fou
 
 The mutant proof now also takes a patch to the RTL (``scripts/prove_mutant.py --patch``), which it applies to a copy
 of the level's sources and prepares beside the sources as written. The survivor and the first mutant of the table
-are kept as patches in ``eco/eco3/mutants/``. On commit 7c3d272 with these scripts:
+are kept as patches in ``eco/eco3/mutants/``. On commit 7c3d272 with these scripts, the first attempt gave:
 
 .. code-block:: text
 
@@ -264,15 +264,96 @@ copy, at depths of 20 and 28, and failed its base case in cycle 4. Replaying the
 taken at once, a copy started, and a reset in its second cycle stop the copy after the mutant has loaded the bit and
 before the design as written has. The two bits then differ with no copy running until the copy that follows reset,
 and no report can start before that copy. This is the mutant's expected behaviour and no output differs, but the
-pairing cannot tell it apart from a real fault, so it was not kept. A guard that also covered the wait for the copy
-after reset was not tried. It would still leave the induction to rule out compares in states that no report
-reaches, and we expect that to need a depth near a report's length. The survivor therefore stands as unproved, with the argument above, and
-``make eco3-hand-mutant-proof`` stays in as a failing check. The failing demonstration finds the dirty-term mutant
-through ``sinr_ready``.
+pairing cannot tell it apart from a real fault, so it was not kept. After these two attempts the survivor stood as
+unproved. The failing demonstration found the dirty-term mutant through ``sinr_ready``.
 
 With the changed script, the held-register proofs gave the same results as before: ``make -j2 eco3-mutant-proof``
 proved both control survivors on B2's RTL again (7,733 register bits paired, 787 s and 1,182 s), and ``make
 mutant-proof-fails`` found the control mutant's difference in cycle 14 (207 s).
+
+Third attempt: the copy window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt first proves, on B2's RTL as written, that the running best is never written while a copy runs,
+nor between a reset and the end of the first copy after it, and then lets the two active bits differ only there.
+The terms map onto B2's registers as follows.
+
+=================================  ==============================================================================
+Term                               Registers
+=================================  ==============================================================================
+running best                       ``u_rate_search.best_valid`` and ``best_precoder``, ``best_rank``,
+                                   ``best_cqi``, ``best_rate``, ``best_addr``, written only under
+                                   ``take_candidate``, which needs ``rate_valid``
+active bit                         ``u_ingress.cfg_mode`` (no reset), read only through ``compare_err`` in
+                                   ``take_candidate``
+a copy runs                        ``u_ingress.copy_busy`` (``copy_cqi`` 1 to 15)
+reset to the end of the next copy  ``window_pending``, a register of the proof: set by ``rst``, cleared at the
+                                   edge where ``copy_busy`` and ``copy_cqi == 15``
+=================================  ==============================================================================
+
+The window is ``copy_busy || window_pending``. The lemma states that ``rate_valid`` is low in every state inside the
+window. This is stronger than "the running best is not updated", and the pairing needs it in this form: with
+``rate_valid`` low, ``take_candidate`` is low whatever either active bit holds, so the mutant's bit is unread, not
+only the design's compare false. The mutant loads the bit while ``copy_busy`` is set, and a reset during a copy sets
+``window_pending`` until the copy after it ends, so the two bits can differ only inside the window.
+
+``scripts/prove_copy_window.py`` prepares the block as ``scripts/prove_mutant.py`` does (clock gates as enables,
+macros cut at their pins, every register at zero) and adds the window register and the lemma as an output. A search
+of 40 cycles looks for a counterexample. Plain k-induction stays open, as in the first two attempts, so the proof
+runs IC3 (ABC's ``pdr``) on a localization abstraction (``&gla``, stable for 36 of 60 cycles), which keeps the registers that the lemma needs and turns the
+rest into free inputs. IC3 returns an inductive invariant of that abstraction, which ABC checks. Since free inputs
+only add behaviour, the invariant proves the lemma on the full block.
+
+For the mutant, the paired miter of ``scripts/prove_mutant.py`` gets the same window register on the side of the
+design as written and one more flag, the two active bits differing outside the window. The lemma enters as an
+assumption: a register remembers a cycle in which the design as written broke it, and nothing is flagged from that
+cycle on. This is sound because the lemma was proved on that same design from the same start state. The make target
+runs the lemma's proof first. On commit 1b39672 with these scripts:
+
+.. code-block:: text
+
+   make eco3-hand-mutant-proof
+   PASS copy window lemma: the design as written: no hypothesis reaches the running-best compare while a copy runs
+     or between a reset and the end of the next copy; no compare in the window in 40 cycles, inductive invariant of
+     2120 clauses on 57 of 7500 registers (237 s)
+   PASS mutant proof: patch active_every_entry.patch changes no output or macro pin, given the copy window lemma;
+     8032 register bits paired, the active bits apart only inside the window, no difference in 16 cycles,
+     induction closed within 2 (334 s)
+   make eco3-copy-lemma-fails
+   FAIL copy window lemma: patch copy_ignores_banks.patch: a hypothesis reaches the running-best compare inside
+     the window in cycle 12 (123 s)
+   make eco3-hand-mutant-proof-fails
+   FAIL mutant proof: patch dirty_term.patch: an output or macro pin differs in cycle 3 (392 s)
+   FAIL mutant proof: patch active_every_cycle.patch: register pairs part, or the active bits part outside the
+     window, in cycle 5, see .../active_every_cycle/base.log (347 s)
+
+``make eco3-hand-mutant-proof`` took 9 min 37 s in all, and ``make eco3-hand-mutant-proof-fails`` 12 min 28 s,
+each on one core. Within the lemma's 237 s, the search of 40 cycles took 38 s, the abstraction 67 s and IC3 16 s.
+A second run of all three targets, after a change to the script's comments, gave the same results and cycles
+(lemma 246 s, mutant 334 s, demonstrations 136 s, 305 s and 320 s).
+The lemma's failing demonstration starts a copy without waiting for both banks' passes
+(``copy_ignores_banks.patch``), so the last hypothesis of a report reaches the compare while the copy runs. The
+mutant proof's demonstration keeps the dirty-term mutant, which the search finds, and adds one that loads the
+active bit in every cycle (``active_every_cycle.patch``), which differs outside a copy and so exercises the new
+flag and the assumption.
+
+=======  =====================================================  ===============================================
+Attempt  Pairing                                                Result and limit
+=======  =====================================================  ===============================================
+1        active bit free in every state                         undecided: induction open at 12 cycles (281 s),
+                                                                because the bits may differ for as long as no
+                                                                copy runs
+2        active bit flagged where it differs outside a copy     base case failed in cycle 4: a reset in a
+         (depths 20 and 28)                                     copy's second cycle leaves the bits apart until
+                                                                the copy after reset
+3        active bit flagged outside the copy window, with the   proved: induction closed within 2 cycles
+         lemma proved on the design as written and assumed      (334 s), lemma proved in 237 s
+=======  =====================================================  ===============================================
+
+Two trials on the way did not decide the lemma and were not kept: IC3 on the whole block without the abstraction
+had not finished after 1,060 s (stopped at its frame 30), and k-induction on the abstraction stayed open at 40
+cycles. The lemma's invariant is checked only by ABC itself. Like the other mutant proofs, both start with every
+register at zero, so states that no reset reaches are not covered.
 
 Own checks
 ----------
