@@ -7,16 +7,27 @@ highest CQI of each hypothesis that meets its threshold, picks the hypothesis wi
 winner's SINRs back from SRAM to give one CQI per subband. Results leave on a 48-bit valid-only stream at the east
 edge. The block is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat design of about 50,000
 instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes). A speed grade of B1 runs at
-1.33 GHz (750 ps at SS) in the same outline and pins, and the B2 stepping adds an index mode to B1 with a metal-only
-change.
+1.33 GHz (750 ps at SS) in the same outline and pins, the B2 stepping adds an index mode to B1 with a metal-only
+change, and a compact derivative carries B2's function in a 250.0 x 100.0 um die.
 
 ![Routed A0 layout](doc/layout.png)
 
 ![Routed speed grade layout](doc/fast_layout.png)
 
+![Routed compact layout, 250.0 x 100.0 um](doc/compact_layout.png)
+
 ![B2's patch nets over B1's cells: wires coloured by layer (M2 blue, M3 green, M4 yellow, M5 orange, M6 magenta, M7 cyan), used spares red](doc/eco3_layout.png)
 
 ## Status
+
+The compact derivative (`elmvale_csi_compact`) is B2's RTL, unchanged, synthesized, placed and routed afresh at 943 ps
+in a die of exactly 250.0 x 100.0 um, 80% of the released outline, with fixed floorplan settings, 10 um pin channels
+and a larger spare mix (`runs/compact.rst`). Its first global route on B1's arrangement had no overflow, and no
+5 um bin of the band passed 71% on any layer, so no RTL patch and no other congestion lever was needed. Its record
+run, `signoff run signoff/elmvale_csi_compact.toml ... --record` on commit 94118a2, gave `SIGNOFF PASS
+elmvale_csi_compact: 28 passed`, and its own checks (`make compact-checks`, with `make compact-checks-fails`)
+passed on the same layout. Release 1.4, one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
+checkout, is recorded in `runs/release-1.4.rst` once it has run.
 
 Release 1.3 adds B2 (`elmvale_csi_eco3`) to A0, ECO 1, B1 and the speed grade. B2 adds configuration code 5,
 whose value bit 0 lets a hypothesis whose only error is `e_index` compete for the running best. It is a metal-only
@@ -64,34 +75,36 @@ to the lower rank, then to the lower precoder (ECO 1), and configuration code 4 
 (ECO 2). Both ECOs are scripts on the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the
 clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 
-| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Source |
-|---|---|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | `make clock-tree`, `make fast-checks` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | `make clock-tree`, `make fast-checks` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | `make vt-mix`, `make fast-checks` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | `make layout-check`, `make fast-checks` |
-| Outline (die area 31,254 to 31,256 um2) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
-| Scan shift through every chain | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
-| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | sign-off `frozen`, `make compare-levels` |
-| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | sign-off `power` |
+| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Source |
+|---|---|---|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +132.7 ps (SS), +267 ps (TT), +318 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +9.0 ps (FF), +15.2 ps (TT), +26.0 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (12.3 ps at SS) | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 210.7 ps | `make clock-tree`, `make fast-checks`, `make compact-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 16.8 ps (11.3 at TT, 8.7 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.44% (203 of 45,882) | `make vt-mix`, `make fast-checks`, `make compact-checks` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | `make layout-check`, `make fast-checks`, `make compact-checks` |
+| Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | B1's names, sides and order respaced in the band, 10 um channels, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| Scan shift through every chain | passes | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
+| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps, 10 macros | layout |
+| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.35 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
 from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), B2's from its whole run with
 `--record` on commit 1d40c24 and `make eco3-checks compare-levels changed-masks` on the same layout (`runs/eco3.rst`),
-and the grade's from its whole run
-with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`). The grade's setup and
+the grade's from its whole run
+with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`), and the compact
+level's from its whole run with `--record` on commit 94118a2 and `make compact-checks` on the same layout
+(`runs/compact.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
 Release 1.3's run (commit 7c3d272) rebuilt the same layouts at all five levels (equal DEF checksums) and its record
 check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
@@ -111,11 +124,12 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
 - The sign-off mutant draw put no mutant into B2's new logic. Of twelve mutants written by hand into scratch copies
-  of B2's sources (the code-5 dirty term and decode, both new registers stuck, the compare and the result word), the
-  bench's `index` run caught eleven. The twelfth loads the active bit at every entry of the copy instead of the last,
-  and survives all 12 runs. It is argued to change no output, since no compare runs during a copy, but its proof
-  (`make eco3-hand-mutant-proof`) ends undecided: no difference in 16 cycles, and the induction does not close in 12
-  (`runs/eco3.rst`, section Hand-made mutants of the new logic). That target fails and is listed here as a miss.
+  of B2's sources, the bench's `index` run caught eleven. The twelfth loads the active bit at every entry of the
+  copy instead of the last and survives all 12 runs. `make eco3-hand-mutant-proof` proves that it changes no output,
+  after `make eco3-copy-lemma` proves on B2's RTL as written that no hypothesis reaches the running-best compare
+  while a copy runs or from a reset to the end of the next copy (`runs/eco3.rst`, section Hand-made mutants of the
+  new logic). The lemma closed only by IC3 on a reduced model of 57 registers, whose invariant ABC alone checked,
+  and plain induction did not close it. These proofs are not part of `make signoff` or `make ci`.
 - The bench has 12 runs, the most the sign-off command takes, so a later case must join an existing run.
 - No scan link of B2 needed a pair of spare inverting gates, so the chain tracers still follow buffers and inverters
   only.
@@ -144,17 +158,24 @@ The test command is `make ci` (what `.ci/run` calls). It runs the reference mode
 bench, mutant and coverage checks, synthesis, placement with the grid, macro and constraint checks, the floorplan,
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
 placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level's patched sources, runs the bench,
-mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It ends with the speed
-grade's synthesis at 750 ps and the early run on its netlist. It takes about 30 minutes (25 to 31 minutes on 8 cores
-for commits ea91c17, f67ab0d and f686e2d on clean clones).
+mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It synthesizes the speed
+grade at 750 ps for the early run on its netlist, and it places the compact derivative, checks its floorplan and runs
+the early run on its placed DEF. Steps that share build products run in order, and the others run side by side
+within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
+on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
+run fails when any step fails or cannot run. It takes about 30 minutes (25 to 31 minutes on 8 cores for commits
+ea91c17, f67ab0d and f686e2d on clean clones).
 
-`make signoff` rebuilds A0 and the speed grade from the checkout to the GDS, runs the ECO stages on the routed
+`make signoff` rebuilds A0, the speed grade and the compact level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
 comparisons of the levels, B2's changed-mask list against B1 and the DEF and GDS checksums of every level. A GDS is
 the flow's with its dates cleared, so one database always gives the same file (`make gds-twice`). `make
 eco3-trial` runs B2's patch on a copy of B1 and measures the crossing net and every candidate scan link. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
 corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
-which `make compare-levels-fast` compares once more between the two routed DEFs. `make
+which `make compare-levels-fast` compares once more between the two routed DEFs. The compact level's own checks
+(`make compact-checks`) hold its layout to its fixed outline, macro places and channels and to B1's pin names, sides
+and order, count its spares by cluster, and give its mean clock arrival at each corner beside B1's. `make
+compact-congestion` maps the global router's guides against the track supply per layer. `make
 handoff` writes the hand-off views of A0, B1, B2 and the speed grade (GDS, abstract LEF, Liberty models by mode and
 corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's changed-mask list) into
 `build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/` and `build/handoff/fast/`, as `doc/integration.rst`
