@@ -587,6 +587,69 @@ than at 943 ps. The static drop is therefore expected near 1.3% per rail, within
 (run record Speed grade at 750 ps) measured 1.24% on VDD and 1.30% on VSS, 111.0 mW on the workload against B1's
 88.3 mW, +34.6 ps of setup and +9.4 ps of hold, with 6.92% of the cells SLVT.
 
+Figures and status
+------------------
+
+The measured figures come from the testbench runs at commit 39b72a2, the three-group synthesis and the A0 sign-off run
+on commit 936981c (run record A0 sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 28
+
+   * - Figure
+     - Target
+     - Estimate
+     - Measured
+   * - report cycles, worst full report
+     - 2,500
+     - 2,406
+     - 2,387, workload run
+   * - result latency
+     - 14 cycles
+     - 13
+     - 13, workload run
+   * - utilization at the floorplan
+     - 46%
+     - 46% by construction
+     - 46.00%, 47.5% after the tree and repairs
+   * - clock insertion delay at SS
+     - 350 ps
+     - 345 ps
+     - 217 ps
+   * - skew between west and east port registers
+     - 30 ps
+     -
+     - 7.6 ps
+   * - SLVT share of cells
+     - 28%
+     -
+     - 0.48% (218 of 45,824)
+   * - static IR drop per rail
+     - 2%
+     -
+     - 1.04%, an estimate on the SRAM's view
+   * - cells added or moved by each ECO
+     - 200
+     -
+     -
+   * - instances
+     - about 50,000
+     - 50,400 to 52,600
+     - 45,824 cells, 4,019 taps and end caps, 10 macros
+
+The instance estimate adds taps, tie cells, port buffers, the clock tree, hold buffers and repair to the synthesized
+cells, as the run record Size by lane groups derives. The testbench's workload run prints the report cycles and the
+result latency. Utilization, skew, insertion delay, SLVT share, scan chains and the ECO cell counts are measured by the
+project's own scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANE_GROUPS`` = 3 as of the A0 sign-off. The outline that 46% starting utilization gives on the
+frozen netlist is a die of 279.612 x 111.780 um (31,255 um2) with a core of 275.292 x 107.460 um. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 Compact derivative
 ------------------
 
@@ -658,66 +721,3 @@ about what B1's does. The drop was expected to rise from 1.04% to about 1.3%. Th
 The clock tree is new. Its insertion delay and port-register skew are held to 350 ps and 30 ps at each corner, and
 its mean arrival at the port registers is stated beside B1's in the integration notes, because the chip balances its
 tree to it.
-
-Figures and status
-------------------
-
-The measured figures come from the testbench runs at commit 39b72a2, the three-group synthesis and the A0 sign-off run
-on commit 936981c (run record A0 sign-off).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 24 28
-
-   * - Figure
-     - Target
-     - Estimate
-     - Measured
-   * - report cycles, worst full report
-     - 2,500
-     - 2,406
-     - 2,387, workload run
-   * - result latency
-     - 14 cycles
-     - 13
-     - 13, workload run
-   * - utilization at the floorplan
-     - 46%
-     - 46% by construction
-     - 46.00%, 47.5% after the tree and repairs
-   * - clock insertion delay at SS
-     - 350 ps
-     - 345 ps
-     - 217 ps
-   * - skew between west and east port registers
-     - 30 ps
-     -
-     - 7.6 ps
-   * - SLVT share of cells
-     - 28%
-     -
-     - 0.48% (218 of 45,824)
-   * - static IR drop per rail
-     - 2%
-     -
-     - 1.04%, an estimate on the SRAM's view
-   * - cells added or moved by each ECO
-     - 200
-     -
-     -
-   * - instances
-     - about 50,000
-     - 50,400 to 52,600
-     - 45,824 cells, 4,019 taps and end caps, 10 macros
-
-The instance estimate adds taps, tie cells, port buffers, the clock tree, hold buffers and repair to the synthesized
-cells, as the run record Size by lane groups derives. The testbench's workload run prints the report cycles and the
-result latency. Utilization, skew, insertion delay, SLVT share, scan chains and the ECO cell counts are measured by the
-project's own scripts.
-
-RTL freeze
-----------
-
-The RTL is frozen at ``LANE_GROUPS`` = 3 as of the A0 sign-off. The outline that 46% starting utilization gives on the
-frozen netlist is a die of 279.612 x 111.780 um (31,255 um2) with a core of 275.292 x 107.460 um. A later RTL change
-needs a reason from a report, a review or a failing test.
