@@ -8,8 +8,9 @@ with ECO 1 and ECO 2 applied to the routed database (sign-off level ``elmvale_cs
 tree. B2 (sign-off level ``elmvale_csi_eco3``) is B1 with ECO 3 made in metal alone on B1's routed database, so it keeps
 B1's cells, base layers and clock tree and adds the index mode (configuration code 5). The speed grade (sign-off level
 ``elmvale_csi_fast``) has B1's function at 750 ps and is a layout of its own, with its own netlist and clock tree. The
-behaviour at the ports is specified in the Interface document and the reasons behind the figures in the Elmvale-CSI
-specification.
+compact derivative (sign-off level ``elmvale_csi_compact``) has B2's function at 943 ps in a smaller die of 250.0 x
+100.0 um, with its own netlist, clock tree, pins and grid (see Compact derivative). The behaviour at the ports is
+specified in the Interface document and the reasons behind the figures in the Elmvale-CSI specification.
 
 Figures below name the run that made them:
 
@@ -34,14 +35,23 @@ Figures below name the run that made them:
 - Speed grade hand-off: ``make compare-levels-fast`` on commit d2b39a9 on 23 December 2026, and
   ``make handoff-fast handoff-check-fast`` on commit f940bbb the same day, which passed. ``make handoff-check-fails``
   then failed the damaged A0 copy as it should.
+- Compact sign-off: ``signoff run signoff/elmvale_csi_compact.toml --out build/signoff/elmvale_csi_compact -j 8
+  --record`` on commit 94118a2, which gave ``SIGNOFF PASS elmvale_csi_compact: 28 passed`` on the compact layout whose
+  DEF has the SHA-256 sum bb3654bd3ca5... Its row in ``runs/signoff.csv`` landed as commit bfb3416. The compact views
+  are built from its output (``build/signoff/elmvale_csi_compact``).
+- Compact hand-off: ``make handoff-compact handoff-check-compact`` on commit 254434e with the compact level added to
+  the hand-off rules, on 23 December 2026, on the same layout and sign-off run. The port paths agreed with sign-off,
+  and the model comparison failed (see Compact derivative). ``make handoff-check-fails`` damages A0's constraints
+  alone and was not run again for this level.
 
 Views
 -----
 
-``make handoff`` brings the four layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
-into ``build/handoff/b1/``, those of B2 into ``build/handoff/b2/`` and those of the speed grade into
-``build/handoff/fast/``. ``make handoff-views`` writes them from the routed databases as they stand, without running the
-layout, and ``make handoff-LEVEL`` (a0, b1, b2, fast) writes one level. The constraints of the timing models, the
+``make handoff`` brings the five layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
+into ``build/handoff/b1/``, those of B2 into ``build/handoff/b2/``, those of the speed grade into
+``build/handoff/fast/`` and those of the compact derivative into ``build/handoff/compact/``. ``make handoff-views``
+writes them from the routed databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1,
+b2, fast, compact) writes one level. The constraints of the timing models, the
 reference sessions and the checks go to ``build/handoff-work/``, which is not part of the hand-off. Nothing generated is
 committed.
 
@@ -49,8 +59,8 @@ committed.
 File                                Contents and source
 ==================================  ===========================================================================
 ``elmvale_csi.gds``                 the GDS that sign-off checked (``build/layout/final.gds``, ``build/eco2/final.gds``,
-                                    ``build/fast/layout/final.gds``), for B2 with its dates cleared
-                                    (``build/eco3/final.gds``)
+                                    ``build/fast/layout/final.gds``, ``build/compact/layout/final.gds``), for B2 with
+                                    its dates cleared (``build/eco3/final.gds``)
 ``elmvale_csi.lef``                 abstract (``CLASS BLOCK``) written from the routed database
 ``elmvale_csi.v``                   netlist of the routed database, without taps, fill and supply connections
 ``elmvale_csi_CORNER.spef``         the parasitics that sign-off timed, copied from its ``parasitics/`` folder
@@ -67,7 +77,8 @@ File                                Contents and source
 Note the following about these files:
 
 - The views of a level are built from the whole sign-off run of that level (``build/signoff/elmvale_csi``,
-  ``build/signoff/elmvale_csi_eco2``, ``build/signoff/elmvale_csi_eco3`` and ``build/signoff/elmvale_csi_fast``), and
+  ``build/signoff/elmvale_csi_eco2``, ``build/signoff/elmvale_csi_eco3``, ``build/signoff/elmvale_csi_fast`` and
+  ``build/signoff/elmvale_csi_compact``), and
   ``sources.txt`` names that run and its verdict. The build refuses a run whose DEF checksum differs from the layout's,
   so the parasitics always belong to the database that the other views come from.
 - B2's GDS has the dates of its library and cell records cleared, so that one database always gives the same bytes. The
@@ -80,8 +91,8 @@ Note the following about these files:
 - The abstract blocks every layer from M1 to M9 over the whole die, so the chip routes nothing across the block.
 - ``scripts/handoff_sdc.py`` writes the constraints from ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
   sign-off keeps reading as they are. The speed grade's functional constraints come from ``constraints/fast/func.sdc``
-  (750 ps), and its shift constraints from the same ``constraints/shift.sdc``. The first line of each file names its
-  source. They need no helper script (see Port budgets).
+  (750 ps), and its shift constraints from the same ``constraints/shift.sdc``. The compact derivative reads the
+  released files. The first line of each file names its source. They need no helper script (see Port budgets).
 - Each timing model is written in a session that holds the libraries of its corner only, from the mode's constraints
   without ``set_driving_cell``, and with the sign-off parasitics of that corner.
 - The kit's clock-gate cell (``ICGx1``) gives its clock arcs a ``when`` condition that OpenSTA reads as no rising
@@ -110,9 +121,11 @@ north  M5     ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 3,      ``scan_in[
 
 Each line of ``pin_order.txt`` gives an edge, a position and a port. The position is a fraction of the logic band on
 the west and east edges, counted from its bottom, and a fraction of the die width on the north edge, counted from the
-west. All four levels have the same pins in the same places. ``make compare-levels-fast`` finds the speed grade's
-outline, 137 pins, ten macros, supply pins and scan ports equal to B1's. B2's abstract and ``pin_order.txt`` equal
-B1's byte for byte, and the B2 sign-off's frozen check finds no change to B1's outline, pins and pin order.
+west. A0, B1, B2 and the speed grade have the same pins in the same places. ``make compare-levels-fast`` finds the
+speed grade's outline, 137 pins, ten macros, supply pins and scan ports equal to B1's. B2's abstract and
+``pin_order.txt`` equal B1's byte for byte, and the B2 sign-off's frozen check finds no change to B1's outline, pins
+and pin order. The compact derivative reads the same file in its own outline, so its pins keep their edges and order
+in other places (see Compact derivative).
 
 Power
 -----
@@ -134,11 +147,12 @@ VDD    0.99% (6.9 mV)  1.01% (7.1 mV)     1.24% (8.7 mV)  0.76% (5.3 mV)
 VSS    1.04% (7.3 mV)  0.96% (6.7 mV)     1.30% (9.1 mV)  0.70% (4.9 mV)
 =====  ==============  =================  ==============  =================
 
-In every level the largest drop lies at the fifth SRAM of bank 0 (``u_sinr_buffer.g_bank[0].g_macro[4]``, x = 124.4
-um). The block's figure holds only if the chip drops onto every one of the thirteen M9 straps of each rail, at their
-21.6 um pitch, with vias spread along each strap. Feeding fewer straps, or only their ends, raises the block's share,
-and the chip must then measure the drop with its own feed points. The chip's grid must keep its own drop from the
-supply to the M9 straps within the remainder above, which is 0.25% (VDD) and 0.26% (VSS) smaller for the speed grade.
+In A0, B1, B2 and the speed grade the largest drop lies at the fifth SRAM of bank 0
+(``u_sinr_buffer.g_bank[0].g_macro[4]``, x = 124.4 um). The block's figure holds only if the chip drops onto every one
+of the thirteen M9 straps of each rail, at their 21.6 um pitch, with vias spread along each strap. Feeding fewer straps,
+or only their ends, raises the block's share, and the chip must then measure the drop with its own feed points. The
+chip's grid must keep its own drop from the supply to the M9 straps within the remainder above, which is 0.25% (VDD) and
+0.26% (VSS) smaller for the speed grade.
 
 Power on the workload comes from each level's sign-off run (the testbench's workload, functional mode, typical
 corner). The sign-off report splits it into macros, clock network, sequential and combinational cells, each with its
@@ -265,25 +279,29 @@ Hand-off check
 
 ``make handoff-check`` reads, for each mode and corner, the standalone constraints, the hand-off netlist, the kit's
 libraries and the hand-off SPEF into a fresh OpenSTA session, and compares the slack of every port path with the
-sign-off run's. It also times each timing model under a top with the specification's drivers and loads. All four
-levels were checked on commit f940bbb on 23 December 2026:
+sign-off run's. It also times each timing model under a top with the specification's drivers and loads. The first
+four levels were checked on commit f940bbb on 23 December 2026, and the compact derivative on commit 254434e with
+its hand-off rules added, the same day:
 
-=====  ==============================  ====================================================
-Level  Port paths against sign-off     Model against the layout netlist, worst per port
-=====  ==============================  ====================================================
-A0     2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_data[17]``
-                                       hold), at most 16.7 ps more pessimistic
-                                       (``scan_out[5]`` hold)
-B1     2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
-                                       hold), at most 16.7 ps more pessimistic
-                                       (``scan_out[5]`` hold)
-B2     2,495, within 0.73 ps           at most 6.13 ps more optimistic (``sinr_data[17]``
-                                       hold), at most 18.7 ps more pessimistic
-                                       (``scan_out[5]`` hold)
-fast   2,462, within 0.64 ps           at most 4.58 ps more optimistic (``sinr_data[37]``
-                                       hold), at most 19.8 ps more pessimistic
-                                       (``scan_out[6]`` hold)
-=====  ==============================  ====================================================
+=======  ==============================  ====================================================
+Level    Port paths against sign-off     Model against the layout netlist, worst per port
+=======  ==============================  ====================================================
+A0       2,488, within 1.51 ps           at most 6.05 ps more optimistic (``sinr_data[17]``
+                                         hold), at most 16.7 ps more pessimistic
+                                         (``scan_out[5]`` hold)
+B1       2,494, within 1.45 ps           at most 6.12 ps more optimistic (``sinr_data[17]``
+                                         hold), at most 16.7 ps more pessimistic
+                                         (``scan_out[5]`` hold)
+B2       2,495, within 0.73 ps           at most 6.13 ps more optimistic (``sinr_data[17]``
+                                         hold), at most 18.7 ps more pessimistic
+                                         (``scan_out[5]`` hold)
+fast     2,462, within 0.64 ps           at most 4.58 ps more optimistic (``sinr_data[37]``
+                                         hold), at most 19.8 ps more pessimistic
+                                         (``scan_out[6]`` hold)
+compact  2,492, within 1.50 ps           at most 9.44 ps more optimistic (``sinr_data[2]``
+                                         hold), at most 20.7 ps more pessimistic
+                                         (``scan_out[7]`` hold), failed
+=======  ==============================  ====================================================
 
 The check fails where a port path differs from sign-off's by more than 2 ps, and where a model is more optimistic than
 the layout netlist by more than 7 ps. The 2 ps cover the choice of the reference register. Timed with sign-off's own
@@ -425,12 +443,15 @@ A0           8,195                         1,025 on chains 2, 5 and 7, 1,024 on 
 B1           8,203                         1,026 on chains 0, 6 and 7, 1,025 on the others
 B2           8,205                         1,026 on chains 0, 1, 3, 6 and 7, 1,025 on the others
 speed grade  8,203                         1,026 on chains 2, 5 and 7, 1,025 on the others
+compact      8,205                         1,026 on chains 1, 3, 4, 6 and 7, 1,025 on the others
 ===========  ============================  ==============================================
 
 B1's eight rank-restriction flops joined the existing chains, and ``make eco2-checks`` finds all 8,203 B1 flops chained.
 B2's two index-mode flops joined chains 1 and 3 by metal alone (``cfg_mode`` ahead of ``shadow_restrict[3]``,
 ``shadow_mode`` ahead of ``shadow_restrict[2]``), and ``make eco3-checks`` finds all 8,205 B2 flops chained. The speed
-grade is stitched afresh from its own placement, so its chains hold the same 8,203 flops as B1's in another order.
+grade is stitched afresh from its own placement, so its chains hold the same 8,203 flops as B1's in another order,
+and the compact derivative's hold B2's 8,205 flops, stitched by location in its own placement (the layout's scan
+report of the compact record run's layout).
 ``scan_chains.txt`` of each level lists the flops in shift order.
 
 =============  ===========  =============  ===========================================
@@ -635,3 +656,146 @@ report length
 
 Each figure comes from the level's own sign-off run or hand-off views, as listed at the top of these notes. The
 Clock, Power and West-input hold sections give the figures behind these rows.
+
+Compact derivative
+------------------
+
+The compact derivative has B2's function and behaviour at the ports, the index mode included, at 943 ps in a die of
+250.0 x 100.0 um. It is synthesized, placed, clocked and routed afresh from B2's RTL, so its netlist, clock tree, pins,
+grid and internal timing are its own. It reads the released ``constraints/func.sdc`` and ``constraints/shift.sdc``, so
+its port budgets are B2's, and its views are used in the same way as B2's. On the sign-off workload the longest result
+latency is 13 cycles and the longest full report takes 2,387 cycles, as in B2. The figures below come from the compact
+record run on commit 94118a2 and from the compact hand-off views of commit 254434e, both listed at the top of these
+notes. B1's figures beside them are from the B1 sign-off run and views.
+
+The die is 250.0 x 100.0 um. The core runs from (2.16, 2.16) to (247.806, 97.74) um, 354 rows of 4,549 sites, so the
+margins are 2.16 um at the south and west, 2.26 um at the north and 2.194 um at the east. The ten SRAMs stand in one
+row along the south edge, in five mirrored pairs around pin channels of 10 um, and the logic band runs from
+y = 45.24 um to 97.74 um. Signal pins lie on the die edge, 0.084 um deep, and the abstract blocks M1 to M9 over the
+whole die, as in the other levels. The pins keep B1's edges and order (the same ``pin_order.txt``), spread over the
+compact logic band and die width. Positions are taken from the compact DEF (``build/compact/layout/final.def``) and
+agree with the abstract of the views:
+
+=====  =====  ==============================  =========================================================================
+Edge   Layer  Pins in order                   Position (um)
+=====  =====  ==============================  =========================================================================
+west   M4     as B1, from the bottom          y = 45.660 (``sinr_data[0]``) to 97.356 (``sinr_ready``), 66 pins 0.768
+                                              to 0.816 apart (0.795 on average, B1 about 0.98)
+east   M4     as B1, from the bottom          y = 45.756 (``res_data[0]``) to 97.212 (``res_valid``), 49 pins 1.056 to
+                                              1.104 apart (1.072 on average, B1 about 1.31)
+north  M5     as B1, from the west            ``scan_in[0]`` at x = 7.788, ``rst_n`` 121.260, ``clk`` 125.004,
+                                              ``scan_en`` 127.500, ``scan_mode`` 129.996, ``scan_out[7]`` 242.220
+=====  =====  ==============================  =========================================================================
+
+``clk`` stands at the middle of the north edge, 4 nm east of x = 125.0 um. ``VDD`` and ``VSS`` remain the only supply
+pins, with B1's straps and pitches over the smaller die. Each net has five straps of 1.6 um on M8 (``VSS`` at
+y = 4.56 + 21.6 k um, ``VDD`` at y = 7.76 + 21.6 k um, k = 0 to 4) and twelve on M9 from y = 2.151 to 97.749 um
+(``VSS`` at x = 4.56 + 21.6 k um, ``VDD`` at x = 7.76 + 21.6 k um, k = 0 to 11), one M9 strap a rail fewer than B1.
+The abstract gives all of them as pin shapes.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The compact tree is new, and its registers see the clock earlier than B1's at every corner:
+
+=======  =========  ============  =========  ===============  ================  ==================
+Corner   B1 mean    Compact mean  Compact    Port registers,  Model tree arcs   Reference register
+         arrival    arrival (ps)  less B1    worst offset,    min to max (ps)   early / late (ps)
+         (ps)                     (ps)       compact (B1)
+                                             (ps)
+=======  =========  ============  =========  ===============  ================  ==================
+slow     202.3      195.4         -6.9       12.3 (6.8)       150.7 to 197.7    177.5 / 212.8
+typical  149.7      143.7         -6.0       10.0 (7.5)       114.9 to 147.8    131.7 / 156.3
+fast     120.5      115.0         -5.5       8.6 (7.6)        94.3 to 120.7     105.8 / 124.9
+=======  =========  ============  =========  ===============  ================  ==================
+
+The mean arrivals and offsets are the sign-off command's, over the 129 port registers of each level. The model tree
+arcs and the reference register come from the hand-off views. The reference register is
+``g_slice[2].u_slice.u_accumulator.sb_carry[17]$_DFFE_PP_/CLK``, whose arrival lies -0.23, +0.30 and +0.29 ps from
+the registers' mean at the slow, typical and fast corners.
+
+A chip that keeps its tree balanced to B1's mean arrival launches into the west inputs and captures the outputs 5.5
+to 6.9 ps later than the compact budgets assume. Its west inputs then lose that much of their 380 ps setup budget and
+gain as much hold margin, and its captures of ``sinr_ready``, ``res_valid`` and ``res_data`` gain that much setup and
+lose as much hold. A chip that balances its tree to the compact mean arrival gets the budgets as stated.
+
+West inputs
+~~~~~~~~~~~
+
+The hand-off check times every west input in the three ways described in West-input hold
+(``build/handoff-work/compact/west_hold.txt``). At the fast corner the compact views give:
+
+=================  =============  ============  =============  ==========================
+Input              With driver    Sharp edge    Model          Least delay before the pin
+                   (ps)           (ps)          (ps)           (ps)
+=================  =============  ============  =============  ==========================
+``sinr_data[2]``   18.22          -1.59         26.13          4.75, at the slow corner
+``sinr_data[38]``  13.30          -0.52         15.96          0.52
+``sinr_data[14]``  13.19          -0.48         15.58          0.48
+``sinr_data[45]``  11.57          -0.22         13.91          0.22
+other 59 data,     13.98 or more  0.22 or more  14.86 or more  none
+``sinr_valid``
+=================  =============  ============  =============  ==========================
+
+With the specification's driver every west input meets hold at every corner, with at least 11.57 ps on the layout
+netlist and 13.91 ps on the models (``sinr_data[45]``, fast corner). With a sharp edge, counted from the clock edge at
+``clk`` (the reference register's early arrival plus the least delay), the compact level compares with B1 as
+follows:
+
+=======  ===========  =================  ===========  =================  ================
+Corner   Compact      Compact earliest   B1 least     B1 earliest        Compact less
+         least delay  change after the   delay (ps)   change after the   B1 (ps)
+         (ps)         edge (ps)                       edge (ps)
+=======  ===========  =================  ===========  =================  ================
+slow     4.75         182.3              -0.73        185.7              -3.5
+typical  2.39         134.1              -2.10        136.4              -2.3
+fast     1.59         107.3              2.63         114.2              -6.8
+=======  ===========  =================  ===========  =================  ================
+
+The least delay is set by ``sinr_data[2]`` at every corner. The compact level accepts a change at the west pins 2.3 to
+6.8 ps earlier than B1, so a chip that meets B1's west-input hold meets the compact level's with that much more margin,
+and needs no more delay before the west pins than for B1.
+
+Views and check
+~~~~~~~~~~~~~~~
+
+The 2,492 port paths of the compact views lie within 1.50 ps of the record run (``sinr_data[49]`` hold at the slow
+corner), so the views agree with sign-off within the 2 ps tolerance. The model comparison fails. On the models the
+hold slack of ``sinr_data[2]`` reads 9.44, 8.71 and 7.91 ps better than on the layout netlist at the slow, typical and
+fast corners, and that of ``sinr_data[0]`` 7.31 ps better at the slow corner, against the 7 ps limit. Every other
+port lies within 4.2 ps.
+
+The input buffers of these two ports are placed 83.2 um (``sinr_data[0]``) and 88.7 um (``sinr_data[2]``) from the west
+edge, so the nets from their pins carry 16.1 and 17.2 fF of wire. B1's largest west-input net has 11.9 fF
+(``sinr_data[17]``, where B1's model reads hold 6.12 ps better). The model gives ``sinr_data[2]`` a pin capacitance of
+17.8 fF, which holds that wire as one lumped load. We read the difference as the driver's delay into that lumped load,
+which the layout netlist shields behind the wire's resistance, but we ran no session to separate it. A chip that closes
+the compact west inputs on the models must keep 9.5 ps of hold margin on them, or time the block flat from the hand-off
+netlist and SPEF. The miss stands, and the layout was not changed for it. ``make handoff-check-fails`` damages A0's
+constraints alone, so no damaged copy of the compact views has been checked.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power on the workload (typical corner, functional mode) and the static drop are the record run's, with each SRAM
+at 3.5 mW as in B1:
+
+=====================  =================================  =================================
+Figure                 Compact                            B1
+=====================  =================================  =================================
+Power on the workload  88.35 mW, 64.85 mW of it in the    88.30 mW, 64.85 mW of it in the
+                       macros (estimate)                  macros (estimate)
+Clock network, logic   3.74 mW, 19.75 mW (10.31 mW        3.72 mW, 19.73 mW (10.29 mW
+                       sequential, 9.44 mW                sequential, 9.43 mW
+                       combinational)                     combinational)
+Workload, energy       8,459 ns, 747 nJ                   8,459 ns, 747 nJ
+Drop on ``VDD``        0.99157% (6.94 mV), 1.01% left     0.98786% (6.92 mV), 1.01% left
+                       for the chip                       for the chip
+Drop on ``VSS``        1.0026% (7.02 mV), 1.00% left      1.0367% (7.26 mV), 0.96% left
+                       for the chip                       for the chip
+=====================  =================================  =================================
+
+The largest drop lies at bank 1 SRAMs, on ``VDD`` at ``u_sinr_buffer.g_bank[1].g_macro[0]`` (x = 138.3 um) and on
+``VSS`` at ``u_sinr_buffer.g_bank[1].g_macro[2]`` (x = 181.8 um). Sign-off feeds the twelve M9 straps of each rail as
+ideal sources, so the block's figure holds only if the chip drops onto every one of them at their 21.6 um pitch, as for
+the other levels.

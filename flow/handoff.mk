@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, B2 the metal-only
-# level eco3 on B1, and fast the speed grade, a layout of its own with B1's function at 750 ps. Every view is taken from the routed database
+# level eco3 on B1, fast the speed grade, a layout of its own with B1's function at 750 ps, and compact the
+# derivative with B2's function in a 250.0 x 100.0 um die. Every view is taken from the routed database
 # of its level and from the parasitics that the level's sign-off run timed. Until a level has a whole
 # sign-off run, a run of the sign-off command's parasitics, slack and clocks checks alone stands in, and
 # the views follow the whole run once it exists.
@@ -9,7 +10,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
-HANDOFF_LEVELS = a0 b1 b2 fast
+HANDOFF_LEVELS = a0 b1 b2 fast compact
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TOLERANCE_PS ?= 2.0
@@ -22,26 +23,32 @@ HANDOFF_RESULTS_a0 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/base
 HANDOFF_RESULTS_b1 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco2
 HANDOFF_RESULTS_b2 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3
 HANDOFF_RESULTS_fast = $(FAST_RESULTS)
+HANDOFF_RESULTS_compact = $(COMPACT_RESULTS)
 HANDOFF_SCAN_a0 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b1 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco2/scan_chains.txt
 HANDOFF_SCAN_b2 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco3/scan_chains.txt
 HANDOFF_SCAN_fast = $(FAST_SCAN_REPORT)
+HANDOFF_SCAN_compact = $(COMPACT_SCAN_REPORT)
 HANDOFF_DEF_a0 = $(FINAL_DEF)
 HANDOFF_DEF_b1 = $(BUILD)/eco2/final.def
 HANDOFF_DEF_b2 = $(BUILD)/eco3/final.def
 HANDOFF_DEF_fast = $(FAST_DEF)
+HANDOFF_DEF_compact = $(COMPACT_DEF)
 HANDOFF_GDS_a0 = $(FINAL_GDS)
 HANDOFF_GDS_b1 = $(BUILD)/eco2/final.gds
 HANDOFF_GDS_b2 = $(BUILD)/eco3/final.gds
 HANDOFF_GDS_fast = $(FAST_LAYOUT)/final.gds
+HANDOFF_GDS_compact = $(COMPACT_LAYOUT)/final.gds
 HANDOFF_CONFIG_a0 = signoff/elmvale_csi.toml
 HANDOFF_CONFIG_b1 = signoff/elmvale_csi_eco2.toml
 HANDOFF_CONFIG_b2 = signoff/elmvale_csi_eco3.toml
 HANDOFF_CONFIG_fast = signoff/elmvale_csi_fast.toml
+HANDOFF_CONFIG_compact = signoff/elmvale_csi_compact.toml
 HANDOFF_SIGNOFF_a0 = $(BUILD)/signoff/elmvale_csi
 HANDOFF_SIGNOFF_b1 = $(BUILD)/signoff/elmvale_csi_eco2
 HANDOFF_SIGNOFF_b2 = $(BUILD)/signoff/elmvale_csi_eco3
 HANDOFF_SIGNOFF_fast = $(BUILD)/signoff/$(FAST_SIGNOFF_RUN)
+HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/$(COMPACT_SIGNOFF_RUN)
 
 # Each mode reads constraints/MODE.sdc unless its level names its own file. The grade has its own
 # functional constraints and shares the shift mode's.
@@ -90,7 +97,7 @@ endef
 	handoff-$(level) handoff-check-$(level))
 
 # The layouts are brought up to date first, as for sign-off. handoff-views takes the routed databases as they are.
-handoff: layout eco2-layout eco3-layout fast-layout
+handoff: layout eco2-layout eco3-layout fast-layout compact-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 handoff-views: $(HANDOFF_LEVELS:%=handoff-%)
