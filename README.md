@@ -120,6 +120,16 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
+- The compact level's hand-off check fails on its timing models (`make handoff-check-compact`, row
+  `handoff-model-compact` in `signoff/pending`): they read the hold of `sinr_data[2]` 9.44 ps more optimistic than
+  the layout netlist at SS, and of `sinr_data[0]` 7.31 ps, over the check's 7 ps. The placer put those inputs'
+  buffers 83 and 89 um in from the west pins, beside their registers, and the models lump the wire ahead of them into
+  the pin capacitance. Every west input still meets hold on the layout netlist, with at least 11.57 ps. Buffers held
+  at the pins, which needs a new compact layout and sign-off, were not tried. The row makes a `--release` run fail
+  until it is mended.
+- The compact level keeps B1's placement of the ingress: its west input registers sit deep in the band
+  (`in_body[2]` at 90 um from the west edge, 119 um in B1), and its ingress tables at the east end beside the rate
+  search.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
@@ -176,10 +186,12 @@ which `make compare-levels-fast` compares once more between the two routed DEFs.
 (`make compact-checks`) hold its layout to its fixed outline, macro places and channels and to B1's pin names, sides
 and order, count its spares by cluster, and give its mean clock arrival at each corner beside B1's. `make
 compact-congestion` maps the global router's guides against the track supply per layer. `make
-handoff` writes the hand-off views of A0, B1, B2 and the speed grade (GDS, abstract LEF, Liberty models by mode and
-corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's changed-mask list) into
-`build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/` and `build/handoff/fast/`, as `doc/integration.rst`
-describes. `make help` lists the other targets.
+handoff` writes the hand-off views of A0, B1, B2, the speed grade and the compact derivative (GDS, abstract LEF,
+Liberty models by mode and corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's
+changed-mask list) into `build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/`, `build/handoff/fast/` and
+`build/handoff/compact/`, as `doc/integration.rst` describes. The compact level's port slacks agree with its sign-off
+run, but its timing models read hold at two west inputs up to 9.4 ps better than the layout netlist, over the
+check's 7 ps (listed under Open). `make help` lists the other targets.
 
 The project needs:
 
