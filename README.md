@@ -173,8 +173,9 @@ grade at 750 ps for the early run on its netlist, and it places the compact deri
 the early run on its placed DEF. Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
-run fails when any step fails or cannot run. It takes about 30 minutes (25 to 31 minutes on 8 cores for commits
-ea91c17, f67ab0d and f686e2d on clean clones).
+run fails when any step fails or cannot run. It takes about 25 minutes on 8 cores: a clean clone of commit b6ef057
+passed 19 of 19 steps in 24.6 minutes (`.ci/run` with an empty HOME, pinned to 8 cores, one of them shared with a
+release run). The steps one after another had taken 25 to 31 minutes on 8 cores.
 
 `make signoff` rebuilds A0, the speed grade and the compact level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
