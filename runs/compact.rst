@@ -168,5 +168,14 @@ What failed or went unchecked
   were not tried, because the reading above called for none of them.
 - The congestion map counts a guide as one track per gcell it crosses and takes the supply as every track of the
   layer, before straps and macro blockages. It compares layers and places. It does not foretell overflow.
+- The hand-off check of the compact views (``make handoff-check-compact``) fails on the timing models: they read the
+  hold of ``sinr_data[2]`` 9.44 ps more optimistic than the layout netlist at SS, over the check's 7 ps, while all
+  2,492 port paths agree with sign-off within 1.50 ps. The placer put the buffers of ``sinr_data[2]``, ``[3]`` and
+  ``[0]`` 83 to 89 um in from the west pins (mean of the 64 west input buffers 17.3 um), beside their registers, and
+  the models lump the wire ahead of them into the pin capacitance. It stands in ``signoff/pending``. A scratch layout
+  of the same commit with every input buffer moved to its pin after placement (a hook run after the flow's own port
+  buffering, ``/var/cache`` only, not committed) put all 64 west input buffers within 3.6 um of the west edge, routed
+  with no marker, and gave +81.6 ps of setup and +9.5 ps of hold by the flow's own final report (+125.8 and +8.9 ps
+  for the record layout). It was not signed off and its views were not checked.
 - Paths into the SRAMs are timed on the macro's typical view at every corner, so their slack and the power and drop
   are estimates.

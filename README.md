@@ -124,8 +124,9 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
   `handoff-model-compact` in `signoff/pending`): they read the hold of `sinr_data[2]` 9.44 ps more optimistic than
   the layout netlist at SS, and of `sinr_data[0]` 7.31 ps, over the check's 7 ps. The placer put those inputs'
   buffers 83 and 89 um in from the west pins, beside their registers, and the models lump the wire ahead of them into
-  the pin capacitance. Every west input still meets hold on the layout netlist, with at least 11.57 ps. Buffers held
-  at the pins, which needs a new compact layout and sign-off, were not tried. The row makes a `--release` run fail
+  the pin capacitance. Every west input still meets hold on the layout netlist, with at least 11.57 ps. A scratch
+  layout with every input buffer moved to its pin routed clean with +81.6 ps of setup by the flow's own report
+  (`runs/compact.rst`), but it was not signed off, so the committed layout keeps the miss. The row makes a `--release` run fail
   until it is mended.
 - The compact level keeps B1's placement of the ingress: its west input registers sit deep in the band
   (`in_body[2]` at 90 um from the west edge, 119 um in B1), and its ingress tables at the east end beside the rate
