@@ -16,19 +16,19 @@ elmvale_csi,timed_endpoints,34145
 elmvale_csi,wire_length_um,280447
 elmvale_csi_compact,bench_report_cycles,2387
 elmvale_csi_compact,bench_result_latency_cycles,13
-elmvale_csi_compact,cell_area_um2,6899.47
+elmvale_csi_compact,cell_area_um2,6897.16
 elmvale_csi_compact,core_area_um2,23478.8
 elmvale_csi_compact,die_area_um2,25000
 elmvale_csi_compact,excepted_endpoints,4
 elmvale_csi_compact,exceptions,6
-elmvale_csi_compact,hold_slack_ns,0.00897
+elmvale_csi_compact,hold_slack_ns,0.006738
 elmvale_csi_compact,max_delays_ns,0.943
 elmvale_csi_compact,period_ns,0.943
-elmvale_csi_compact,power_mw,88.3462
-elmvale_csi_compact,setup_slack_ns,0.132706
+elmvale_csi_compact,power_mw,88.3709
+elmvale_csi_compact,setup_slack_ns,0.13552
 elmvale_csi_compact,synth_cells,41586
 elmvale_csi_compact,timed_endpoints,34185
-elmvale_csi_compact,wire_length_um,279349
+elmvale_csi_compact,wire_length_um,278415
 elmvale_csi_eco1,bench_report_cycles,2387
 elmvale_csi_eco1,bench_result_latency_cycles,13
 elmvale_csi_eco1,cell_area_um2,6903.13
