@@ -341,7 +341,9 @@ Compact derivative review
 The plan for the compact derivative (B2's function in a 250.0 x 100.0 um die) was reviewed against the requirements,
 the released floorplan, grid and run records before the level was built. Each finding names the run or check that
 shows it on the level's record layout (``signoff run signoff/elmvale_csi_compact.toml ... --record`` on commit
-94118a2, run record Compact derivative in 250.0 x 100.0 um).
+e692d7a, the layout with each input's buffer at its pin, run record Compact derivative in 250.0 x 100.0 um). The
+congestion reading and the channel attempts were made on the flow of commit 94118a2, whose placement steps before
+the input buffers are the same.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +383,7 @@ shows it on the level's record layout (``signoff run signoff/elmvale_csi_compact
      - Sign-off charges the macros 64.8 mW (Liberty energy and 3.5 mW each), not 35 mW.
      - minor
      - Corrected. The drop estimate of about 1.3% scales a measured figure and stands as an estimate.
-     - sign-off ``ir``: 0.99% on VDD and 1.00% on VSS, macros 64.8 mW of 88.35 mW
+     - sign-off ``ir``: 0.99% on VDD and 1.00% on VSS, macros 64.8 mW of 88.37 mW
    * - c5
      - The slices take the lane feed's 36 SINR bits and slot controls across the array, and the read buses keep
        their channels, so those wires do not shrink with the die while the band's horizontal capacity falls by

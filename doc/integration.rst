@@ -36,13 +36,14 @@ Figures below name the run that made them:
   ``make handoff-fast handoff-check-fast`` on commit f940bbb the same day, which passed. ``make handoff-check-fails``
   then failed the damaged A0 copy as it should.
 - Compact sign-off: ``signoff run signoff/elmvale_csi_compact.toml --out build/signoff/elmvale_csi_compact -j 8
-  --record`` on commit 94118a2, which gave ``SIGNOFF PASS elmvale_csi_compact: 28 passed`` on the compact layout whose
-  DEF has the SHA-256 sum bb3654bd3ca5... Its row in ``runs/signoff.csv`` landed as commit bfb3416. The compact views
-  are built from its output (``build/signoff/elmvale_csi_compact``).
-- Compact hand-off: ``make handoff-compact handoff-check-compact`` on commit 254434e with the compact level added to
-  the hand-off rules, on 23 December 2026, on the same layout and sign-off run. The port paths agreed with sign-off,
-  and the model comparison failed (see Compact derivative). ``make handoff-check-fails`` damages A0's constraints
-  alone and was not run again for this level.
+  --record`` on commit e692d7a, which gave ``SIGNOFF PASS elmvale_csi_compact: 28 passed`` on the compact layout whose
+  DEF has the SHA-256 sum dd5a572ec2cf..., the layout with each input's buffer at its pin. Its row in
+  ``runs/signoff.csv`` landed as commit 83747e8. The compact views are built from its output
+  (``build/signoff/elmvale_csi_compact``).
+- Compact hand-off: ``make handoff-compact handoff-check-compact`` on commit 83747e8 on 23 December 2026, on the same
+  layout and sign-off run, which passed. ``make handoff-check-fails`` damages A0's constraints alone and was not run
+  again for this level. The views of the earlier compact layout (commit 254434e, DEF bb3654bd...) failed the model
+  comparison; that layout is replaced (see Compact derivative).
 
 Views
 -----
@@ -280,8 +281,8 @@ Hand-off check
 ``make handoff-check`` reads, for each mode and corner, the standalone constraints, the hand-off netlist, the kit's
 libraries and the hand-off SPEF into a fresh OpenSTA session, and compares the slack of every port path with the
 sign-off run's. It also times each timing model under a top with the specification's drivers and loads. The first
-four levels were checked on commit f940bbb on 23 December 2026, and the compact derivative on commit 254434e with
-its hand-off rules added, the same day:
+four levels were checked on commit f940bbb on 23 December 2026, and the compact derivative on commit 83747e8, the same
+day:
 
 =======  ==============================  ====================================================
 Level    Port paths against sign-off     Model against the layout netlist, worst per port
@@ -298,9 +299,9 @@ B2       2,495, within 0.73 ps           at most 6.13 ps more optimistic (``sinr
 fast     2,462, within 0.64 ps           at most 4.58 ps more optimistic (``sinr_data[37]``
                                          hold), at most 19.8 ps more pessimistic
                                          (``scan_out[6]`` hold)
-compact  2,492, within 1.50 ps           at most 9.44 ps more optimistic (``sinr_data[2]``
-                                         hold), at most 20.7 ps more pessimistic
-                                         (``scan_out[7]`` hold), failed
+compact  2,456, within 0.41 ps           at most 1.68 ps more optimistic (``rst_n``
+                                         hold in the shift mode), at most 20.5 ps
+                                         more pessimistic (``scan_out[7]`` hold)
 =======  ==============================  ====================================================
 
 The check fails where a port path differs from sign-off's by more than 2 ps, and where a model is more optimistic than
@@ -665,7 +666,7 @@ The compact derivative has B2's function and behaviour at the ports, the index m
 grid and internal timing are its own. It reads the released ``constraints/func.sdc`` and ``constraints/shift.sdc``, so
 its port budgets are B2's, and its views are used in the same way as B2's. On the sign-off workload the longest result
 latency is 13 cycles and the longest full report takes 2,387 cycles, as in B2. The figures below come from the compact
-record run on commit 94118a2 and from the compact hand-off views of commit 254434e, both listed at the top of these
+record run on commit e692d7a and from the compact hand-off views of commit 83747e8, both listed at the top of these
 notes. B1's figures beside them are from the B1 sign-off run and views.
 
 The die is 250.0 x 100.0 um. The core runs from (2.16, 2.16) to (247.806, 97.74) um, 354 rows of 4,549 sites, so the
@@ -704,41 +705,43 @@ Corner   B1 mean    Compact mean  Compact    Port registers,  Model tree arcs   
          (ps)                     (ps)       compact (B1)
                                              (ps)
 =======  =========  ============  =========  ===============  ================  ==================
-slow     202.3      195.4         -6.9       12.3 (6.8)       150.7 to 197.7    177.5 / 212.8
-typical  149.7      143.7         -6.0       10.0 (7.5)       114.9 to 147.8    131.7 / 156.3
-fast     120.5      115.0         -5.5       8.6 (7.6)        94.3 to 120.7     105.8 / 124.9
+slow     202.3      191.4         -10.9      9.2 (6.8)        148.4 to 192.1    174.1 / 209.0
+typical  149.7      141.2         -8.5       8.1 (7.5)        112.1 to 145.2    129.4 / 153.7
+fast     120.5      113.4         -7.1       7.2 (7.6)        91.4 to 119.4     104.1 / 123.3
 =======  =========  ============  =========  ===============  ================  ==================
 
 The mean arrivals and offsets are the sign-off command's, over the 129 port registers of each level. The model tree
 arcs and the reference register come from the hand-off views. The reference register is
-``g_slice[2].u_slice.u_accumulator.sb_carry[17]$_DFFE_PP_/CLK``, whose arrival lies -0.23, +0.30 and +0.29 ps from
-the registers' mean at the slow, typical and fast corners.
+``g_slice[5].u_slice.local_sinr[12]$_DFF_P_/CLK``, whose arrival lies +0.19, +0.31 and +0.31 ps from the registers'
+mean at the slow, typical and fast corners.
 
-A chip that keeps its tree balanced to B1's mean arrival launches into the west inputs and captures the outputs 5.5
-to 6.9 ps later than the compact budgets assume. Its west inputs then lose that much of their 380 ps setup budget and
+A chip that keeps its tree balanced to B1's mean arrival launches into the west inputs and captures the outputs 7.1
+to 10.9 ps later than the compact budgets assume. Its west inputs then lose that much of their 380 ps setup budget and
 gain as much hold margin, and its captures of ``sinr_ready``, ``res_valid`` and ``res_data`` gain that much setup and
 lose as much hold. A chip that balances its tree to the compact mean arrival gets the budgets as stated.
 
 West inputs
 ~~~~~~~~~~~
 
-The hand-off check times every west input in the three ways described in West-input hold
-(``build/handoff-work/compact/west_hold.txt``). At the fast corner the compact views give:
+Each input's buffer stands at its pin in the compact layout (``flow/compact/port_buffers.tcl``, a placement step of
+this level alone), so the wire from a west pin to its registers lies behind the buffer, inside the block's own timing,
+and the pin itself carries little wire. The hand-off check times every west input in the three ways described in
+West-input hold (``build/handoff-work/compact/west_hold.txt``). At the fast corner the compact views give:
 
 =================  =============  ============  =============  ==========================
 Input              With driver    Sharp edge    Model          Least delay before the pin
                    (ps)           (ps)          (ps)           (ps)
 =================  =============  ============  =============  ==========================
-``sinr_data[2]``   18.22          -1.59         26.13          4.75, at the slow corner
-``sinr_data[38]``  13.30          -0.52         15.96          0.52
-``sinr_data[14]``  13.19          -0.48         15.58          0.48
-``sinr_data[45]``  11.57          -0.22         13.91          0.22
-other 59 data,     13.98 or more  0.22 or more  14.86 or more  none
+``sinr_data[63]``  14.39          12.66         14.58          none (-12.66)
+``sinr_data[1]``   18.84          18.70         18.88          none (-18.70)
+``sinr_data[55]``  24.36          23.91         24.53          none (-23.91)
+``sinr_data[2]``   24.49          24.05         24.58          none (-24.05)
+other 59 data,     24.4 or more   24.0 or more  24.5 or more   none
 ``sinr_valid``
 =================  =============  ============  =============  ==========================
 
-With the specification's driver every west input meets hold at every corner, with at least 11.57 ps on the layout
-netlist and 13.91 ps on the models (``sinr_data[45]``, fast corner). With a sharp edge, counted from the clock edge at
+With the specification's driver every west input meets hold at every corner, with at least 14.39 ps on the layout
+netlist and 14.58 ps on the models (``sinr_data[63]``, fast corner). With a sharp edge, counted from the clock edge at
 ``clk`` (the reference register's early arrival plus the least delay), the compact level compares with B1 as
 follows:
 
@@ -747,32 +750,32 @@ Corner   Compact      Compact earliest   B1 least     B1 earliest        Compact
          least delay  change after the   delay (ps)   change after the   B1 (ps)
          (ps)         edge (ps)                       edge (ps)
 =======  ===========  =================  ===========  =================  ================
-slow     4.75         182.3              -0.73        185.7              -3.5
-typical  2.39         134.1              -2.10        136.4              -2.3
-fast     1.59         107.3              2.63         114.2              -6.8
+slow     -30.96       143.2              -0.73        185.7              -42.5
+typical  -20.84       108.5              -2.10        136.4              -27.9
+fast     -12.66       91.5               2.63         114.2              -22.7
 =======  ===========  =================  ===========  =================  ================
 
-The least delay is set by ``sinr_data[2]`` at every corner. The compact level accepts a change at the west pins 2.3 to
-6.8 ps earlier than B1, so a chip that meets B1's west-input hold meets the compact level's with that much more margin,
-and needs no more delay before the west pins than for B1.
+The least delay is set by ``sinr_data[63]`` at every corner, and it is negative: a west input may change up to
+12.66 ps before the reference register's early clock arrival at the fast corner and still meet hold. The compact level
+accepts a change at the west pins 22.7 to 42.5 ps earlier than B1, so a chip that meets B1's west-input hold meets the
+compact level's with that much more margin, and needs no delay before the west pins. The delay that the buffers add lies behind the pins, inside the block's own
+timing, which the record run signs off (its worst path at the typical corner, ``sinr_valid`` into ``sinr_ready``,
+has +258.4 ps).
 
 Views and check
 ~~~~~~~~~~~~~~~
 
-The 2,492 port paths of the compact views lie within 1.50 ps of the record run (``sinr_data[49]`` hold at the slow
-corner), so the views agree with sign-off within the 2 ps tolerance. The model comparison fails. On the models the
-hold slack of ``sinr_data[2]`` reads 9.44, 8.71 and 7.91 ps better than on the layout netlist at the slow, typical and
-fast corners, and that of ``sinr_data[0]`` 7.31 ps better at the slow corner, against the 7 ps limit. Every other
-port lies within 4.2 ps.
+The 2,456 port paths of the compact views lie within 0.41 ps of the record run, within the 2 ps tolerance. On the
+models no port's worst slack reads more than 1.68 ps better than on the layout netlist (``rst_n`` hold in the shift
+mode), against the 7 ps limit, and the most pessimistic reads 20.5 ps worse (``scan_out[7]`` hold at the slow
+corner). On the west data inputs the models read at most 0.93 ps better than the layout netlist.
 
-The input buffers of these two ports are placed 83.2 um (``sinr_data[0]``) and 88.7 um (``sinr_data[2]``) from the west
-edge, so the nets from their pins carry 16.1 and 17.2 fF of wire. B1's largest west-input net has 11.9 fF
-(``sinr_data[17]``, where B1's model reads hold 6.12 ps better). The model gives ``sinr_data[2]`` a pin capacitance of
-17.8 fF, which holds that wire as one lumped load. We read the difference as the driver's delay into that lumped load,
-which the layout netlist shields behind the wire's resistance, but we ran no session to separate it. A chip that closes
-the compact west inputs on the models must keep 9.5 ps of hold margin on them, or time the block flat from the hand-off
-netlist and SPEF. The miss stands, and the layout was not changed for it. ``make handoff-check-fails`` damages A0's
-constraints alone, so no damaged copy of the compact views has been checked.
+The first compact layout (commit 94118a2, DEF bb3654bd...) failed this comparison. Its placer had put the buffers of
+``sinr_data[0]`` and ``sinr_data[2]`` 83.2 and 88.7 um in from the west edge, beside their registers, so the nets from
+their pins carried 16.1 and 17.2 fF of wire, which the models hold as one lumped pin load. Their models read the hold
+of ``sinr_data[2]`` 9.44, 8.71 and 7.91 ps better than the layout netlist at the slow, typical and fast corners. The
+buffers now go to their pins after placement's port buffering (75 inputs, the farthest moved by 88.2 um), and the
+views of that layout pass.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -783,12 +786,12 @@ at 3.5 mW as in B1:
 =====================  =================================  =================================
 Figure                 Compact                            B1
 =====================  =================================  =================================
-Power on the workload  88.35 mW, 64.85 mW of it in the    88.30 mW, 64.85 mW of it in the
+Power on the workload  88.37 mW, 64.85 mW of it in the    88.30 mW, 64.85 mW of it in the
                        macros (estimate)                  macros (estimate)
-Clock network, logic   3.74 mW, 19.75 mW (10.31 mW        3.72 mW, 19.73 mW (10.29 mW
-                       sequential, 9.44 mW                sequential, 9.43 mW
+Clock network, logic   3.79 mW, 19.73 mW (10.31 mW        3.72 mW, 19.73 mW (10.29 mW
+                       sequential, 9.42 mW                sequential, 9.43 mW
                        combinational)                     combinational)
-Workload, energy       8,459 ns, 747 nJ                   8,459 ns, 747 nJ
+Workload, energy       8,459 ns, 747.5 nJ                 8,459 ns, 747 nJ
 Drop on ``VDD``        0.99157% (6.94 mV), 1.01% left     0.98786% (6.92 mV), 1.01% left
                        for the chip                       for the chip
 Drop on ``VSS``        1.0026% (7.02 mV), 1.00% left      1.0367% (7.26 mV), 0.96% left

@@ -680,7 +680,7 @@ cells and taps at the floorplan, after the scan swap        6,586
 
 The starting utilization is therefore 58% (57.96% measured on the floorplan DEF), against B1's 46%. About 13,900 um2
 of band and band ends can take cells, less about 100 um2 of taps. The cells stand there at about 49% at placement
-(6,779 um2) and 50% at sign-off (6,899 um2), against about 35% in B1 and a placement density target of 0.60. There is
+(6,779 um2) and 50% at sign-off (6,897 um2), against about 35% in B1 and a placement density target of 0.60. There is
 no room for padding or a lower density in the slice array, and the channels are already kept free of cells.
 
 Macro row
@@ -713,7 +713,10 @@ Pins, grid and clock
 
 The pins keep B1's names, sides and order from the committed pin order file. The west and east pins are spread over
 the 52.5 um band, at about 0.80 um on the west (66 pins) and 1.07 um on the east (49), and the north pins over the die
-width, with ``clk`` at 125.0 um. The power grid has B1's layers, widths and pitches over the smaller die, so each rail
+width, with ``clk`` at 125.0 um. Each input's buffer stands at its pin, so that a west pin carries little wire and
+the block's timing models, which hold the wire ahead of the first cell as pin capacitance, read the west inputs' hold
+as the layout has it. Where the placer left the buffers beside their registers, 80 um and more from the pins, the
+models read that hold up to 9.4 ps too well. The power grid has B1's layers, widths and pitches over the smaller die, so each rail
 has 12 M9 straps instead of 13. The macros still draw 64.8 mW (their Liberty energy and 3.5 mW each), and the logic
 about what B1's does. The drop was expected to rise from 1.04% to about 1.3%. The record run measured 0.99% on VDD and
 1.00% on VSS, because the straps are shorter as well.
