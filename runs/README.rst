@@ -29,6 +29,7 @@ Run                     Groups    Stage         Setup     TNS    Hold    Overflo
 `compact`_ 12 um        3         global route  +79.9     0      +10.0   0         -     7,025.3     49,695
 `compact`_ 10 um        3         global route  +123.9    0      +10.0   0         -     7,001.8     49,392
 `compact`_ (94118a2)    3         sign-off      +132.7    0      +9.0    0         0     6,899.5     -
+`compact`_ (e692d7a)    3         sign-off      +135.5    0      +6.7    0         0     6,897.2     -
 ======================  ========  ============  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -55,5 +56,6 @@ global-route parasitics, from a scratch run whose ``in_head[60]`` load broke the
 adds no instance, so its count is B1's.
 
 The ``compact`` rows are B2's function in the 250.0 x 100.0 um die. Its global-route rows differ only in the width
-of the pin channels, and their setup and hold are the flow's own on global-route parasitics. Its sign-off row is the
-record run.
+of the pin channels, and their setup and hold are the flow's own on global-route parasitics. Its first sign-off row
+is the first record run, whose timing models failed the hand-off check at two west inputs; the second is the record
+run of the layout with each input's buffer moved to its pin, which replaced it.

@@ -5,9 +5,12 @@ The compact level ``elmvale_csi_compact`` is B2's RTL (A0's sources with the ECO
 synthesized, placed, clocked and routed afresh at 943 ps in a die of exactly 250.0 x 100.0 um (``make
 compact-layout``, build folder ``build/compact``). Its die, core, macro places and logic band are fixed settings
 (``flow/compact/floorplan.mk``), and the rest of its flow is the released one with a larger spare mix
-(``flow/compact/config.mk``). No RTL patch was needed, so its RTL is B2's. The record run was ``signoff run
-signoff/elmvale_csi_compact.toml --out build/signoff/elmvale_csi_compact -j 8 --record`` on commit 94118a2, and its
-row in ``runs/signoff.csv`` landed as commit bfb3416.
+(``flow/compact/config.mk``), and a placement step of its own that moves each input's buffer to its pin
+(``flow/compact/port_buffers.tcl``). No RTL patch was needed, so its RTL is B2's. The first record run was ``signoff
+run signoff/elmvale_csi_compact.toml --out build/signoff/elmvale_csi_compact -j 8 --record`` on commit 94118a2 (row
+landed as commit bfb3416). Its timing models failed the hand-off check at two west inputs, and the record run of the
+layout that replaced it, the same command on commit e692d7a, landed as commit 83747e8 (see Input buffers at their
+pins).
 
 Synthesis of B2's RTL gave 41,596 cells, 8,207 flops and 12,758.6 um2 with the macros, at an estimated 0 ps of slack.
 The whole flow to the final DEF takes about three minutes on 8 threads, so every attempt below ran to global route
@@ -97,7 +100,8 @@ Sign-off
 --------
 
 The 10 um layout routed with no marker from the router, and the first whole sign-off on it passed every check
-but ``record``. The record run on commit 94118a2 gave:
+but ``record``. The first record run, on commit 94118a2, gave the figures below. Its layout was replaced for the
+hand-off check (next section), whose record run gives the level's current figures.
 
 .. code-block:: text
 
@@ -147,14 +151,90 @@ The static drop came out at 0.99% on VDD and 1.00% on VSS, below the plan's esti
 M9 straps a rail against B1's 13, but the straps are also shorter, and the drop is highest at the bank 1 macros in
 the middle of the row, as in B1.
 
+Input buffers at their pins
+---------------------------
+
+The hand-off check of the first record layout's views (``make handoff-compact handoff-check-compact`` on commit
+254434e) failed on its timing models: they read the hold of ``sinr_data[2]`` 9.44 ps more optimistic than the layout
+netlist at SS (8.71 at TT, 7.91 at FF), and of ``sinr_data[0]`` 7.31 ps at SS, over the check's 7 ps, while all 2,492
+port paths agreed with sign-off within 1.50 ps. Placement had drawn the buffers of those inputs 83 to 89 um in from
+the west pins, beside their registers (mean of the 64 west input buffers 17.3 um), so 16 to 17 fF of wire lay ahead
+of the first cell, and the models hold that wire as one lumped pin capacitance.
+
+The fix is a placement step of the compact level alone (``flow/compact/port_buffers.tcl``, ``POST_RESIZE_TCL`` in
+``flow/compact/config.mk``): after the released port buffering it moves each input's one buffer to its pin, and
+detailed placement legalizes the new places. It stops if an input read by the design has more than one load or its
+load is not a buffer. On commit e692d7a it moved 75 input buffers, the farthest by 88.2 um. The layout (8 threads,
+about five minutes) routed with no marker; the flow's own figures were:
+
+==============  ========  ======  ========  =====  ===========  ==========
+Stage           Setup     Hold    Overflow  DRC    Cell area    Instances
+==============  ========  ======  ========  =====  ===========  ==========
+placement       +87.3     -8.2    -         -      6,778.9      47,443
+clock tree      +105.3    +10.0   -         -      6,944.4      48,849
+global route    +120.7    +10.0   0         -      6,999.5      49,392
+detailed route  -         -       -         0      6,999.5      49,392
+final           +126.7    +6.9    -         -      6,999.5      49,392
+==============  ========  ======  ========  =====  ===========  ==========
+
+The record run on commit e692d7a (DEF dd5a572e..., GDS 1de7adc2...) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS elmvale_csi_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_report_cycles=2387 bench_result_latency_cycles=13 synth_cells=41586 die_area_um2=25000
+   core_area_um2=23479 cell_area_um2=6897.2 wire_length_um=2.7842e+05 power_mw=88.371 period_ns=0.943
+   setup_slack_ns=0.13552 hold_slack_ns=0.006738
+
+==============================  ======================  ======================  ======================
+Figure                          Compact, second record  Compact, first record   B1 (sign-off)
+==============================  ======================  ======================  ======================
+Setup at SS, TT, FF             +135.5, +258.4, +314.6  +132.7, +267.2, +318.4  +134.3, +265, +321
+Hold at SS, TT, FF              +23.1, +12.5, +6.7      +26.0, +15.2, +9.0      +26, +15, +8.4
+Port-register skew at SS        9.2 ps                  12.3 ps                 6.8 ps
+Mean clock arrival SS, TT, FF   191.4, 141.2, 113.4 ps  195.4, 143.7, 115.0 ps  202.3, 149.7, 120.5 ps
+Static drop VDD, VSS            0.99%, 1.00%            0.99%, 1.00%            0.99%, 1.04%
+Power on the workload (TT)      88.37 mW                88.35 mW                88.30 mW
+Cell area                       6,897.2 um2             6,899.5 um2             6,905.8 um2
+Wire length                     278,415 um              279,349 um              283,571 um
+==============================  ======================  ======================  ======================
+
+The worst hold is a scan link at FF, ``u_rate_search.rate_err[0]`` into the scan input of
+``u_subband_pass.fifo_word[3][11]``, at +6.7 ps with the 8 ps uncertainty; the worst setup is the lane subtract of
+``g_slice[10]``. The worst setup at TT and FF is now ``sinr_valid`` or ``sinr_data[63]`` into ``sinr_ready``
+(+258.4 and +314.6 ps), which the buffers at the pins lengthened. ``make family-slack`` on this layout with its SS
+parasitics (threshold 200 ps) gives the lane subtract +131.1 ps (450 endpoints, 377 under 200 ps), the lane table read
++175.8, the rate product +141.8, the running best +287.9, the SRAM read-back +270.9, the west ready decode +150.7,
+the west inputs +262.8 and the east outputs +255.0 ps.
+
+``make handoff-compact handoff-check-compact`` on commit 83747e8, on this layout and its record run, passed: 2,456
+port paths within 0.41 ps of sign-off, and no port's model more than 1.68 ps more optimistic than the layout netlist
+(``rst_n`` in the shift mode; the west data inputs at most 0.93 ps). With the buffers at the pins the west inputs
+have more hold: at the fast corner at least 14.39 ps with the specification's driver (``sinr_data[63]``, 11.57 ps on
+the first layout), and the least delay before the west pins is -12.66 ps, so the chip needs none. The row
+``handoff-model-compact`` was taken out of ``signoff/pending``.
+
+The level's own checks ran on this layout in the development build (``make -k compact-checks`` and ``make -k
+compact-checks-fails``): scan shift through 8 chains of 1,025 to 1,026 flops, the four-state reset on RTL and
+netlist, the Vt mix (108 SLVT of 45,882 cells, 0.24%), the clock tree at SS, TT and FF (insertion 205.0, 152.0 and
+123.1 ps, port-register skew 13.7, 10.1 and 9.0 ps, mean arrival over all 8,229 sinks 191.3, 141.2 and 113.4 ps), the
+floorplan check (9 items, utilization at the floorplan 57.96%) and the spare report (4 clusters, 3 flops each)
+passed, and each of their failing demonstrations failed as it should. ``make compact-clock-arrival`` and its
+failing demonstration could not run there, because that build had no B1 sign-off run, whose parasitics they read;
+release 1.4 runs them.
+
 DRC markers
 -----------
 
-The sign-off deck ran its 258 rules on 50 of the die's 250 windows. All 29,997 markers lie in the 13 rules that stock
-blocks break too, which the command does not judge: ``V7.M8.AUX.2`` (7,315), ``V4.M5.AUX.2`` (6,400),
+The sign-off deck ran its 258 rules on 50 of the die's 250 windows. In the first record run all 29,997 markers lay in
+the 13 rules that stock blocks break too, which the command does not judge: ``V7.M8.AUX.2`` (7,315), ``V4.M5.AUX.2`` (6,400),
 ``V6.M7.AUX.2`` (4,805), ``V2.M3.AUX.2`` (2,980), ``M1.S.2`` (2,613), ``LIG.S.4-5`` (2,551), ``V5.M6.AUX.2``
 (2,336), ``M4.S.5`` (549), ``LIG.LISD.S.7`` (308), ``V0.S.1`` (86), ``M5.S.5`` (36), ``M4.S.3`` (14) and
-``M4.S.4`` (4).
+``M4.S.4`` (4). In the second record run the 30,126 markers lie in 15 such rules: ``V7.M8.AUX.2`` (7,315),
+``V4.M5.AUX.2`` (6,400), ``V6.M7.AUX.2`` (4,805), ``V2.M3.AUX.2`` (2,980), ``M1.S.2`` (2,618), ``LIG.S.4-5`` (2,551),
+``V5.M6.AUX.2`` (2,352), ``M4.S.5`` (640), ``LIG.LISD.S.7`` (316), ``V0.S.1`` (89), ``M5.S.5`` (26), ``M4.S.3`` (15),
+``GATE.S.1`` (11), ``M4.S.4`` (7) and ``V1.S.4`` (1). The two new classes, ``GATE.S.1`` and ``V1.S.4``, are among A0's
+15 (``runs/fast.rst``, DRC marker classes).
 
 What failed or went unchecked
 -----------------------------
@@ -168,14 +248,10 @@ What failed or went unchecked
   were not tried, because the reading above called for none of them.
 - The congestion map counts a guide as one track per gcell it crosses and takes the supply as every track of the
   layer, before straps and macro blockages. It compares layers and places. It does not foretell overflow.
-- The hand-off check of the compact views (``make handoff-check-compact``) fails on the timing models: they read the
-  hold of ``sinr_data[2]`` 9.44 ps more optimistic than the layout netlist at SS, over the check's 7 ps, while all
-  2,492 port paths agree with sign-off within 1.50 ps. The placer put the buffers of ``sinr_data[2]``, ``[3]`` and
-  ``[0]`` 83 to 89 um in from the west pins (mean of the 64 west input buffers 17.3 um), beside their registers, and
-  the models lump the wire ahead of them into the pin capacitance. It stands in ``signoff/pending``. A scratch layout
-  of the same commit with every input buffer moved to its pin after placement (a hook run after the flow's own port
-  buffering, ``/var/cache`` only, not committed) put all 64 west input buffers within 3.6 um of the west edge, routed
-  with no marker, and gave +81.6 ps of setup and +9.5 ps of hold by the flow's own final report (+125.8 and +8.9 ps
-  for the record layout). It was not signed off and its views were not checked.
+- The first record layout's views failed the hand-off check on their timing models (see Input buffers at their
+  pins). A scratch layout of that commit with the input buffers moved by an uncommitted step gave +81.6 ps of setup by
+  the flow's own report; the committed step on commit e692d7a gave +126.7 ps. The two differ in the step's code, not
+  only in its settings, and the scratch layout was not kept, so the difference was not traced.
+- ``make handoff-check-fails`` damages A0's constraints alone; no damaged copy of the compact views has been checked.
 - Paths into the SRAMs are timed on the macro's typical view at every corner, so their slack and the power and drop
   are estimates.

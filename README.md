@@ -23,10 +23,13 @@ change, and a compact derivative carries B2's function in a 250.0 x 100.0 um die
 The compact derivative (`elmvale_csi_compact`) is B2's RTL, unchanged, synthesized, placed and routed afresh at 943 ps
 in a die of exactly 250.0 x 100.0 um, 80% of the released outline, with fixed floorplan settings, 10 um pin channels
 and a larger spare mix (`runs/compact.rst`). Its first global route on B1's arrangement had no overflow, and no
-5 um bin of the band passed 71% on any layer, so no RTL patch and no other congestion lever was needed. Its record
-run, `signoff run signoff/elmvale_csi_compact.toml ... --record` on commit 94118a2, gave `SIGNOFF PASS
-elmvale_csi_compact: 28 passed`, and its own checks (`make compact-checks`, with `make compact-checks-fails`)
-passed on the same layout. Release 1.4, one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
+5 um bin of the band passed 71% on any layer, so no RTL patch and no other congestion lever was needed. Each input's
+buffer is moved to its pin after placement, because the block's timing models had read two west inputs' hold up to
+9.44 ps too well where the placer left their buffers 83 to 89 um inside. Its record run, `signoff run
+signoff/elmvale_csi_compact.toml ... --record` on commit e692d7a, gave `SIGNOFF PASS elmvale_csi_compact: 28
+passed`, its hand-off views pass their check (`make handoff-check-compact`, models within 1.68 ps of the layout
+netlist), and its own checks (`make compact-checks`, with `make compact-checks-fails`) passed on the same layout but
+for the clock-arrival comparison with B1, which needs B1's sign-off run and is left to the release run. Release 1.4, one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
 checkout, is recorded in `runs/release-1.4.rst` once it has run.
 
 Release 1.3 adds B2 (`elmvale_csi_eco3`) to A0, ECO 1, B1 and the speed grade. B2 adds configuration code 5,
@@ -77,15 +80,15 @@ clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 
 | Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Source |
 |---|---|---|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +132.7 ps (SS), +267 ps (TT), +318 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +9.0 ps (FF), +15.2 ps (TT), +26.0 ps (SS) | sign-off `slack` |
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +135.5 ps (SS), +258 ps (TT), +315 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +6.7 ps (FF), +12.5 ps (TT), +23.1 ps (SS) | sign-off `slack` |
 | Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (12.3 ps at SS) | sign-off `clocks` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (9.2 ps at SS) | sign-off `clocks` |
 | Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
 | Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 210.7 ps | `make clock-tree`, `make fast-checks`, `make compact-checks` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 16.8 ps (11.3 at TT, 8.7 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.44% (203 of 45,882) | `make vt-mix`, `make fast-checks`, `make compact-checks` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 205.0 ps | `make clock-tree`, `make fast-checks`, `make compact-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 13.7 ps (10.1 at TT, 9.0 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.24% (108 of 45,882) | `make vt-mix`, `make fast-checks`, `make compact-checks` |
 | Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | sign-off `ir` |
 | Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | `make layout-check`, `make fast-checks`, `make compact-checks` |
 | Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
@@ -96,15 +99,15 @@ clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 | Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | sign-off `frozen`, `make compare-levels` |
 | Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
 | Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps, 10 macros | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.35 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
+| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
 from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), B2's from its whole run with
 `--record` on commit 1d40c24 and `make eco3-checks compare-levels changed-masks` on the same layout (`runs/eco3.rst`),
 the grade's from its whole run
 with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`), and the compact
-level's from its whole run with `--record` on commit 94118a2 and `make compact-checks` on the same layout
-(`runs/compact.rst`). The grade's setup and
+level's from its whole run with `--record` on commit e692d7a and `make -k compact-checks` on the same layout, in
+which all but the clock-arrival comparison with B1 ran and passed (`runs/compact.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
 Release 1.3's run (commit 7c3d272) rebuilt the same layouts at all five levels (equal DEF checksums) and its record
 check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
@@ -120,14 +123,6 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
-- The compact level's hand-off check fails on its timing models (`make handoff-check-compact`, row
-  `handoff-model-compact` in `signoff/pending`): they read the hold of `sinr_data[2]` 9.44 ps more optimistic than
-  the layout netlist at SS, and of `sinr_data[0]` 7.31 ps, over the check's 7 ps. The placer put those inputs'
-  buffers 83 and 89 um in from the west pins, beside their registers, and the models lump the wire ahead of them into
-  the pin capacitance. Every west input still meets hold on the layout netlist, with at least 11.57 ps. A scratch
-  layout with every input buffer moved to its pin routed clean with +81.6 ps of setup by the flow's own report
-  (`runs/compact.rst`), but it was not signed off, so the committed layout keeps the miss. The row makes a `--release` run fail
-  until it is mended.
 - The compact level keeps B1's placement of the ingress: its west input registers sit deep in the band
   (`in_body[2]` at 90 um from the west edge, 119 um in B1), and its ingress tables at the east end beside the rate
   search.
