@@ -98,7 +98,7 @@ clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
 | DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
 | Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | sign-off `frozen`, `make compare-levels` |
 | Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
-| Size | about 50,000 instances | 45,824 cells, 4,019 taps and end caps, 10 macros | 45,886 cells, 4,019 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps, 10 macros | layout |
+| Size | about 50,000 instances | 45,824 cells, 4,036 taps and end caps (1,320 taps, 2,716 end caps), 10 macros | 45,886 cells, 4,036 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps (882 taps, 2,628 end caps), 10 macros | layout |
 | Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
