@@ -169,9 +169,11 @@ grade at 750 ps for the early run on its netlist, and it places the compact deri
 the early run on its placed DEF. Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
-run fails when any step fails or cannot run. It takes about 25 minutes on 8 cores: a clean clone of commit b6ef057
-passed 19 of 19 steps in 24.6 minutes (`.ci/run` with an empty HOME, pinned to 8 cores, one of them shared with a
-release run). The steps one after another had taken 25 to 31 minutes on 8 cores.
+run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
+a185279 passed 19 of 19 steps in 15.4 minutes on this session's machine (`.ci/run` under `env -i` with an empty HOME,
+pinned to 7 cores beside a release run on the other 8), and a clean clone of commit b6ef057 had passed them in 24.6
+minutes on an earlier machine (8 cores, one of them shared with a release run). The steps one after another had
+taken 25 to 31 minutes on 8 cores.
 
 `make signoff` rebuilds A0, the speed grade and the compact level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
