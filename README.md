@@ -29,8 +29,23 @@ buffer is moved to its pin after placement, because the block's timing models ha
 signoff/elmvale_csi_compact.toml ... --record` on commit e692d7a, gave `SIGNOFF PASS elmvale_csi_compact: 28
 passed`, its hand-off views pass their check (`make handoff-check-compact`, models within 1.68 ps of the layout
 netlist), and its own checks (`make compact-checks`, with `make compact-checks-fails`) passed on the same layout but
-for the clock-arrival comparison with B1, which needs B1's sign-off run and is left to the release run. Release 1.4, one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
-checkout, is recorded in `runs/release-1.4.rst` once it has run.
+for the clock-arrival comparison with B1, which needs B1's sign-off run; release 1.4 ran it and it passed (the compact
+tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF).
+
+Release 1.4 is one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean checkout of commit 93412f9
+(105 minutes on 8 threads, exit 0, `runs/release-1.4.rst`):
+
+- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
+- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
+- B1 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
+- B2 (`elmvale_csi_eco3`): `SIGNOFF PASS elmvale_csi_eco3: 30 passed`, its `frozen` exception narrowed to the two
+  renamed spare flops and their register names
+- the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
+- the compact derivative (`elmvale_csi_compact`): `SIGNOFF PASS elmvale_csi_compact: 29 passed`
+
+The DEF and GDS sums of the five released levels equal release 1.3's, and the compact level's equal its record run's.
+Every own check passed with its failing demonstration, the compact level's floorplan check, spare report, clock tree
+at three corners and clock arrival beside B1's among them. Nothing stands open in `signoff/pending`.
 
 Release 1.3 adds B2 (`elmvale_csi_eco3`) to A0, ECO 1, B1 and the speed grade. B2 adds configuration code 5,
 whose value bit 0 lets a hypothesis whose only error is `e_index` compete for the running best. It is a metal-only
@@ -109,8 +124,8 @@ with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`ru
 level's from its whole run with `--record` on commit e692d7a and `make -k compact-checks` on the same layout, in
 which all but the clock-arrival comparison with B1 ran and passed (`runs/compact.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
-Release 1.3's run (commit 7c3d272) rebuilt the same layouts at all five levels (equal DEF checksums) and its record
-check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
+Release 1.4's run (commit 93412f9) rebuilt the same layouts at all six levels (equal DEF and GDS checksums) and its
+record check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
 survivors 96 and 102 at A0). Both are proved to change no output or macro pin of the block, on the A0 RTL and on the
@@ -126,6 +141,12 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 - The compact level keeps B1's placement of the ingress: its west input registers sit deep in the band
   (`in_body[2]` at 90 um from the west edge, 119 um in B1), and its ingress tables at the east end beside the rate
   search.
+- The compact level's clock tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF (191.3, 141.2 and
+  113.4 ps in release 1.4), so a chip balanced to B1 must take the compact figures from the integration notes.
+- The compact level's least hold is +6.7 ps at FF with the 8 ps uncertainty, on a scan link
+  (`u_rate_search.rate_err[0]` into the scan input of a result-FIFO register), the least of the six levels; the flow
+  was given no extra margin for it.
+- `make handoff-check-fails` damages A0's constraints alone, so no damaged copy of the compact views has been checked.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
