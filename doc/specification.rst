@@ -636,7 +636,7 @@ on commit 936981c (run record A0 sign-off).
    * - instances
      - about 50,000
      - 50,400 to 52,600
-     - 45,824 cells, 4,019 taps and end caps, 10 macros
+     - 45,824 cells, 4,036 taps and end caps, 10 macros
 
 The instance estimate adds taps, tie cells, port buffers, the clock tree, hold buffers and repair to the synthesized
 cells, as the run record Size by lane groups derives. The testbench's workload run prints the report cycles and the

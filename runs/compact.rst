@@ -220,8 +220,9 @@ netlist, the Vt mix (108 SLVT of 45,882 cells, 0.24%), the clock tree at SS, TT 
 123.1 ps, port-register skew 13.7, 10.1 and 9.0 ps, mean arrival over all 8,229 sinks 191.3, 141.2 and 113.4 ps), the
 floorplan check (9 items, utilization at the floorplan 57.96%) and the spare report (4 clusters, 3 flops each)
 passed, and each of their failing demonstrations failed as it should. ``make compact-clock-arrival`` and its
-failing demonstration could not run there, because that build had no B1 sign-off run, whose parasitics they read;
-release 1.4 runs them.
+failing demonstration could not run there, because that build had no B1 sign-off run, whose parasitics they read.
+Release 1.4 ran them on the same layout (``runs/release-1.4.rst``): the mean arrival over all sinks is 191.3, 141.2
+and 113.4 ps against B1's 202.2, 149.7 and 120.5 ps, and the damaged report failed as it should.
 
 DRC markers
 -----------

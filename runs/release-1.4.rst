@@ -14,8 +14,9 @@ comparisons and the DEF and GDS checksums. With ``--release`` nothing may stand 
 An earlier release 1.4 run, on a clean checkout of commit 37a9fbf on the previous machine, signed A0 off and was then
 cut off with that machine. It is not part of this record.
 
-Commits after 93412f9 change only ``README.md``, ``runs/`` and the compact layout's picture. No recipe that ``make
-signoff`` runs changed, so the release was not run again.
+Commits after 93412f9 change only ``README.md``, ``runs/``, the compact layout's picture and one figure of the
+specification's size table (A0's taps and end caps, 4,036 as the layout has them, not the floorplan estimate of
+4,019). No recipe that ``make signoff`` runs changed, so the release was not run again.
 
 Verdicts
 --------
