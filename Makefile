@@ -21,6 +21,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include fast/fast.mk
 include compact/compact.mk
+include lp/lp.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk

@@ -19,7 +19,7 @@ COMPACT_LEVEL_FAILS = scan-shift-fails vt-mix-fails clock-tree-corners-fails
 COMPACT_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DEF=$(COMPACT_CHECK_DEF) CHECKS_DIR=$(COMPACT_CHECKS) \
 	STAMP_DIR=$(COMPACT_CHECKS)/stamps SCAN_REPORT=$(COMPACT_SCAN_REPORT) CLOCK_DEF=$(COMPACT_CLOCK_DEF) \
 	CLOCK_PARASITICS=$(COMPACT_PARASITICS) CLOCK_SDC=$(COMPACT_FUNC_SDC) CLOCK_PERIOD_PS=$(COMPACT_PERIOD_PS) \
-	INSERTION_CORNER="$(CLOCK_CORNERS)" RTL="$(call level_rtl,compact)" RESET_NETLIST=$(COMPACT_RESET_NETLIST)
+	INSERTION_CORNER="$(CLOCK_CORNERS)" RTL="$(call level_rtl,$(COMPACT_LEVEL))" RESET_NETLIST=$(COMPACT_RESET_NETLIST)
 
 .PHONY: compact-checks compact-checks-fails compact-layout-check compact-layout-check-placed compact-layout-check-fails compact-spares \
 	compact-spares-fails compact-clock-arrival compact-clock-arrival-fails compact-reset-known-fails
@@ -56,11 +56,11 @@ compact-reset-known-fails:
 	mkdir -p $(COMPACT_RESET_BAD)
 	sed 's/res_valid <= !reset_seen && (/res_valid <= (/' $(COMPACT_SUBBAND_PASS) > $(COMPACT_RESET_BAD)/subband_pass.sv
 	grep -q 'res_valid <= (res_strobe' $(COMPACT_RESET_BAD)/subband_pass.sv
-	rtl="$(call level_rtl,compact)"; \
+	rtl="$(call level_rtl,$(COMPACT_LEVEL))"; \
 		test -n "$$rtl" && [[ " $$rtl " == *" $(COMPACT_SUBBAND_PASS) "* ]] \
 		|| { echo "FAIL reset: $(COMPACT_SUBBAND_PASS) is not among the level's sources"; exit 1; }
 	$(COMPACT_CHECK_MAKE) reset-known-rtl CHECKS_DIR=$(COMPACT_RESET_BAD) STAMP_DIR=$(COMPACT_RESET_BAD)/stamps \
-		RTL="$(patsubst $(COMPACT_SUBBAND_PASS),$(COMPACT_RESET_BAD)/subband_pass.sv,$(call level_rtl,compact))" \
+		RTL="$(patsubst $(COMPACT_SUBBAND_PASS),$(COMPACT_RESET_BAD)/subband_pass.sv,$(call level_rtl,$(COMPACT_LEVEL)))" \
 		> $(COMPACT_RESET_BAD)/check.log 2>&1; \
 		status=$$?; grep 'FAIL' $(COMPACT_RESET_BAD)/check.log; \
 		test $$status -ne 0 && grep -q 'FAIL reset (rtl): .* res_valid' $(COMPACT_RESET_BAD)/check.log
@@ -71,6 +71,7 @@ compact-reset-known-fails:
 COMPACT_B1_CLOCK = $(COMPACT_CHECKS)/clock_b1
 COMPACT_B1_DEF ?= $(BUILD)/eco2/final.def
 COMPACT_B1_PARASITICS ?= $(BUILD)/signoff/elmvale_csi_eco2/parasitics
+COMPACT_REFERENCE_LABEL ?= B1
 
 $(COMPACT_B1_CLOCK)/%/latency.txt:
 	$(MAKE) --no-print-directory clock-latency CLOCK_DEF=$(COMPACT_B1_DEF) CLOCK_SPEF=$(COMPACT_B1_PARASITICS)/$*.spef \
@@ -80,7 +81,7 @@ $(COMPACT_B1_CLOCK)/%/latency.txt:
 # Words: folder of the level's reports.
 define compact_clock_arrival
 	python3 scripts/clock_arrival.py --reports $(1) --reference-reports $(COMPACT_B1_CLOCK) \
-		--corners $(CLOCK_CORNERS) --label compact --reference-label B1
+		--corners $(CLOCK_CORNERS) --label $(COMPACT_LEVEL) --reference-label $(COMPACT_REFERENCE_LABEL)
 endef
 
 compact-clock-arrival: $(foreach corner,$(CLOCK_CORNERS),$(COMPACT_B1_CLOCK)/$(corner)/latency.txt)

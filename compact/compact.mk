@@ -2,9 +2,14 @@
 # B2's function in a 250.0 x 100.0 um die at B2's clock. Its sources are B2's with the level's own patches, and it
 # is synthesized, placed and routed afresh in a build folder of its own.
 
-COMPACT = $(BUILD)/compact
-COMPACT_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard compact/*.patch))
-COMPACT_CONFIG = flow/compact/config.mk
+# The low-power level runs these rules with its own name, patches, settings and sign-off configuration.
+COMPACT_LEVEL ?= compact
+COMPACT = $(BUILD)/$(COMPACT_LEVEL)
+COMPACT_PATCHES ?= $(ECO3_PATCHES) $(sort $(wildcard compact/*.patch))
+COMPACT_CONFIG ?= flow/compact/config.mk
+COMPACT_PLACE_STEPS ?= flow/compact/port_buffers.tcl
+COMPACT_CTS_STEPS ?=
+COMPACT_SIGNOFF_CONFIG ?= signoff/elmvale_csi_compact.toml
 COMPACT_FLOORPLAN = flow/compact/floorplan.mk
 COMPACT_LAYOUT = $(COMPACT)/layout
 COMPACT_RESULTS = $(COMPACT_LAYOUT)/results/asap7/elmvale_csi/base
@@ -15,7 +20,7 @@ COMPACT_NETLIST = $(COMPACT)/synth/elmvale_csi.v
 .PHONY: compact-sources compact-synth compact-place compact-cts compact-grt compact-layout compact-timing
 
 # SOURCES
-$(COMPACT)/design.json: $(call content_stamp,compact_sources,$(ECO_SOURCE_FILES) $(COMPACT_PATCHES))
+$(COMPACT)/design.json: $(call content_stamp,$(COMPACT_LEVEL)_sources,$(ECO_SOURCE_FILES) $(COMPACT_PATCHES))
 	rm -rf $(COMPACT)/src
 	mkdir -p $(COMPACT)/src
 	cp -r $(ECO_SOURCES) $(COMPACT)/src/
@@ -28,10 +33,10 @@ $(COMPACT)/design.json: $(call content_stamp,compact_sources,$(ECO_SOURCE_FILES)
 compact-sources: $(COMPACT)/design.json
 
 # SYNTHESIS AND LAYOUT
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL="$(call level_rtl,compact)" \
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) RTL="$(call level_rtl,$(COMPACT_LEVEL))" \
 	LAYOUT_DIR=$(COMPACT_LAYOUT) SYNTH_NETLIST=$(COMPACT_NETLIST) LAYOUT_CONFIG=$(COMPACT_CONFIG) \
 	LAYOUT_FLOORPLAN=$(COMPACT_FLOORPLAN) \
-	LAYOUT_PLACE_INPUTS="$(COMPACT_CONFIG) flow/compact/port_buffers.tcl"
+	LAYOUT_PLACE_INPUTS="$(COMPACT_CONFIG) $(COMPACT_PLACE_STEPS)" LAYOUT_CTS_INPUTS="$(COMPACT_CTS_STEPS)"
 
 compact-synth: $(COMPACT)/design.json
 	$(COMPACT_MAKE) synth
@@ -76,7 +81,7 @@ compact-congestion: $(COMPACT_GRT_DEF)
 
 compact-early: SIGNOFF_ARGS = --early $(COMPACT_PLACED_DEF)
 compact-early: compact-place
-	$(call signoff_run,compact-early,signoff/elmvale_csi_compact.toml)
+	$(call signoff_run,$(COMPACT_LEVEL)-early,$(COMPACT_SIGNOFF_CONFIG))
 
 # PICTURES
 doc/compact_layout.png: $(COMPACT_DEF)

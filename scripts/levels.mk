@@ -123,9 +123,16 @@ compare-levels-metal-fails:
 # THE SPEED GRADE AGAINST B1
 # The grade is a new layout in B1's slot, so only the footprint is compared: outline, every pin's shape, layer,
 # place and order, the macros' places and orientations, the supply pins and the scan ports. Any difference fails.
+# The low-power level is held to the compact level's footprint in the same way.
 LEVEL_FAST_DEF ?= $(FAST_DEF)
+FOOTPRINT_REFERENCE ?= eco2
+FOOTPRINT_REFERENCE_DEF ?= $(LEVEL_ECO2_DEF)
+FOOTPRINT_LEVEL ?= fast
+FOOTPRINT_DEF ?= $(LEVEL_FAST_DEF)
+FOOTPRINT_LP = FOOTPRINT_REFERENCE=compact FOOTPRINT_REFERENCE_DEF=$(COMPACT_DEF) FOOTPRINT_LEVEL=lp \
+	FOOTPRINT_DEF=$(LP_DEF)
 
-.PHONY: compare-levels-fast compare-levels-fast-fails
+.PHONY: compare-levels-fast compare-levels-fast-fails compare-levels-lp compare-levels-lp-fails
 
 # Words: label, reference DEF, DEF of the grade, report name.
 define compare_footprint
@@ -136,12 +143,18 @@ endef
 
 compare-levels-fast:
 	mkdir -p $(LEVELS_DIR)
-	$(call compare_footprint,eco2 to fast,$(LEVEL_ECO2_DEF),$(LEVEL_FAST_DEF),eco2_to_fast)
+	$(call compare_footprint,$(FOOTPRINT_REFERENCE) to $(FOOTPRINT_LEVEL),$(FOOTPRINT_REFERENCE_DEF),$(FOOTPRINT_DEF),$(FOOTPRINT_REFERENCE)_to_$(FOOTPRINT_LEVEL))
+
+compare-levels-lp:
+	$(MAKE) --no-print-directory compare-levels-fast $(FOOTPRINT_LP)
+
+compare-levels-lp-fails:
+	$(MAKE) --no-print-directory compare-levels-fast-fails $(FOOTPRINT_LP)
 
 # A copy of the grade with sinr_data[0] one M4 track (48 units) to the north, the first macro flipped, the first
 # M9 shape of VSS one M9 track (80 units) to the east and scan_out[7] one M5 track (48 units) to the east must fail
 # on exactly those. A copy whose die is one site wider must fail on the outline.
-LEVELS_FAST_BAD = $(LEVELS_DIR)/fast_damaged
+LEVELS_FAST_BAD = $(LEVELS_DIR)/$(FOOTPRINT_LEVEL)_damaged
 
 compare-levels-fast-fails:
 	mkdir -p $(LEVELS_FAST_BAD)
@@ -152,9 +165,9 @@ compare-levels-fast-fails:
 			else if (pin == "sinr_data[0]" && $$2 == "FIXED") $$5 += 48; \
 			else if (pin == "scan_out[7]" && $$2 == "FIXED") $$4 += 48; \
 			else if (pin == "VSS" && $$2 == "LAYER" && $$3 == "M9" && !shape++) { $$5 += 80; $$9 += 80 } } \
-		{ print }' $(LEVEL_FAST_DEF) > $(LEVELS_FAST_BAD)/moved.def
-	test $$(diff $(LEVEL_FAST_DEF) $(LEVELS_FAST_BAD)/moved.def | grep -c '^>') -eq 4
-	! $(call compare_footprint,eco2 to damaged fast,$(LEVEL_ECO2_DEF),$(LEVELS_FAST_BAD)/moved.def,fast_damaged/moved)
+		{ print }' $(FOOTPRINT_DEF) > $(LEVELS_FAST_BAD)/moved.def
+	test $$(diff $(FOOTPRINT_DEF) $(LEVELS_FAST_BAD)/moved.def | grep -c '^>') -eq 4
+	! $(call compare_footprint,$(FOOTPRINT_REFERENCE) to damaged $(FOOTPRINT_LEVEL),$(FOOTPRINT_REFERENCE_DEF),$(LEVELS_FAST_BAD)/moved.def,$(FOOTPRINT_LEVEL)_damaged/moved)
 	grep -q '^PASS outline' $(LEVELS_FAST_BAD)/moved.txt
 	grep -q '^FAIL pins: 3 of [0-9]* pins differ$$' $(LEVELS_FAST_BAD)/moved.txt
 	grep -q '^  pin sinr_data\[0\] place' $(LEVELS_FAST_BAD)/moved.txt
@@ -163,21 +176,22 @@ compare-levels-fast-fails:
 	grep -q '^FAIL macros: 1 of 10 macros differ' $(LEVELS_FAST_BAD)/moved.txt
 	grep -q '^FAIL supply pins: 1 difference' $(LEVELS_FAST_BAD)/moved.txt
 	grep -q '^FAIL scan ports: 1 difference' $(LEVELS_FAST_BAD)/moved.txt
-	awk '$$1 == "DIEAREA" { $$7 += 54 } { print }' $(LEVEL_FAST_DEF) > $(LEVELS_FAST_BAD)/wide.def
-	test $$(diff $(LEVEL_FAST_DEF) $(LEVELS_FAST_BAD)/wide.def | grep -c '^>') -eq 1
-	! $(call compare_footprint,eco2 to wide fast,$(LEVEL_ECO2_DEF),$(LEVELS_FAST_BAD)/wide.def,fast_damaged/wide)
+	awk '$$1 == "DIEAREA" { $$7 += 54 } { print }' $(FOOTPRINT_DEF) > $(LEVELS_FAST_BAD)/wide.def
+	test $$(diff $(FOOTPRINT_DEF) $(LEVELS_FAST_BAD)/wide.def | grep -c '^>') -eq 1
+	! $(call compare_footprint,$(FOOTPRINT_REFERENCE) to wide $(FOOTPRINT_LEVEL),$(FOOTPRINT_REFERENCE_DEF),$(LEVELS_FAST_BAD)/wide.def,$(FOOTPRINT_LEVEL)_damaged/wide)
 	grep -q '^FAIL outline: die ' $(LEVELS_FAST_BAD)/wide.txt
 
 # CHECKSUMS OF THE LEVELS
 # SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
 # not cleared, or a missing file, fails.
-CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact
+CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact lp
 CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
 CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
 CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
 CHECKSUM_FILES_eco3 = $(BUILD)/eco3/final.def $(BUILD)/eco3/final.gds
 CHECKSUM_FILES_fast = $(FAST_DEF) $(FAST_LAYOUT)/final.gds
 CHECKSUM_FILES_compact = $(COMPACT_DEF) $(COMPACT_LAYOUT)/final.gds
+CHECKSUM_FILES_lp = $(LP_DEF) $(LP_LAYOUT)/final.gds
 # A0 with the flow's own GDS, for the failing demonstration
 CHECKSUM_FILES_a0-dated = $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.gds
 
