@@ -92,3 +92,18 @@ elmvale_csi_fast,setup_slack_ns,0.034611
 elmvale_csi_fast,synth_cells,42031
 elmvale_csi_fast,timed_endpoints,34177
 elmvale_csi_fast,wire_length_um,282636
+elmvale_csi_lp,bench_report_cycles,2387
+elmvale_csi_lp,bench_result_latency_cycles,13
+elmvale_csi_lp,cell_area_um2,6908.54
+elmvale_csi_lp,core_area_um2,23478.8
+elmvale_csi_lp,die_area_um2,25000
+elmvale_csi_lp,excepted_endpoints,4
+elmvale_csi_lp,exceptions,6
+elmvale_csi_lp,hold_slack_ns,0.009519
+elmvale_csi_lp,max_delays_ns,0.943
+elmvale_csi_lp,period_ns,0.943
+elmvale_csi_lp,power_mw,61.5109
+elmvale_csi_lp,setup_slack_ns,0.144531
+elmvale_csi_lp,synth_cells,41600
+elmvale_csi_lp,timed_endpoints,34205
+elmvale_csi_lp,wire_length_um,277071
