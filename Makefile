@@ -22,6 +22,9 @@ include eco/eco.mk
 include fast/fast.mk
 include compact/compact.mk
 include lp/lp.mk
+include lp/checks.mk
+include lp/hold.mk
+include lp/power.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk
@@ -33,14 +36,17 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade and the compact level from a clean checkout to GDS, the"
-	@echo "                 sign-off command and own checks"
+	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade, the compact and the low-power level from a clean"
+	@echo "                 checkout to GDS, the sign-off command and own checks"
 	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
 	@echo "make compact-layout  B2's function laid out afresh in the 250.0 x 100.0 um die (build/compact)"
 	@echo "make compact-congestion  the router's guides against the track supply, per layer, on the compact level"
 	@echo "make compact-checks  the compact level's own checks"
+	@echo "make lp-layout   the low-power level, B2's function with gated SRAM clocks in the compact die (build/lp)"
+	@echo "make lp-checks   the low-power level's own checks (lp-gate-enables, compare-levels-lp and lp-macro-hold too)"
+	@echo "make lp-power    the power reading of the compact level's sign-off run that the low-power level rests on"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
@@ -90,7 +96,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: layout eco-layout fast-layout compact-layout
+signoff: layout eco-layout fast-layout compact-layout lp-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -107,6 +113,9 @@ signoff: layout eco-layout fast-layout compact-layout
 	done; \
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_compact || status=1; \
 	$(MAKE) -k --no-print-directory compact-checks compact-checks-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_lp || status=1; \
+	$(MAKE) -k --no-print-directory lp-checks lp-checks-fails lp-gate-enables lp-gate-enables-fails compare-levels-lp \
+		compare-levels-lp-fails lp-macro-hold macro-hold-fails || status=1; \
 	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
@@ -166,6 +175,10 @@ CI_STEPS = \
 	compact-place               -                         4  2 \
 	compact-early               compact-place             2  4 \
 	compact-layout-check-placed compact-early,place       1  1 \
+	lp-place                    -                         4  2 \
+	lp-gate-enables-placed      lp-place                  1  1 \
+	lp-early                    lp-gate-enables-placed    2  4 \
+	lp-layout-check-placed      lp-early,compact-place    1  1 \
 	mutants                     -                         4  6 \
 	fast-early                  -                         2  4 \
 	model-test                  -                         1  1

@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, B2 the metal-only
-# level eco3 on B1, fast the speed grade, a layout of its own with B1's function at 750 ps, and compact the
-# derivative with B2's function in a 250.0 x 100.0 um die. Every view is taken from the routed database
-# of its level and from the parasitics that the level's sign-off run timed. Until a level has a whole
+# level eco3 on B1, fast the speed grade, a layout of its own with B1's function at 750 ps, compact the
+# derivative with B2's function in a 250.0 x 100.0 um die, and lp the compact level with gated SRAM clocks.
+# Every view is taken from the routed database of its level and from the parasitics that the level's
+# sign-off run timed. Until a level has a whole
 # sign-off run, a run of the sign-off command's parasitics, slack and clocks checks alone stands in, and
 # the views follow the whole run once it exists.
 
@@ -10,7 +11,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
-HANDOFF_LEVELS = a0 b1 b2 fast compact
+HANDOFF_LEVELS = a0 b1 b2 fast compact lp
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TOLERANCE_PS ?= 2.0
@@ -24,31 +25,37 @@ HANDOFF_RESULTS_b1 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco2
 HANDOFF_RESULTS_b2 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3
 HANDOFF_RESULTS_fast = $(FAST_RESULTS)
 HANDOFF_RESULTS_compact = $(COMPACT_RESULTS)
+HANDOFF_RESULTS_lp = $(LP_RESULTS)
 HANDOFF_SCAN_a0 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b1 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco2/scan_chains.txt
 HANDOFF_SCAN_b2 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco3/scan_chains.txt
 HANDOFF_SCAN_fast = $(FAST_SCAN_REPORT)
 HANDOFF_SCAN_compact = $(COMPACT_SCAN_REPORT)
+HANDOFF_SCAN_lp = $(LP_LAYOUT)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_DEF_a0 = $(FINAL_DEF)
 HANDOFF_DEF_b1 = $(BUILD)/eco2/final.def
 HANDOFF_DEF_b2 = $(BUILD)/eco3/final.def
 HANDOFF_DEF_fast = $(FAST_DEF)
 HANDOFF_DEF_compact = $(COMPACT_DEF)
+HANDOFF_DEF_lp = $(LP_DEF)
 HANDOFF_GDS_a0 = $(FINAL_GDS)
 HANDOFF_GDS_b1 = $(BUILD)/eco2/final.gds
 HANDOFF_GDS_b2 = $(BUILD)/eco3/final.gds
 HANDOFF_GDS_fast = $(FAST_LAYOUT)/final.gds
 HANDOFF_GDS_compact = $(COMPACT_LAYOUT)/final.gds
+HANDOFF_GDS_lp = $(LP_LAYOUT)/final.gds
 HANDOFF_CONFIG_a0 = signoff/elmvale_csi.toml
 HANDOFF_CONFIG_b1 = signoff/elmvale_csi_eco2.toml
 HANDOFF_CONFIG_b2 = signoff/elmvale_csi_eco3.toml
 HANDOFF_CONFIG_fast = signoff/elmvale_csi_fast.toml
 HANDOFF_CONFIG_compact = signoff/elmvale_csi_compact.toml
+HANDOFF_CONFIG_lp = signoff/elmvale_csi_lp.toml
 HANDOFF_SIGNOFF_a0 = $(BUILD)/signoff/elmvale_csi
 HANDOFF_SIGNOFF_b1 = $(BUILD)/signoff/elmvale_csi_eco2
 HANDOFF_SIGNOFF_b2 = $(BUILD)/signoff/elmvale_csi_eco3
 HANDOFF_SIGNOFF_fast = $(BUILD)/signoff/$(FAST_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/$(COMPACT_SIGNOFF_RUN)
+HANDOFF_SIGNOFF_lp = $(BUILD)/signoff/$(LP_SIGNOFF_RUN)
 
 # Each mode reads constraints/MODE.sdc unless its level names its own file. The grade has its own
 # functional constraints and shares the shift mode's.
@@ -97,7 +104,7 @@ endef
 	handoff-$(level) handoff-check-$(level))
 
 # The layouts are brought up to date first, as for sign-off. handoff-views takes the routed databases as they are.
-handoff: layout eco2-layout eco3-layout fast-layout compact-layout
+handoff: layout eco2-layout eco3-layout fast-layout compact-layout lp-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 handoff-views: $(HANDOFF_LEVELS:%=handoff-%)
@@ -264,25 +271,36 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(level))))
 
-# FAILING DEMONSTRATION
-# The west inputs' setup budget loses 10 ps in a copy of A0's functional constraints.
-HANDOFF_BAD = $(HANDOFF_WORK)/a0/damaged
+# FAILING DEMONSTRATIONS
+# The west inputs' setup budget loses 10 ps in a copy of a level's functional constraints, which are timed at the
+# slow corner on that level's views and compared with its sign-off run. Each level has a target of its own. The
+# low-power level's target needs that level among HANDOFF_LEVELS, and joins the list below once its views exist.
+HANDOFF_FAILS_LEVELS = a0 compact lp
 
-handoff-check-fails: $(HANDOFF_DIR)/a0/func.sdc $(HANDOFF_DIR)/a0/$(TOP).v $(HANDOFF_DIR)/a0/$(TOP)_slow.spef \
-		$(HANDOFF_WORK)/a0/run.txt $(HANDOFF_SEQ_LIBS)
-	mkdir -p $(HANDOFF_BAD)
-	sed -E '/^set_input_delay .* -max 380 \[get_ports \{sinr_valid/s/-max 380/-max 390/' $(HANDOFF_DIR)/a0/func.sdc \
-		> $(HANDOFF_BAD)/func.sdc
-	test $$(diff $(HANDOFF_DIR)/a0/func.sdc $(HANDOFF_BAD)/func.sdc | grep -c '^>') -eq 1
-	HANDOFF_LIBS='$(call handoff_libs,slow)' HANDOFF_NETLIST=$(HANDOFF_DIR)/a0/$(TOP).v HANDOFF_TOP=$(TOP) \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/a0/$(TOP)_slow.spef HANDOFF_SDC=$(HANDOFF_BAD)/func.sdc \
-		HANDOFF_SLACKS=$(HANDOFF_BAD)/func_slow.tsv \
-		$(call handoff_check_session,flow/handoff_check.tcl,$(HANDOFF_BAD)/func_slow.log)
-	python3 scripts/handoff_check.py --signoff $(HANDOFF_RUN_a0) --slacks $(HANDOFF_BAD) --modes func \
-		--corners slow --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label "hand-off a0 damaged" \
-		> $(HANDOFF_BAD)/check.log; \
-		status=$$?; tail -4 $(HANDOFF_BAD)/check.log; \
-		test $$status -ne 0 && grep -q 'over .* sinr_' $(HANDOFF_BAD)/check.log
+handoff-check-fails: $(HANDOFF_FAILS_LEVELS:%=handoff-check-fails-%)
+
+# Words: level.
+define handoff_fails_rule
+.PHONY: handoff-check-fails-$(1)
+
+handoff-check-fails-$(1): $(HANDOFF_DIR)/$(1)/func.sdc $(HANDOFF_DIR)/$(1)/$(TOP).v \
+		$(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef $(HANDOFF_WORK)/$(1)/run.txt $(HANDOFF_SEQ_LIBS)
+	mkdir -p $(HANDOFF_WORK)/$(1)/damaged
+	sed -E '/^set_input_delay .* -max 380 \[get_ports \{sinr_valid/s/-max 380/-max 390/' $(HANDOFF_DIR)/$(1)/func.sdc \
+		> $(HANDOFF_WORK)/$(1)/damaged/func.sdc
+	test $$$$(diff $(HANDOFF_DIR)/$(1)/func.sdc $(HANDOFF_WORK)/$(1)/damaged/func.sdc | grep -c '^>') -eq 1
+	HANDOFF_LIBS='$(call handoff_libs,slow)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v HANDOFF_TOP=$(TOP) \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_slow.spef HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/damaged/func.sdc \
+		HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)/damaged/func_slow.tsv \
+		$(call handoff_check_session,flow/handoff_check.tcl,$(HANDOFF_WORK)/$(1)/damaged/func_slow.log)
+	python3 scripts/handoff_check.py --signoff $$(HANDOFF_RUN_$(1)) --slacks $(HANDOFF_WORK)/$(1)/damaged \
+		--modes func --corners slow --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label "hand-off $(1) damaged" \
+		> $(HANDOFF_WORK)/$(1)/damaged/check.log; \
+		status=$$$$?; tail -4 $(HANDOFF_WORK)/$(1)/damaged/check.log; \
+		test $$$$status -ne 0 && grep -q 'over .* sinr_' $(HANDOFF_WORK)/$(1)/damaged/check.log
+endef
+
+$(foreach level,a0 compact lp,$(eval $(call handoff_fails_rule,$(level))))
 
 # CHANGED MASKS OF B2
 # The GDS layers in which B2 differs from B1, which must hold no base layer.
