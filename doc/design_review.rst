@@ -400,6 +400,67 @@ the input buffers are the same.
        x2 drive in each cluster. The level has 102 gates and 12 flops.
      - ``make compact-spares``, with its failing demonstration
 
+Low-power derivative review
+---------------------------
+
+The plan for the low-power derivative (the compact level with a clock gate in front of each SRAM's clock pin) was
+reviewed against the requirements, the block's RTL and compact flow steps, the memory's view and the sign-off
+command's power notes before the patch was written. It found two serious faults and three minor ones, and recomputed
+the power split and the gating logic (every write, read, reset in mid-access, the first access after reset,
+back-to-back reports and the subband pass see the edges they need, and at most two macros are clocked a cycle). Each
+finding names the run or check that shows it on the level's record layout (``signoff run
+signoff/elmvale_csi_lp.toml ... --record`` on commit d21aac3, run record Low-power derivative with gated SRAM clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The block's ``clock_gate`` holds ``ICGx1``, which the layout may not resize. Into the macro's 25 fF clock pin
+       it gives about 191 ps of transition at TT and 296 ps at SS, with 146 ps of delay at SS, so the macro pins
+       would arrive near the 350 ps insertion limit.
+     - serious
+     - The macro gate is a wrapper of its own on ``ICGx8DC``, and the slew at every macro clock pin is read at each
+       corner.
+     - ``make lp-macro-hold`` (clock-pin transition and gate delay at SS, TT and FF), the clock-tree check at three
+       corners with the macro pins among its 8,229 sinks (insertion 214.2 ps at SS)
+   * - L2
+     - The compact flow clocks each macro from a buffer fed one level above the nearest leaf, ahead of its
+       registers. The step that lifts the macro clock pins off ``clk`` stops on a gated pin, and balancing the gate
+       with the registers instead puts the macro edge 19 to 68 ps behind them at FF, inside the 50 ps input hold of
+       580 macro pins in both modes.
+     - serious
+     - The gate takes the buffer's place, feed and about its delay, and the lift and hang steps work on the gate's
+       clock pin (``flow/lp/cts_pre.tcl``, ``flow/lp/cts_post.tcl``).
+     - ``make lp-macro-hold``: worst hold at the macro pins at FF 12.5 ps in both modes (compact 12.4), macros
+       19.3 ps ahead of their registers on average (compact 14.8), 1,807 hold cells (compact 1,717)
+   * - l3
+     - Logic leaks about 0.1 mW at TT, while the sign-off leakage figure also holds the macros' 1.29 mW, which
+       could be misread as logic leakage.
+     - minor
+     - No Vt change. The logic leakage is recorded apart from the macros'.
+     - ``make lp-power-split`` on both record runs: logic 0.056 mW, macros 1.289 mW
+   * - l4
+     - Sign-off's static drop uses each instance's average power, while a 256-word write burst clocks one macro at
+       its full 6.5 mW for about 240 ns.
+     - minor
+     - The chip is given no more than the compact level's remainder of the drop budget.
+     - sign-off ``ir`` (0.60% on both rails), the drop table of the integration notes
+   * - l5
+     - The clock network is 3.79 mW in the compact record, the gate's latch is transparent while the clock is low,
+       and a proof that the gate passes every edge with ``ce_in`` high cannot fail, because the enable and
+       ``ce_in`` are one net in the RTL.
+     - minor
+     - Figures and text corrected. The proof is replaced by the timing of the gates' enables and the macro pins,
+       and by a netlist check that traces each gate's enable and its macro's ``ce_in`` to the same register.
+     - ``make lp-gate-enables`` on the placed and routed netlists, and ``make lp-gate-enables-fails``, which fails
+       on a copy with two gates' enables exchanged
+
 Surviving mutants
 -----------------
 

@@ -9,7 +9,9 @@ tree. B2 (sign-off level ``elmvale_csi_eco3``) is B1 with ECO 3 made in metal al
 B1's cells, base layers and clock tree and adds the index mode (configuration code 5). The speed grade (sign-off level
 ``elmvale_csi_fast``) has B1's function at 750 ps and is a layout of its own, with its own netlist and clock tree. The
 compact derivative (sign-off level ``elmvale_csi_compact``) has B2's function at 943 ps in a smaller die of 250.0 x
-100.0 um, with its own netlist, clock tree, pins and grid (see Compact derivative). The behaviour at the ports is
+100.0 um, with its own netlist, clock tree, pins and grid (see Compact derivative). The low-power derivative
+(sign-off level ``elmvale_csi_lp``) is the compact derivative with each SRAM clocked through a gate of its own, in the
+same die, pins and grid (see Low-power derivative). The behaviour at the ports is
 specified in the Interface document and the reasons behind the figures in the Elmvale-CSI specification.
 
 Figures below name the run that made them:
@@ -41,9 +43,16 @@ Figures below name the run that made them:
   ``runs/signoff.csv`` landed as commit 83747e8. The compact views are built from its output
   (``build/signoff/elmvale_csi_compact``).
 - Compact hand-off: ``make handoff-compact handoff-check-compact`` on commit 83747e8 on 23 December 2026, on the same
-  layout and sign-off run, which passed. ``make handoff-check-fails`` damages A0's constraints alone and was not run
-  again for this level. The views of the earlier compact layout (commit 254434e, DEF bb3654bd...) failed the model
-  comparison; that layout is replaced (see Compact derivative).
+  layout and sign-off run, which passed. The views of the earlier compact layout (commit 254434e, DEF bb3654bd...)
+  failed the model comparison; that layout is replaced (see Compact derivative).
+- Low-power sign-off: ``signoff run signoff/elmvale_csi_lp.toml --out build/signoff/elmvale_csi_lp -j 8 --record`` on
+  commit d21aac3, which gave ``SIGNOFF PASS elmvale_csi_lp: 28 passed`` on the layout whose DEF has the SHA-256 sum
+  ed85fffce971... Its row in ``runs/signoff.csv`` landed as commit 9d28db0. The low-power views are built from its
+  output (``build/signoff/elmvale_csi_lp``).
+- Low-power hand-off: ``make handoff-lp handoff-check-lp`` on 24 December 2026, on the same layout and sign-off run,
+  with the scripts of the commit that added the level to the views, which passed. ``make handoff-check-fails`` then
+  failed the damaged copies of A0's, the compact level's and the low-power level's functional constraints as it
+  should.
 
 Views
 -----
@@ -302,13 +311,17 @@ fast     2,462, within 0.64 ps           at most 4.58 ps more optimistic (``sinr
 compact  2,456, within 0.41 ps           at most 1.68 ps more optimistic (``rst_n``
                                          hold in the shift mode), at most 20.5 ps
                                          more pessimistic (``scan_out[7]`` hold)
+lp       2,454, within 1.32 ps           at most 0.96 ps more optimistic (``sinr_data[51]``
+                                         setup), at most 20.1 ps more pessimistic
+                                         (``scan_out[0]`` hold)
 =======  ==============================  ====================================================
 
 The check fails where a port path differs from sign-off's by more than 2 ps, and where a model is more optimistic than
 the layout netlist by more than 7 ps. The 2 ps cover the choice of the reference register. Timed with sign-off's own
 register instead, the functional mode's port slacks at the fast corner equal sign-off's to 0.01 ps.
-``make handoff-check-fails`` gives the west inputs 10 ps less setup budget in a copy of A0's functional constraints,
-and the check then fails with differences of 9.07 ps at the west inputs. The functional reset is left out of the model
+``make handoff-check-fails`` gives the west inputs 10 ps less setup budget in a copy of the functional constraints of
+A0's, the compact level's and the low-power level's views, and the check then fails with differences of 9.07, 10.10
+and 10.38 ps at the west inputs. The functional reset is left out of the model
 comparison, because its bound from the pin (``set_max_delay -ignore_clock_latency``) has no counterpart in a model's
 setup arc.
 
@@ -802,3 +815,73 @@ The largest drop lies at bank 1 SRAMs, on ``VDD`` at ``u_sinr_buffer.g_bank[1].g
 ``VSS`` at ``u_sinr_buffer.g_bank[1].g_macro[2]`` (x = 181.8 um). Sign-off feeds the twelve M9 straps of each rail as
 ideal sources, so the block's figure holds only if the chip drops onto every one of them at their 21.6 um pitch, as for
 the other levels.
+
+Low-power derivative
+--------------------
+
+The low-power derivative has the compact derivative's function, die, pins, macro places and grid, and the same
+views, constraints and port budgets. Each SRAM is clocked through an ``ICGx8DC`` gate enabled by the macro's own
+access, so a macro sees a clock edge only in a cycle in which it is read or written, and every macro is clocked in
+the shift mode. Its netlist, clock tree and internal timing are its own. The figures below come from its record run on
+commit d21aac3 and its views, both listed at the top of these notes. The footprint check (``make compare-levels-lp``)
+finds the outline, all 137 pins, the ten macros, the supply pins and the scan ports equal to the compact level's, so
+the compact pin table holds for it.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+=======  ============  ===============  ===========  ===============  ================  ==================
+Corner   Compact mean  Low-power mean   Low-power    Port registers,  Model tree arcs   Reference register
+         arrival (ps)  arrival (ps)     less compact worst offset     min to max (ps)   early / late (ps)
+                                        (ps)         (ps)
+=======  ============  ===============  ===========  ===============  ================  ==================
+slow     191.4         194.2            +2.8         10.7             141.4 to 202.2    177.7 / 212.3
+typical  141.2         142.9            +1.6         10.9             107.0 to 150.8    130.4 / 154.6
+fast     113.4         114.3            +0.9         10.9             87.8 to 123.3     104.1 / 122.7
+=======  ============  ===============  ===========  ===============  ================  ==================
+
+The mean arrivals and offsets are the sign-off command's, over the port registers of each level. The minimum model
+arcs lie 3.6 to 7.0 ps below the compact level's. The macro clock pins are among the sinks that the arcs span, and the
+gates clock them earlier than the compact buffers did (run record Low-power derivative with gated SRAM clocks, Hold at
+the SRAM pins); the difference was not traced further. The reference register is
+``g_slice[8].u_slice.g_lane[1].u_lane.table_sum[1]$_DFF_P_/CLK``. A chip whose tree is balanced to the compact mean
+arrival launches into the west inputs and captures the outputs 0.9 to 2.8 ps earlier than this level's budgets
+assume, well inside the 8 ps hold uncertainty, so the compact level's balance serves both.
+
+West inputs
+~~~~~~~~~~~
+
+Each input's buffer stands at its pin, as in the compact level. At the fast corner the least hold is on
+``sinr_data[3]``: 11.83 ps with the specification's driver, 11.65 ps with a sharp edge and 11.88 ps on the model. The
+least delay before the west pins is therefore -11.65 ps, and no delay is needed (the compact level's is -12.66 ps).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+=====================  ===============================  ===============================
+Figure                 Low-power                        Compact
+=====================  ===============================  ===============================
+Power on the workload  61.51 mW, 38.21 mW of it in the  88.37 mW, 64.85 mW of it in the
+                       macros (estimate)                macros (estimate)
+Under full traffic     at most 65.4 mW (estimate)       not estimated, every macro
+                                                        clocked at every edge
+Clock network, logic   3.55 mW, 19.75 mW (10.30 mW      3.79 mW, 19.73 mW (10.31 mW
+                       sequential, 9.45 mW              sequential, 9.42 mW
+                       combinational)                   combinational)
+Drop on ``VDD``        0.59657% (4.18 mV)               0.99157% (6.94 mV)
+Drop on ``VSS``        0.59886% (4.19 mV)               1.0026% (7.02 mV)
+Drop left for the      1.01% on ``VDD``, 1.00% on       1.01% on ``VDD``, 1.00% on
+chip                   ``VSS``, as the compact level    ``VSS``
+=====================  ===============================  ===============================
+
+The power on the workload is the record run's at TT. Under back-to-back full-size reports a macro is written in every
+cycle and the other bank is read in its pass. The enable counts of such a run on the RTL give 2.84 mW of macro
+clock-pin energy against the workload's 1.86 mW, and two macros clocked in every cycle would give 5.70 mW, so the chip
+should budget 65.4 mW for the block at TT (run record Low-power derivative with gated SRAM clocks, Power under full
+traffic).
+
+Sign-off computes the static drop from each instance's average power over the workload, in which a macro is clocked
+in at most 8.8% of the cycles. A 256-word write burst clocks one macro at its full 6.5 mW for about 240 ns, far longer
+than the grid's time constants, and the drop under it approaches the compact level's. The chip is therefore given no
+more than the compact level's remainder of the 2% budget, 1.01% on ``VDD`` and 1.00% on ``VSS``, although this level's
+average drop is 0.60%.

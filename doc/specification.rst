@@ -724,3 +724,47 @@ about what B1's does. The drop was expected to rise from 1.04% to about 1.3%. Th
 The clock tree is new. Its insertion delay and port-register skew are held to 350 ps and 30 ps at each corner, and
 its mean arrival at the port registers is stated beside B1's in the integration notes, because the chip balances its
 tree to it.
+
+Low-power derivative
+--------------------
+
+The low-power derivative (sign-off level ``elmvale_csi_lp``) is the compact derivative with each SRAM clocked through
+a gate of its own. It keeps B2's function, the compact die, pins, macro row, channels and grid, 943 ps at SS and every
+other requirement of the compact level, and adds a limit of 70.0 mW on the workload. Its RTL is B2's with one patch
+in ``lp/``, and it is synthesized, placed, clocked and routed afresh with the compact level's fixed floorplan settings.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through ``macro_clock_gate``, an integrated clock gate whose enable is the macro's
+``enable`` input, the net that drives ``ce_in`` from ``bank_enable[b][m]``. Its test pin is ``scan_en``, as for the
+block's other gates, so every macro is clocked in the shift mode. The enable register changes just after a rising
+edge, the gate's latch follows it while the clock is low and holds it through the high phase, so the edge at which
+the macro samples ``ce_in`` high is the edge that the gate passes. Read data is taken only in the cycle after an
+enabled edge (``read_select``), so nothing reads a macro between enabled edges. A bank is written or read, never
+both, one macro a cycle, and the two banks serve different reports, so at most two of the ten macros are clocked in
+any cycle. Nothing changes at the ports or at any macro's data, address, enable or write pin, and the latency stays
+13 cycles.
+
+The gate drives the macro's 25 fF clock pin. The block's ``clock_gate`` holds an x1 cell, which would give about
+190 ps of transition at TT and 300 ps at SS, and the layout may not resize gating cells, so the macro gate is a
+wrapper of its own on ``ICGx8DC`` (6.2 fF at its clock pin). In the layout each gate takes the place and feed of the
+compact level's macro clock buffer, one level above the nearest register leaf, so the macro is clocked ahead of the
+registers that launch into its pins and keeps the hold margin of its 50 ps input hold. That each gate passes every
+edge at which its macro's ``ce_in`` is high rests on the gates' enable timing, on hold at the macro pins at FF in both
+modes, and on a netlist check that traces each gate's enable and its macro's ``ce_in`` to the same register.
+
+Power budget
+~~~~~~~~~~~~
+
+The compact level takes 88.37 mW on the workload at TT, 64.85 mW of it in the macros: 35.0 mW of fixed allowance
+(3.5 mW a macro), 28.5 mW of clock-pin energy and 1.29 mW of leakage. The memory's view charges 1.345 pJ at each
+clock edge, rising and falling, whether ``ce_in`` is high or not, so each macro takes 2.69 pJ x 1.06 GHz = 2.85 mW of
+clock-pin energy, ten of them 28.5 mW. With the gates a macro takes that energy only in a cycle in which it is
+accessed. At most two macros are accessed a cycle, so the macros' clock-pin energy falls to 5.7 mW at most under any
+traffic, and the level to about 88.4 - 28.5 + 5.7 = 65.6 mW, within the 70.0 mW limit with no other change. On the
+workload the macros are enabled in 0.65 of the cycles on average, which predicts 1.9 mW of clock-pin energy and
+about 61.7 mW in all. Logic leaks about 0.06 mW at TT, so a change of threshold voltage would recover nothing worth
+its timing. The sign-off drop is computed from each instance's average power, while a 256-word write burst clocks one
+macro at its full 6.5 mW for about 240 ns, far longer than the grid's time constants, so the chip is given no more
+than the compact level's remainder of the drop budget.

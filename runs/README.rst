@@ -30,6 +30,8 @@ Run                     Groups    Stage         Setup     TNS    Hold    Overflo
 `compact`_ 10 um        3         global route  +123.9    0      +10.0   0         -     7,001.8     49,392
 `compact`_ (94118a2)    3         sign-off      +132.7    0      +9.0    0         0     6,899.5     -
 `compact`_ (e692d7a)    3         sign-off      +135.5    0      +6.7    0         0     6,897.2     -
+`lp`_ (d21aac3)         3         global route  +130.1    0      +10.0   0         -     7,010.9     49,446
+`lp`_ (d21aac3)         3         sign-off      +144.5    0      +9.5    0         0     6,908.5     -
 ======================  ========  ============  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -42,6 +44,7 @@ Run                     Groups    Stage         Setup     TNS    Hold    Overflo
 .. _fast: fast.rst
 .. _eco3: eco3.rst
 .. _compact: compact.rst
+.. _lp: lp.rst
 
 The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
 The placement row's are the flow's own, with estimated wires and ideal clocks. The ECO rows count instances as A0's
@@ -59,3 +62,10 @@ The ``compact`` rows are B2's function in the 250.0 x 100.0 um die. Its global-r
 of the pin channels, and their setup and hold are the flow's own on global-route parasitics. Its first sign-off row
 is the first record run, whose timing models failed the hand-off check at two west inputs; the second is the record
 run of the layout with each input's buffer moved to its pin, which replaced it.
+
+The ``lp`` rows are the low-power derivative, the compact level with a clock gate in front of each SRAM. Its global
+route row is the flow's own on global-route parasitics. It routed on its first layout, and its record run passed with
+61.51 mW on the workload.
+
+The records of the releases are ``release-1.0.rst`` to ``release-1.4.rst``, one for each release, with its commit,
+verdicts, checksums and own checks.

@@ -8,7 +8,8 @@ winner's SINRs back from SRAM to give one CQI per subband. Results leave on a 48
 edge. The block is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat design of about 50,000
 instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes). A speed grade of B1 runs at
 1.33 GHz (750 ps at SS) in the same outline and pins, the B2 stepping adds an index mode to B1 with a metal-only
-change, and a compact derivative carries B2's function in a 250.0 x 100.0 um die.
+change, a compact derivative carries B2's function in a 250.0 x 100.0 um die, and a low-power derivative is the
+compact level with each SRAM's clock gated by its own enable.
 
 ![Routed A0 layout](doc/layout.png)
 
@@ -16,24 +17,14 @@ change, and a compact derivative carries B2's function in a 250.0 x 100.0 um die
 
 ![Routed compact layout, 250.0 x 100.0 um](doc/compact_layout.png)
 
+![Routed low-power layout, the compact die with gated SRAM clocks](doc/lp_layout.png)
+
 ![B2's patch nets over B1's cells: wires coloured by layer (M2 blue, M3 green, M4 yellow, M5 orange, M6 magenta, M7 cyan), used spares red](doc/eco3_layout.png)
 
 ## Status
 
-The compact derivative (`elmvale_csi_compact`) is B2's RTL, unchanged, synthesized, placed and routed afresh at 943 ps
-in a die of exactly 250.0 x 100.0 um, 80% of the released outline, with fixed floorplan settings, 10 um pin channels
-and a larger spare mix (`runs/compact.rst`). Its first global route on B1's arrangement had no overflow, and no
-5 um bin of the band passed 71% on any layer, so no RTL patch and no other congestion lever was needed. Each input's
-buffer is moved to its pin after placement, because the block's timing models had read two west inputs' hold up to
-9.44 ps too well where the placer left their buffers 83 to 89 um inside. Its record run, `signoff run
-signoff/elmvale_csi_compact.toml ... --record` on commit e692d7a, gave `SIGNOFF PASS elmvale_csi_compact: 28
-passed`, its hand-off views pass their check (`make handoff-check-compact`, models within 1.68 ps of the layout
-netlist), and its own checks (`make compact-checks`, with `make compact-checks-fails`) passed on the same layout but
-for the clock-arrival comparison with B1, which needs B1's sign-off run; release 1.4 ran it and it passed (the compact
-tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF).
-
-Release 1.4 is one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean checkout of commit 93412f9
-(105 minutes on 8 threads, exit 0, `runs/release-1.4.rst`):
+Release 1.4 is the current release. It is one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
+checkout of commit 93412f9 (105 minutes on 8 threads, exit 0, `runs/release-1.4.rst`):
 
 - A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
 - A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
@@ -43,78 +34,66 @@ Release 1.4 is one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a
 - the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
 - the compact derivative (`elmvale_csi_compact`): `SIGNOFF PASS elmvale_csi_compact: 29 passed`
 
-The DEF and GDS sums of the five released levels equal release 1.3's, and the compact level's equal its record run's.
+The DEF and GDS sums of the five levels of release 1.3 are unchanged, and the compact level's equal its record run's.
 Every own check passed with its failing demonstration, the compact level's floorplan check, spare report, clock tree
-at three corners and clock arrival beside B1's among them. Nothing stands open in `signoff/pending`.
+at three corners and clock arrival beside B1's among them. Nothing stands open in `signoff/pending`. Releases 1.0
+to 1.3, each with its commit, verdicts, checksums and own checks, are recorded in `runs/release-1.0.rst` to
+`runs/release-1.3.rst`.
 
-Release 1.3 adds B2 (`elmvale_csi_eco3`) to A0, ECO 1, B1 and the speed grade. B2 adds configuration code 5,
-whose value bit 0 lets a hypothesis whose only error is `e_index` compete for the running best. It is a metal-only
-change on B1's routed database: 13 of B1's spare gates and two of its spare flops, rewired on M1 to M7, with no cell
-added, removed, moved or resized and the fill unchanged (`runs/eco3.rst`). Its record run, `make signoff-run
-LEVEL=elmvale_csi_eco3 SIGNOFF_EXTRA=--record` on commit 1d40c24, gave `SIGNOFF PASS elmvale_csi_eco3: 29 passed`,
-with `frozen` holding B1's base layers, clock tree, pins, pin order and outline, and the layer-by-layer comparison of
-B1's and B2's GDS lists M2 to M7 and V1 to V6 and no base layer.
+B1 is A0 with two functional ECOs: a rate tie goes to the lower rank, then to the lower precoder (ECO 1), and
+configuration code 4 loads a rank-restriction bitmap (ECO 2). Both are scripts on the routed database (`eco/`), which
+add 36 and 26 cells, move none, and leave the clock tree, outline and pins as they were (`runs/eco1.rst`,
+`runs/eco2.rst`). B2 adds configuration code 5, the index mode, whose value bit 0 lets a hypothesis whose only error
+is `e_index` compete for the running best. It is a metal-only change on B1's routed database: 13 of B1's spare gates
+and two of its spare flops, rewired on M1 to M7, with no cell added, removed, moved or resized and the fill unchanged
+(`runs/eco3.rst`). The speed grade is B1's RTL synthesized, placed and routed afresh for 750 ps in B1's outline, pins,
+macro row and supply pins (`runs/fast.rst`).
 
-Release 1.3 is one `make signoff SIGNOFF_EXTRA=--release` of all five levels on a clean checkout of commit 7c3d272
-(140 minutes, exit 0, `runs/release-1.3.rst`):
+The compact derivative, new in release 1.4, is B2's RTL, unchanged, synthesized, placed and routed afresh at 943 ps
+in a die of exactly 250.0 x 100.0 um, 80% of the released outline, with fixed floorplan settings, 10 um pin channels
+and a larger spare mix (`runs/compact.rst`). Its first global route on B1's arrangement had no overflow, and no
+5 um bin of the band passed 71% on any layer, so no RTL patch and no other congestion lever was needed. Each input's
+buffer is moved to its pin after placement, because the block's timing models had read two west inputs' hold up to
+9.44 ps too well where the placer left their buffers 83 to 89 um inside. Its record run, `signoff run
+signoff/elmvale_csi_compact.toml ... --record` on commit e692d7a, gave `SIGNOFF PASS elmvale_csi_compact: 28
+passed`, its hand-off views pass their check (`make handoff-check-compact` on commit 83747e8, models within 1.68 ps
+of the layout netlist), and its own checks (`make compact-checks`, with `make compact-checks-fails`) passed on the
+same layout but for the clock-arrival comparison with B1, which needs B1's sign-off run; release 1.4 ran it and it
+passed (the compact tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF).
 
-- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
-- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
-- B1 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
-- B2 (`elmvale_csi_eco3`): `SIGNOFF PASS elmvale_csi_eco3: 30 passed`
-- the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
+The low-power derivative (`elmvale_csi_lp`) came after release 1.4 and belongs to no release yet. It is B2's RTL
+with one patch that puts an `ICGx8DC` clock gate in front of each SRAM's clock pin, enabled by the register that
+drives the macro's `ce_in`, laid out afresh with the compact level's fixed floorplan (`runs/lp.rst`). The power
+reading of the compact record run found 28.5 mW of its 88.37 mW in the macros' clock pins, charged at every edge,
+while the macros are enabled in 0.65 of the workload's cycles. Each gate takes the place and feed of the compact
+level's macro clock buffer, so the macros stay ahead of their registers. Its record run, `signoff run
+signoff/elmvale_csi_lp.toml ... --record` on commit d21aac3, gave `SIGNOFF PASS elmvale_csi_lp: 28 passed` with
+61.51 mW on the workload against the 70.0 mW goal. Its own checks (`make lp-checks`, `make lp-gate-enables`, `make
+compare-levels-lp`, `make lp-macro-hold`, each with its failing demonstration) and its hand-off views (`make handoff-lp
+handoff-check-lp`) passed on the same layout.
 
-The A0, ECO 1, B1 and grade DEFs are those of release 1.2 (equal SHA-256 sums), B2's is that of its record run, and
-every GDS is now written reproducibly, so the record gives each level's GDS sum too. Every own check passed with its
-failing demonstration, among them B2's changed-mask list (M2 to M7 and V1 to V6, no base layer) and the metal-only
-level comparison of B1 and B2. An earlier release run on commit d794824 gave the same verdicts and sums but stopped
-with exit 2 on a crash of the grade's floorplan check, fixed in commit f099cd3. Nothing stands open in
-`signoff/pending`.
-
-Release 1.2 added the speed grade (`elmvale_csi_fast`) to the released A0 and B1. It is B1's RTL, unchanged,
-synthesized, placed and routed afresh for 750 ps in B1's outline, pins, macro row and supply pins
-(`runs/fast.rst`). Its record run, `make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record` on commit
-6962a78, gave `SIGNOFF PASS elmvale_csi_fast: 28 passed`, and its own checks (`make fast-checks compare-levels-fast`)
-passed on the same layout. Release 1.2 is one `make signoff SIGNOFF_EXTRA=--release` of all four levels on a clean
-checkout of commit 24b403f (119 minutes), with the project's own checks passing on every layout
-(`runs/release-1.2.rst`):
-
-- A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
-- A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
-- B1, A0 with ECO 1 and ECO 2 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
-- the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
-
-The A0, ECO 1 and B1 DEFs are those of release 1.1 (equal SHA-256 sums), the grade's DEF is that of its record run,
-and nothing stands open in `signoff/pending`.
-
-Release 1.2 replaced release 1.1 (`runs/release-1.1.rst`, commit 503fd34), which signed off A0 and B1, and release
-1.0 (`runs/release-1.0.rst`, commit f6ce714) before it. B1 differs from A0 at the ports in two ways: a rate tie goes
-to the lower rank, then to the lower precoder (ECO 1), and configuration code 4 loads a rank-restriction bitmap
-(ECO 2). Both ECOs are scripts on the routed database (`eco/`), which add 36 and 26 cells, move none, and leave the
-clock tree, outline and pins as they were (`runs/eco1.rst`, `runs/eco2.rst`).
-
-| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Source |
-|---|---|---|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +135.5 ps (SS), +258 ps (TT), +315 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +6.7 ps (FF), +12.5 ps (TT), +23.1 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (9.2 ps at SS) | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 205.0 ps | `make clock-tree`, `make fast-checks`, `make compact-checks` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 13.7 ps (10.1 at TT, 9.0 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.24% (108 of 45,882) | `make vt-mix`, `make fast-checks`, `make compact-checks` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | `make layout-check`, `make fast-checks`, `make compact-checks` |
-| Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | sign-off `goals`, `make compare-levels`, `make compare-levels-fast` |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | B1's names, sides and order respaced in the band, 10 um channels, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| Scan shift through every chain | passes | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | sign-off `frozen`, `make compare-levels` |
-| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
-| Size | about 50,000 instances | 45,824 cells, 4,036 taps and end caps (1,320 taps, 2,716 end caps), 10 macros | 45,886 cells, 4,036 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps (882 taps, 2,628 end caps), 10 macros | layout |
-| Power on the workload | none | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | sign-off `power` |
+| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Low power (lp) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +135.5 ps (SS), +258 ps (TT), +315 ps (FF) | +144.5 ps (SS), +286 ps (TT), +335 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +6.7 ps (FF), +12.5 ps (TT), +23.1 ps (SS) | +9.5 ps (FF), +16.2 ps (TT), +26.4 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | met | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (9.2 ps at SS) | met (10.7 ps at SS) | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 205.0 ps | 214.2 ps | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 13.7 ps (10.1 at TT, 9.0 at FF) | 15.8 ps (15.0 at TT, 14.5 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.24% (108 of 45,882) | 0.31% (141 of 45,936) | `make vt-mix`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | 0.60% (4.2 mV) on each rail; the chip keeps the compact level's remainder | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | 57.99%, the compact floorplan | `make layout-check`, `make fast-checks`, `make compact-checks` |
+| Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | equal to compact | sign-off `goals`, `make compare-levels`, `make compare-levels-fast`, `make compare-levels-lp` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | B1's names, sides and order respaced in the band, 10 um channels, chains of 1,025 to 1,026 flops | equal to compact, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| Scan shift through every chain | passes | passes | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | - | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | own tree; outline, pins, macros and supply pins equal to compact | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
+| Size | about 50,000 instances | 45,824 cells, 4,036 taps and end caps (1,320 taps, 2,716 end caps), 10 macros | 45,886 cells, 4,036 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps (882 taps, 2,628 end caps), 10 macros | 45,936 cells, 3,510 taps and end caps as compact, 10 macros and 10 SRAM clock gates | layout |
+| Power on the workload | none; 70.0 mW for lp | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | 61.51 mW, 38.2 mW of it in the macros (estimate); at most 65.4 mW under full traffic (estimate) | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
 from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), B2's from its whole run with
@@ -123,7 +102,9 @@ the grade's from its whole run
 with `--record` on commit 6962a78 and `make fast-checks` on the same layout (`runs/fast.rst`), and the compact
 level's from its whole run with `--record` on commit e692d7a and `make -k compact-checks` on the same layout, in
 which all but the clock-arrival comparison with B1 ran and passed (`runs/compact.rst`). The grade's setup and
-hold figures are at 750 ps, and its clock figures come from its own tree. They are in `runs/signoff.csv`.
+hold figures are at 750 ps, and its clock figures come from its own tree. The low-power level's come from its whole run
+with `--record` on commit d21aac3 and `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` on the same
+layout (`runs/lp.rst`). They are in `runs/signoff.csv`.
 Release 1.4's run (commit 93412f9) rebuilt the same layouts at all six levels (equal DEF and GDS checksums) and its
 record check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
@@ -138,6 +119,17 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
+- The low-power level is not yet part of a release.
+- The power reading predicts 0.30 mW from a clock gate on the slices' subband sums (`sb_sum`), and 0.61 mW with
+  `sb_carry` on the same gate. No register gate was added, since the SRAM gates alone meet the 70.0 mW goal with
+  8.5 mW to spare.
+- The low-power figure under back-to-back full-size reports (at most 65.4 mW) is an estimate from enable counts on the
+  RTL, not a sign-off power run. The power tables of every level leave out the 1.75 mW that the memory's view charges
+  to `addr_in` and `wd_in`.
+- Sign-off's static drop is an average over the workload. A 256-word write burst clocks one SRAM at its full 6.5 mW for
+  about 240 ns, so the low-power level keeps the compact level's remainder of the drop budget (1.01% and 1.00%), not
+  the 1.40% that its own 0.60% would leave.
+
 - The compact level keeps B1's placement of the ingress: its west input registers sit deep in the band
   (`in_body[2]` at 90 um from the west edge, 119 um in B1), and its ingress tables at the east end beside the rate
   search.
@@ -146,7 +138,6 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 - The compact level's least hold is +6.7 ps at FF with the 8 ps uncertainty, on a scan link
   (`u_rate_search.rate_err[0]` into the scan input of a result-FIFO register), the least of the six levels; the flow
   was given no extra margin for it.
-- `make handoff-check-fails` damages A0's constraints alone, so no damaged copy of the compact views has been checked.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
 - B2's code-5 decode sits in front of ECO 2's dirty gate, and that path's slack at SS fell from 305.8 to 186.8 ps.
@@ -186,8 +177,9 @@ bench, mutant and coverage checks, synthesis, placement with the grid, macro and
 scan, reset and Vt checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
 placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level's patched sources, runs the bench,
 mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It synthesizes the speed
-grade at 750 ps for the early run on its netlist, and it places the compact derivative, checks its floorplan and runs
-the early run on its placed DEF. Steps that share build products run in order, and the others run side by side
+grade at 750 ps for the early run on its netlist, and it places the compact and low-power derivatives, checks their
+floorplans and runs the early run on their placed DEFs. For the low-power level it also runs the gate-enable trace on
+the placed netlist and the bench, mutants and coverage on its patched RTL. Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
 run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
@@ -196,7 +188,7 @@ pinned to 7 cores beside a release run on the other 8), and a clean clone of com
 minutes on an earlier machine (8 cores, one of them shared with a release run). The steps one after another had
 taken 25 to 31 minutes on 8 cores.
 
-`make signoff` rebuilds A0, the speed grade and the compact level from the checkout to the GDS, runs the ECO stages on the routed
+`make signoff` rebuilds A0, the speed grade, the compact and the low-power level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
 comparisons of the levels, B2's changed-mask list against B1 and the DEF and GDS checksums of every level. A GDS is
 the flow's with its dates cleared, so one database always gives the same file (`make gds-twice`). `make
@@ -204,14 +196,22 @@ eco3-trial` runs B2's patch on a copy of B1 and measures the crossing net and ev
 corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
 which `make compare-levels-fast` compares once more between the two routed DEFs. The compact level's own checks
 (`make compact-checks`) hold its layout to its fixed outline, macro places and channels and to B1's pin names, sides
-and order, count its spares by cluster, and give its mean clock arrival at each corner beside B1's. `make
+and order, count its spares by cluster, and give its mean clock arrival at each corner beside B1's. The low-power level's
+checks (`make lp-checks`) are the compact level's with its mean clock arrival beside the compact level's, and `make
+lp-gate-enables`, `make compare-levels-lp` and `make lp-macro-hold` trace each SRAM gate's enable to its macro's
+enable register, hold its footprint to the compact level's, and time the SRAM pins' hold and clock slew beside the
+compact level's. `make lp-power` reads the compact record run's power by class, unit and register and counts the
+SRAM enables. `make
 compact-congestion` maps the global router's guides against the track supply per layer. `make
-handoff` writes the hand-off views of A0, B1, B2, the speed grade and the compact derivative (GDS, abstract LEF,
+handoff` writes the hand-off views of A0, B1, B2, the speed grade and the compact and low-power derivatives (GDS, abstract LEF,
 Liberty models by mode and corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's
 changed-mask list) into `build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/`, `build/handoff/fast/` and
-`build/handoff/compact/`, as `doc/integration.rst` describes. The compact level's port slacks agree with its sign-off
-run, but its timing models read hold at two west inputs up to 9.4 ps better than the layout netlist, over the
-check's 7 ps (listed under Open). `make help` lists the other targets.
+`build/handoff/compact/` and `build/handoff/lp/`, as `doc/integration.rst` describes. `make handoff-check-LEVEL` times each level's views
+against the sign-off run that they came from. `make handoff-check-fails` gives the west inputs 10 ps less setup
+budget in a copy of the functional constraints of A0, of the compact level and of the low-power level, one target
+each (`handoff-check-fails-a0`, `handoff-check-fails-compact`, `handoff-check-fails-lp`), and the check must fail on
+all three. `make help` lists the
+other targets.
 
 The project needs:
 
@@ -228,10 +228,11 @@ The project needs:
 | `model/` | bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the self-checking testbench, the vector generator and its cases, scan and reset benches, the cell models of the mutant proof |
 | `eco/` | the ECOs of the B1 stepping and the metal-only change of B2: source patches, patch logic, ECO stage scripts and their build rules |
+| `fast/`, `compact/`, `lp/` | build rules of the speed grade and the compact and low-power derivatives, their own checks, and the low-power level's RTL patch and power reading |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan generator, pin order, grid, scan, clock-tree, route and finish scripts and settings |
 | `scripts/` | the project's own checks and build helpers |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of the five levels and the locked limits |
+| `signoff/` | sign-off configurations of the levels and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and records |
