@@ -50,7 +50,7 @@ Figures below name the run that made them:
   ed85fffce971... Its row in ``runs/signoff.csv`` landed as commit 9d28db0. The low-power views are built from its
   output (``build/signoff/elmvale_csi_lp``).
 - Low-power hand-off: ``make handoff-lp handoff-check-lp`` on 24 December 2026, on the same layout and sign-off run,
-  with the scripts of the commit that added the level to the views, which passed. ``make handoff-check-fails`` then
+  with the hand-off scripts that landed as commit a57011b, which passed. ``make handoff-check-fails`` then
   failed the damaged copies of A0's, the compact level's and the low-power level's functional constraints as it
   should.
 
