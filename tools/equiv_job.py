@@ -40,6 +40,24 @@ def swap_one_gate(text):
     return text[:match.start()] + match.group(1) + f"NOR2x1_ASAP7_75t_{match.group(2)}" + match.group(3) + text[match.end():]
 
 
+def swap_enables(text, first, second):
+    """Give each of two clock gates the other's enable net."""
+    pins = []
+    for name in (first, second):
+        head = re.search(r"^\s*ICG\w+\s+%s\s*\(" % re.escape("\\" + name), text, re.M)
+        if not head:
+            sys.exit(f"no clock gate {name} in the netlist")
+        end = text.index(");", head.end())
+        enable = re.compile(r"\.ENA\(([^)]*)\)").search(text, head.end(), end)
+        if not enable:
+            sys.exit(f"no enable pin on {name}")
+        pins.append(enable)
+    (a, b) = sorted(pins, key=lambda match: match.start())
+    text = text[:a.start(1)] + b.group(1) + text[a.end(1):b.start(1)] + a.group(1) + text[b.end(1):]
+    print(f"swapped the enables of {first} ({pins[0].group(1).strip()}) and {second} ({pins[1].group(1).strip()})")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lay out an equivalence job of the RTL against one netlist.")
     parser.add_argument("--top", default="elmvale_csi")
@@ -52,6 +70,12 @@ def main():
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--swap-gate", action="store_true", help="change one gate, to see the check fail")
+    parser.add_argument("--model", action="append", default=[],
+                        help="a cell netlist of a macro's model, read with the netlist in place of the macro's box")
+    parser.add_argument("--clock-gates-as-enables", action="store_true",
+                        help="let a library clock gate stand for an enable of what it clocks")
+    parser.add_argument("--swap-enables", nargs=2, metavar="GATE",
+                        help="give two clock gates each other's enable, to see the check fail")
     args = parser.parse_args()
     clocks = args.clock or ["clk"]
 
@@ -71,7 +95,14 @@ def main():
     netlist = drop_output(Path(args.netlist).read_text(), args.top, SCAN_OUTPUTS)
     if args.swap_gate:
         netlist = swap_one_gate(netlist)
+    if args.swap_enables:
+        netlist = swap_enables(netlist, *args.swap_enables)
     (inputs / "netlist.v").write_text(netlist)
+
+    models = []
+    for model in args.model:
+        models.append(f"in/{Path(model).name}")
+        shutil.copy(model, inputs / Path(model).name)
 
     if args.stages:
         shutil.copytree(args.stages, inputs / "stages")
@@ -88,7 +119,7 @@ def main():
     lines = [
         "input_paths:",
         "  - ['in/reference.v', 'in/reference.v.boxes']",
-        "  - ['in/netlist.v', 'in/reference.v.boxes']",
+        f"  - {quoted(['in/netlist.v'] + models + ['in/reference.v.boxes'])}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(Path(lib).resolve() for lib in args.liberty)}",
@@ -102,6 +133,8 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'equiv.log'",
     ]
+    if args.clock_gates_as_enables:
+        lines.append("clock_gates: as_enables")
     if args.stages:
         lines.append("hints: ['in/stages']")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
