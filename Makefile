@@ -16,6 +16,7 @@ STAMP_DIR := $(BUILD)/stamps
 content_stamp = $(shell python3 scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
 
 include tools/tools.mk
+include tools/lp_equiv.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -25,6 +26,7 @@ include lp/lp.mk
 include lp/checks.mk
 include lp/hold.mk
 include lp/power.mk
+include lp/proofs.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk
@@ -47,6 +49,7 @@ help:
 	@echo "make lp-layout   the low-power level, B2's function with gated SRAM clocks in the compact die (build/lp)"
 	@echo "make lp-checks   the low-power level's own checks (lp-gate-enables, compare-levels-lp and lp-macro-hold too)"
 	@echo "make lp-power    the power reading of the compact level's sign-off run that the low-power level rests on"
+	@echo "make lp-equiv-b2  the low-power netlist and SINR buffer proved equal to B2's RTL, the gates as enables"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
@@ -179,6 +182,8 @@ CI_STEPS = \
 	lp-gate-enables-placed      lp-place                  1  1 \
 	lp-early                    lp-gate-enables-placed    2  4 \
 	lp-layout-check-placed      lp-early,compact-place    1  1 \
+	lp-equiv-b2                 lp-place,compact-place    4  6 \
+	lp-mutants                  lp-place                  4  2 \
 	mutants                     -                         4  6 \
 	fast-early                  -                         2  4 \
 	model-test                  -                         1  1
