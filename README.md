@@ -70,7 +70,9 @@ level's macro clock buffer, so the macros stay ahead of their registers. Its rec
 signoff/elmvale_csi_lp.toml ... --record` on commit d21aac3, gave `SIGNOFF PASS elmvale_csi_lp: 28 passed` with
 61.51 mW on the workload against the 70.0 mW goal. Its own checks (`make lp-checks`, `make lp-gate-enables`, `make
 compare-levels-lp`, `make lp-macro-hold`, each with its failing demonstration) and its hand-off views (`make handoff-lp
-handoff-check-lp`) passed on the same layout.
+handoff-check-lp`) passed on the same layout. Its netlist and SINR buffer are proved equal to B2's RTL with the gates
+read as enables (`make lp-equiv-b2`, which fails on a buffer with two gates' enables exchanged), and the mutants on its
+RTL leave only the compact level's two survivors.
 
 | Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Low power (lp) | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -179,14 +181,14 @@ placed design. For the three ECO levels (ECO 1, B1 and B2) it builds each level'
 mutants and coverage on the changed RTL, and the early run on the resynthesized netlist. It synthesizes the speed
 grade at 750 ps for the early run on its netlist, and it places the compact and low-power derivatives, checks their
 floorplans and runs the early run on their placed DEFs. For the low-power level it also runs the gate-enable trace on
-the placed netlist and the bench, mutants and coverage on its patched RTL. Steps that share build products run in order, and the others run side by side
+the placed netlist, the bench, mutants and coverage on its patched RTL, and the proof of its netlist and SINR buffer
+against B2's RTL with the gates as enables (`make lp-equiv-b2`). Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
 run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
-a185279 passed 19 of 19 steps in 15.4 minutes on this session's machine (`.ci/run` under `env -i` with an empty HOME,
-pinned to 7 cores beside a release run on the other 8), and a clean clone of commit b6ef057 had passed them in 24.6
-minutes on an earlier machine (8 cores, one of them shared with a release run). The steps one after another had
-taken 25 to 31 minutes on 8 cores.
+8899aac passed 25 of 25 steps in 22.9 minutes (`.ci/run` under `env -i` with an empty HOME, pinned to 7 cores beside a
+release run on the other 8, at most 19.9 GB in use), and a clean clone of commit c54afc6, before the low-power proofs
+and mutants joined, passed 23 of 23 in 14.1 minutes on 8 cores of an otherwise idle machine.
 
 `make signoff` rebuilds A0, the speed grade, the compact and the low-power level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
