@@ -67,5 +67,5 @@ The ``lp`` rows are the low-power derivative, the compact level with a clock gat
 route row is the flow's own on global-route parasitics. It routed on its first layout, and its record run passed with
 61.51 mW on the workload.
 
-The records of the releases are ``release-1.0.rst`` to ``release-1.4.rst``, one for each release, with its commit,
+The records of the releases are ``release-1.0.rst`` to ``release-1.5.rst``, one for each release, with its commit,
 verdicts, checksums and own checks.

@@ -23,22 +23,24 @@ compact level with each SRAM's clock gated by its own enable.
 
 ## Status
 
-Release 1.4 is the current release. It is one `make signoff SIGNOFF_EXTRA=--release` of all six levels on a clean
-checkout of commit 93412f9 (105 minutes on 8 threads, exit 0, `runs/release-1.4.rst`):
+Release 1.5 is the current release. It is one `make signoff SIGNOFF_EXTRA=--release` of all seven levels on a clean
+checkout of commit e07a661 (127 minutes on 8 threads, `runs/release-1.5.rst`):
 
 - A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
 - A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
 - B1 (`elmvale_csi_eco2`): `SIGNOFF PASS elmvale_csi_eco2: 30 passed`
-- B2 (`elmvale_csi_eco3`): `SIGNOFF PASS elmvale_csi_eco3: 30 passed`, its `frozen` exception narrowed to the two
-  renamed spare flops and their register names
+- B2 (`elmvale_csi_eco3`): `SIGNOFF PASS elmvale_csi_eco3: 30 passed`
 - the speed grade (`elmvale_csi_fast`): `SIGNOFF PASS elmvale_csi_fast: 29 passed`
 - the compact derivative (`elmvale_csi_compact`): `SIGNOFF PASS elmvale_csi_compact: 29 passed`
+- the low-power derivative (`elmvale_csi_lp`): `SIGNOFF PASS elmvale_csi_lp: 29 passed`, 61.51 mW on the workload
+  against its 70.0 mW goal
 
-The DEF and GDS sums of the five levels of release 1.3 are unchanged, and the compact level's equal its record run's.
-Every own check passed with its failing demonstration, the compact level's floorplan check, spare report, clock tree
-at three corners and clock arrival beside B1's among them. Nothing stands open in `signoff/pending`. Releases 1.0
-to 1.3, each with its commit, verdicts, checksums and own checks, are recorded in `runs/release-1.0.rst` to
-`runs/release-1.3.rst`.
+The DEF and GDS sums of the six levels of release 1.4 are unchanged, and the low-power level's equal its record run's.
+Every own check passed with its failing demonstration. The run itself ended with exit 2, because its environment had
+no `PDK_ROOT` and B2's changed-mask list could not find the kit's layer map; that check and its demonstration were run
+again in the same build with `PDK_ROOT` set and passed, with release 1.4's result. Nothing stands open in
+`signoff/pending`. Releases 1.0 to 1.4, each with its commit, verdicts, checksums and own checks, are recorded in
+`runs/release-1.0.rst` to `runs/release-1.4.rst`.
 
 B1 is A0 with two functional ECOs: a rate tie goes to the lower rank, then to the lower precoder (ECO 1), and
 configuration code 4 loads a rank-restriction bitmap (ECO 2). Both are scripts on the routed database (`eco/`), which
@@ -61,7 +63,7 @@ of the layout netlist), and its own checks (`make compact-checks`, with `make co
 same layout but for the clock-arrival comparison with B1, which needs B1's sign-off run; release 1.4 ran it and it
 passed (the compact tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF).
 
-The low-power derivative (`elmvale_csi_lp`) came after release 1.4 and belongs to no release yet. It is B2's RTL
+The low-power derivative (`elmvale_csi_lp`), new in release 1.5, is B2's RTL
 with one patch that puts an `ICGx8DC` clock gate in front of each SRAM's clock pin, enabled by the register that
 drives the macro's `ce_in`, laid out afresh with the compact level's fixed floorplan (`runs/lp.rst`). The power
 reading of the compact record run found 28.5 mW of its 88.37 mW in the macros' clock pins, charged at every edge,
@@ -107,7 +109,7 @@ which all but the clock-arrival comparison with B1 ran and passed (`runs/compact
 hold figures are at 750 ps, and its clock figures come from its own tree. The low-power level's come from its whole run
 with `--record` on commit d21aac3 and `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` on the same
 layout (`runs/lp.rst`). They are in `runs/signoff.csv`.
-Release 1.4's run (commit 93412f9) rebuilt the same layouts at all six levels (equal DEF and GDS checksums) and its
+Release 1.5's run (commit e07a661) rebuilt the same layouts at all seven levels (equal DEF and GDS checksums) and its
 record check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
@@ -121,7 +123,6 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
 
-- The low-power level is not yet part of a release.
 - The power reading predicts 0.30 mW from a clock gate on the slices' subband sums (`sb_sum`), and 0.61 mW with
   `sb_carry` on the same gate. No register gate was added, since the SRAM gates alone meet the 70.0 mW goal with
   8.5 mW to spare.
@@ -219,7 +220,8 @@ The project needs:
 
 - the installed `signoff` command, which is the project's sign-off,
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD-flow-scripts
-  at `$FLOW_HOME` and its ASAP7 platform,
+  at `$FLOW_HOME` and its ASAP7 platform, and the ASAP7 kit at `$PDK_ROOT` (its layer map, for B2's changed-mask
+  list),
 - Verilator, OpenROAD (for pictures), Python 3 with pytest, Yosys with its ABC (for the mutant proofs).
 
 ## Repository
