@@ -139,7 +139,7 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 - The compact level's clock tree arrives 10.9, 8.5 and 7.1 ps earlier than B1's at SS, TT and FF (191.3, 141.2 and
   113.4 ps in release 1.4), so a chip balanced to B1 must take the compact figures from the integration notes.
 - The compact level's least hold is +6.7 ps at FF with the 8 ps uncertainty, on a scan link
-  (`u_rate_search.rate_err[0]` into the scan input of a result-FIFO register), the least of the six levels; the flow
+  (`u_rate_search.rate_err[0]` into the scan input of a result-FIFO register), the least of the six levels of release 1.4 (the low-power level has +9.5 ps); the flow
   was given no extra margin for it.
 - B2 used the last AOI22 and the last flops beside the parser (`runs/eco3.rst`): a later metal-only change there has
   NAND2, NOR2, AOI21 and one inverter left, and two flops only beside the rate search.
