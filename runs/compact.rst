@@ -254,6 +254,6 @@ What failed or went unchecked
   the flow's own report; the committed step on commit e692d7a gave +126.7 ps. The two differ in the step's code, not
   only in its settings, and the scratch layout was not kept, so the difference was not traced.
 - ``make handoff-check-fails`` damaged A0's constraints alone when this level landed. It now damages a copy of the
-  compact views too, which fails with differences of 10.10 ps at the west inputs (``runs/lp.rst``, doc/integration.rst).
+  compact views too, which fails with differences of 10.10 ps at the west inputs (integration notes, Hand-off check).
 - Paths into the SRAMs are timed on the macro's typical view at every corner, so their slack and the power and drop
   are estimates.
