@@ -188,8 +188,8 @@ within the cores that `nproc` reports and the free memory. Thread counts are fix
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
 run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
 8899aac passed 25 of 25 steps in 22.9 minutes (`.ci/run` under `env -i` with an empty HOME, pinned to 7 cores beside a
-release run on the other 8, at most 19.9 GB in use), and a clean clone of commit c54afc6, before the low-power proofs
-and mutants joined, passed 23 of 23 in 14.1 minutes on 8 cores of an otherwise idle machine.
+release run on the other 8, at most 19.9 GB in use), and a clean clone of commit 28eeefe passed them in 20.9 minutes on 8
+cores of an otherwise idle machine (at most 7.3 GB).
 
 `make signoff` rebuilds A0, the speed grade, the compact and the low-power level from the checkout to the GDS, runs the ECO stages on the routed
 databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
