@@ -27,17 +27,20 @@ LAYOUT_HOOKS = $(foreach hook,pins macros tapcell pdn,$(abspath flow/$(hook).tcl
 
 # The flow's GDS merge also waits on its phony check for KLayout, which would merge the GDS again
 # at every call, so that check is taken as done. The merge still follows the final DEF.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
-	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+# Words: settings, layout folder. A metal-only level runs the flow in the folder of the layout that it changes.
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) \
+	WORK_HOME=$(abspath $(2)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	NUM_CORES=$(LAYOUT_CORES) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
-	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc \
+	-o $(abspath $(2))/results/asap7/elmvale_csi/base/1_2_yosys.v \
+	-o $(abspath $(2))/results/asap7/elmvale_csi/base/1_2_yosys.sdc \
 	$(foreach hook,$(LAYOUT_HOOKS),-o $(hook)) \
 	-o check-klayout
+
+LAYOUT_MAKE = $(call layout_make,$(LAYOUT_CONFIG),$(LAYOUT_DIR))
 
 .PHONY: place layout layout-floorplan layout-place layout-cts layout-grt layout-route layout-finish \
 	layout-timing layout-stage-def layout-figures layout-audit layout-check layout-check-fails layout-clean
