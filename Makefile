@@ -27,6 +27,7 @@ include lp/checks.mk
 include lp/hold.mk
 include lp/power.mk
 include lp/proofs.mk
+include eco/eco4.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include flow/handoff.mk
