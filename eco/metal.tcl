@@ -38,7 +38,7 @@ proc metal_report_spares { clusters } {
   foreach cluster $clusters {
     lassign [metal_cluster_centre $cluster] x y
     set counts {}
-    foreach master {NAND2x1 NOR2x1 INVx1 AOI21x1 AOI22x1 SDFHx1} {
+    foreach master {NAND2x1 NOR2x1 INVx1 AOI21x1 AOI22x1 BUFx2 SDFHx1} {
       lappend counts $master [llength [metal_cluster_spares $cluster ${master}_ASAP7_75t_L]]
     }
     utl::info ECO 80 "cluster $cluster at [format {%.1f %.1f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um, free: $counts"
@@ -146,6 +146,28 @@ proc metal_join_chain { flop next } {
   eco_connect [$flop findITerm SE] [[$next findITerm SE] getNet]
   eco_connect [$next findITerm SI] [eco_pin_net $flop QN]
   utl::info ECO 86 "[$flop getName] joins the scan chain ahead of [$next getName]"
+}
+
+# Moves the first flop of a chain to the end of the chain before it, by metal: the flop takes over the last
+# link into the scan output buffer of the chain before, and its old successor takes the scan input.
+proc metal_move_boundary { chain } {
+  eco_trace_chains
+  set flops [dict get $::eco_chain_flops $chain]
+  lassign $flops first second
+  set before [expr { $chain - 1 }]
+  set out_buffer [$::eco_block findInst scan_out_buffer_$before]
+  if { $out_buffer eq "NULL" } {
+    utl::error ECO 89 "no scan output buffer for chain $before"
+  }
+  set out_pin [$out_buffer findITerm A]
+  set last_net [$out_pin getNet]
+  set first_in [[$first findITerm SI] getNet]
+  set first_link [[$second findITerm SI] getNet]
+  eco_connect [$second findITerm SI] $first_in
+  eco_connect [$first findITerm SI] $last_net
+  eco_connect $out_pin $first_link
+  utl::info ECO 90 "[$first getName] moves from the start of chain $chain to the end of chain $before"
+  return [list $first $second $out_pin]
 }
 
 # ROUTING OF TOUCHED NETS

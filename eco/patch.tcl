@@ -502,16 +502,28 @@ proc eco_scan_report { path } {
   close $listing
 }
 
-# Flops whose scan input hangs on the net, through buffers.
+# Flops whose scan input hangs on the net, through buffers. Timing repair on the compact and low-power layouts put
+# inverter pairs into some scan links, so a stage on those layouts sets eco_scan_inverters to follow inverters too.
+set ::eco_scan_inverters 0
+
 proc eco_scan_loads { net } {
   set flops {}
+  set through {BUF* HB*}
+  if { $::eco_scan_inverters } {
+    lappend through INV*
+  }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] eq "SI" } {
       lappend flops $inst
-    } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach pattern $through {
+      if { ![string match $pattern $master] } { continue }
       lappend flops {*}[eco_scan_loads [[lindex [eco_signal_pins $inst out] 0] getNet]]
+      break
     }
   }
   return $flops

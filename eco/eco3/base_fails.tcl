@@ -1,5 +1,5 @@
 # FAILING DEMONSTRATION OF THE BASE-LAYER GUARD
-# One fill cell of a copy of B1 moves one site east, and the stage's guard must stop on it.
+# One fill cell of a copy of the start database moves one site east, and the stage's guard must stop on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_PROCS)
