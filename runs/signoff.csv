@@ -77,6 +77,22 @@ elmvale_csi_eco3,setup_slack_ns,0.134308
 elmvale_csi_eco3,synth_cells,41586
 elmvale_csi_eco3,timed_endpoints,34185
 elmvale_csi_eco3,wire_length_um,284060
+elmvale_csi_eco4,bench_report_cycles,2387
+elmvale_csi_eco4,bench_result_latency_cycles,13
+elmvale_csi_eco4,cell_area_um2,6908.54
+elmvale_csi_eco4,core_area_um2,23478.8
+elmvale_csi_eco4,die_area_um2,25000
+elmvale_csi_eco4,eco_cells,0
+elmvale_csi_eco4,excepted_endpoints,4
+elmvale_csi_eco4,exceptions,6
+elmvale_csi_eco4,hold_slack_ns,0.009519
+elmvale_csi_eco4,max_delays_ns,0.943
+elmvale_csi_eco4,period_ns,0.943
+elmvale_csi_eco4,power_mw,61.5111
+elmvale_csi_eco4,setup_slack_ns,0.144531
+elmvale_csi_eco4,synth_cells,41638
+elmvale_csi_eco4,timed_endpoints,34213
+elmvale_csi_eco4,wire_length_um,277375
 elmvale_csi_fast,bench_report_cycles,2387
 elmvale_csi_fast,bench_result_latency_cycles,13
 elmvale_csi_fast,cell_area_um2,7009.58
