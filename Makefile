@@ -25,11 +25,13 @@ include compact/compact.mk
 include lp/lp.mk
 include lp/checks.mk
 include lp/hold.mk
+include lp/gate_timing.mk
 include lp/power.mk
 include lp/proofs.mk
 include eco/eco4.mk
 include scripts/levels.mk
 include scripts/masks.mk
+include scripts/environment.mk
 include flow/handoff.mk
 
 .PHONY: help cases model-test check-lock bench mutants coverage early ci ci-fails signoff signoff-run clean
@@ -49,6 +51,7 @@ help:
 	@echo "make compact-checks  the compact level's own checks"
 	@echo "make lp-layout   the low-power level, B2's function with gated SRAM clocks in the compact die (build/lp)"
 	@echo "make lp-checks   the low-power level's own checks (lp-gate-enables, compare-levels-lp and lp-macro-hold too)"
+	@echo "make lp-gate-enable-timing  setup at SS and hold at FF of each SRAM clock gate's enable"
 	@echo "make lp-power    the power reading of the compact level's sign-off run that the low-power level rests on"
 	@echo "make lp-equiv-b2  the low-power netlist and SINR buffer proved equal to B2's RTL, the gates as enables"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
@@ -100,7 +103,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: layout eco-layout fast-layout compact-layout lp-layout
+signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout lp-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -119,7 +122,8 @@ signoff: layout eco-layout fast-layout compact-layout lp-layout
 	$(MAKE) -k --no-print-directory compact-checks compact-checks-fails || status=1; \
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_lp || status=1; \
 	$(MAKE) -k --no-print-directory lp-checks lp-checks-fails lp-gate-enables lp-gate-enables-fails compare-levels-lp \
-		compare-levels-lp-fails lp-macro-hold macro-hold-fails || status=1; \
+		compare-levels-lp-fails lp-macro-hold macro-hold-fails lp-gate-enable-timing lp-gate-enable-timing-fails \
+		|| status=1; \
 	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
