@@ -258,12 +258,13 @@ PATCH_NETS ?= eco3_* u_ingress.*_mode_qn eco2_net01 eco2_net02 eco2_net06 eco2_n
 patch-nets:
 	mkdir -p $(BUILD)/checks/patch
 	CLOCK_LEFS='$(LAYOUT_LEFS)' CLOCK_LIBS='$(subst _SS_,_$(PATCH_CORNER)_,$(CLOCK_LIBS))' \
-		CLOCK_DEF=$(BUILD)/$(subst elmvale_csi_,,$(PATCH_LEVEL))/final.def \
+		CLOCK_DEF=$(or $(PATCH_DEF),$(BUILD)/$(subst elmvale_csi_,,$(PATCH_LEVEL))/final.def) \
 		CLOCK_SPEF=$(BUILD)/signoff/$(PATCH_LEVEL)/parasitics/$(PATCH_CORNER).spef CLOCK_SDC=constraints/func.sdc \
-		PATCH_NETS='$(PATCH_NETS)' $(CHECK_TIMER) -exit -no_init scripts/patch_nets.tcl \
+		PATCH_NETS='$(PATCH_NETS)' PATCH_THROUGH='$(PATCH_THROUGH)' PATCH_PORTS='$(PATCH_PORTS)' \
+		$(CHECK_TIMER) -exit -no_init scripts/patch_nets.tcl \
 		> $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log 2>&1 \
 		|| { tail -5 $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log; exit 1; }
-	grep -E '^(net|  pin) ' $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log
+	grep -E '^(net|  pin|through|ports) ' $(BUILD)/checks/patch/$(PATCH_LEVEL)_$(PATCH_CORNER).log
 
 # LANDING CHECKS OF THE ECO LEVELS
 # The bench, mutants and coverage on each level's changed RTL, and the early run on its resynthesized

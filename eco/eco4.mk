@@ -108,3 +108,29 @@ eco4-hand-mutants: $(ECO4)/design.json
 	set -o pipefail; python3 scripts/hand_mutants.py --design $< --config signoff/elmvale_csi_eco4.toml \
 		--work $(ECO4)/checks/hand_mutants $(sort $(wildcard eco/eco4/mutants/*.patch)) \
 		| tee $(ECO4)/checks/hand_mutants.log
+
+# B3'S PATCH NETS
+# Every net that the patch made, rewired or tapped, with the paths through the two moved pins and the east port's
+# hold, at SS and FF with B3's sign-off parasitics.
+# The flops that moved at the two stripe boundaries and their old successors; a ? stands for each bracket.
+ECO4_BOUNDARY_FLOPS = g_slice?10?.u_slice.g_lane?0?.u_lane.table_carry?10?* g_slice?10?.u_slice.g_lane?0?.u_lane.table_carry?11?* \
+	g_slice?5?.u_slice.g_lane?1?.u_lane.table_sum?8?* g_slice?5?.u_slice.g_lane?0?.u_lane.table_carry?10?*
+ECO4_PATCH_NETS = eco4_* u_ingress.*_report_only_qn _05486_ _09055_ _10552_ _10555_ _10707_ _11732_ net374 net410 \
+	net1193 net2442 net2513 $(foreach flop,$(ECO4_BOUNDARY_FLOPS),pin:$(flop)/SI) pin:scan_out_buffer_2/A \
+	pin:scan_out_buffer_3/A
+ECO4_PATCH_THROUGH = _47720_/B rebuffer1193/A
+
+.PHONY: eco4-patch-nets eco4-patch-nets-before
+eco4-patch-nets:
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory patch-nets PATCH_LEVEL=elmvale_csi_eco4 PATCH_CORNER=$$corner \
+			PATCH_NETS='$(ECO4_PATCH_NETS)' PATCH_THROUGH='$(ECO4_PATCH_THROUGH)' PATCH_PORTS='res_*' || exit 1; \
+	done
+
+# The same paths and ports on the low-power level, for the comparison.
+eco4-patch-nets-before:
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory patch-nets PATCH_LEVEL=elmvale_csi_lp PATCH_DEF=$(LP_DEF) PATCH_CORNER=$$corner \
+			PATCH_NETS='_05486_ _09055_ _11732_ net1193' PATCH_THROUGH='$(ECO4_PATCH_THROUGH)' PATCH_PORTS='res_*' \
+			|| exit 1; \
+	done
