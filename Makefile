@@ -29,6 +29,7 @@ include lp/gate_timing.mk
 include lp/power.mk
 include lp/proofs.mk
 include eco/eco4.mk
+include eco/eco4_proofs.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include scripts/environment.mk
@@ -58,6 +59,7 @@ help:
 	@echo "                 build/handoff"
 	@echo "make mutant-proof  proofs that the two surviving mutants change no output (eco1-, eco2-, eco3-mutant-proof per level)"
 	@echo "make eco3-hand-mutant-proof  the proof on B2's hand-made survivor, after its copy-window lemma (eco3-copy-lemma)"
+	@echo "make eco4-hand-mutant-proof  the same for B3's survivor, after its lemma on the result strobe (eco4-copy-lemma)"
 
 # TEST VECTORS
 cases:

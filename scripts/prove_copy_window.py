@@ -13,13 +13,20 @@ import prove_mutant as mutant  # noqa: E402
 # COPY WINDOW
 # The window holds while a table copy runs (copy_busy) and from a reset until the end of the first copy after
 # it. A register of the proof's own (window_pending) marks the second part: set by rst, cleared by the last
-# entry of a copy. The lemma says that no hypothesis reaches the running-best compare (rate_valid) inside the
-# window, so the running best is not updated there whatever the active index-mode bit holds.
+# entry of a copy. The lemma says that the only reader of an active bit sees no event inside the window: for
+# the index mode no hypothesis reaches the running-best compare (rate_valid), and for the report-only mode no
+# result strobe reaches the mask (res_strobe). Whatever the active bit holds there is then unread.
 COPY_BUSY = "u_ingress.copy_busy"
 COPY_CQI = "u_ingress.copy_cqi"
-RATE_VALID = "u_rate_search.rate_valid"
 RESET = "rst"
-ACTIVE = "u_ingress.cfg_mode"
+
+# Verdict wording per observed signal
+OBSERVERS = {
+    "u_rate_search.rate_valid": ("a hypothesis reaches the running-best compare",
+                                 "no hypothesis reaches the running-best compare", "compare"),
+    "u_rate_search.res_strobe": ("a result strobe reaches the report-only mask",
+                                 "no result strobe reaches the report-only mask", "strobe"),
+}
 
 LEMMA_SCRIPT = """\
 expose -evert t:{macro}
@@ -94,12 +101,16 @@ class Netlist:
         self.cells[name + "_register"]["connections"]["D"] = [next_state]
 
 
-def add_window(netlist, prefix):
+def observer_text(observed):
+    return OBSERVERS.get(observed, (f"{observed} is high", f"{observed} stays low", observed))
+
+
+def add_window(netlist, prefix, observed):
     """Return the window and the lemma's failing condition, from the registers of the design as written."""
     busy = netlist.bit(prefix + COPY_BUSY)
     cqi = [netlist.bit(prefix + COPY_CQI, index) for index in range(4)]
     reset = netlist.bit(prefix + RESET)
-    rate_valid = netlist.bit(prefix + RATE_VALID)
+    event = netlist.bit(prefix + observed)
 
     last = netlist.gate("and", netlist.gate("and", cqi[0], cqi[1]), netlist.gate("and", cqi[2], cqi[3]))
     last = netlist.gate("and", busy, last)
@@ -107,7 +118,7 @@ def add_window(netlist, prefix):
     netlist.close("window_pending", netlist.gate("or", reset, netlist.gate("and", pending, netlist.gate("not", last))))
 
     window = netlist.gate("or", busy, pending)
-    return window, netlist.gate("and", rate_valid, window)
+    return window, netlist.gate("and", event, window)
 
 
 def set_output(module, name, bit):
@@ -115,27 +126,27 @@ def set_output(module, name, bit):
     module["netnames"][name] = {"hide_name": 0, "bits": [bit], "attributes": {}}
 
 
-def lemma_model(source, target, top):
+def lemma_model(source, target, top, observed):
     design = json.loads(source.read_text())
     module = design["modules"][top]
     netlist = Netlist(module)
-    _, broken = add_window(netlist, "")
+    _, broken = add_window(netlist, "", observed)
     for port in [port for port, value in module["ports"].items() if value["direction"] == "output"]:
         del module["ports"][port]
     set_output(module, "lemma_broken", broken)
     target.write_text(json.dumps(design))
 
 
-def guarded_model(source, target):
+def guarded_model(source, target, active, observed):
     """Add to the paired miter the flag for the two active bits parting outside the window, and take the lemma
     as an assumption: a register remembers a cycle that broke it, and from then on nothing is flagged."""
     design = json.loads(source.read_text())
     module = design["modules"]["miter"]
     netlist = Netlist(module)
-    window, broken = add_window(netlist, "gold.")
+    window, broken = add_window(netlist, "gold.", observed)
 
-    active_gold = netlist.bit("gold." + ACTIVE)
-    active_mutated = netlist.bit("gate." + ACTIVE)
+    active_gold = netlist.bit("gold." + active)
+    active_mutated = netlist.bit("gate." + active)
     outside = netlist.gate("and", netlist.gate("xor", active_gold, active_mutated), netlist.gate("not", window))
 
     assumed = netlist.register("lemma_was_broken")
@@ -149,9 +160,22 @@ def guarded_model(source, target):
     target.write_text(json.dumps(design))
 
 
+def gate_cell_models(names, work):
+    """Write a model of each further gating cell, a copy of the ICGx1 one under the cell's name."""
+    text = mutant.CELLS.read_text()
+    found = re.search(r"^module ICGx1_ASAP7_75t_L\b.*?^endmodule\n", text, re.MULTILINE | re.DOTALL)
+    if found is None:
+        raise KeyError("ICGx1_ASAP7_75t_L")
+    models = work / "gate_cells.sv"
+    models.write_text("\n".join(found.group(0).replace("ICGx1_ASAP7_75t_L", name, 1) for name in names))
+    return [str(models)]
+
+
 def build(options, design, work, with_patch_beside):
     """Read the sources as written, or patched, and return the prepared script for them."""
     sources = [str(mutant.ROOT / source) for source in design["files"]] + [str(mutant.CELLS)]
+    if options.gate_cell:
+        sources += gate_cell_models(options.gate_cell, work)
 
     def prepare(files):
         return mutant.PREPARE_SCRIPT.format(lane_groups=options.lane_groups, top=design["top"],
@@ -171,6 +195,7 @@ def build(options, design, work, with_patch_beside):
 def prove_lemma(options, design, work, start):
     name = f"patch {Path(options.patch).name}" if options.patch else "the design as written"
     label = "copy window lemma"
+    event, lemma, noun = observer_text(options.observed)
 
     def elapsed():
         return f"{time.time() - start:.0f} s"
@@ -186,7 +211,7 @@ def prove_lemma(options, design, work, start):
         print(f"FAIL {label}: {name}: the design was not built, see {work}/design.log")
         return 1
     try:
-        lemma_model(work / "design.json", work / "lemma.json", design["top"])
+        lemma_model(work / "design.json", work / "lemma.json", design["top"], options.observed)
     except KeyError as missing:
         print(f"FAIL {label}: {name}: no net {missing} in the prepared design")
         return 1
@@ -196,14 +221,13 @@ def prove_lemma(options, design, work, start):
         print(f"FAIL {label}: {name}: no AIGER file from lemma.json")
         return 1
 
-    # SEARCH FOR A COMPARE INSIDE THE WINDOW
+    # SEARCH FOR AN EVENT INSIDE THE WINDOW
     cycles = options.search_cycles
     status, output = mutant.run(["yosys-abc", "-c", f"read_aiger lemma.aig; bmc3 -F {cycles}"], work, "search.log",
                                 options.timeout)
     found = re.search(r"was asserted in frame (\d+)", output)
     if found:
-        print(f"FAIL {label}: {name}: a hypothesis reaches the running-best compare inside the window in cycle "
-              f"{found.group(1)} ({elapsed()})")
+        print(f"FAIL {label}: {name}: {event} inside the window in cycle {found.group(1)} ({elapsed()})")
         return 1
     if f"No output asserted in {cycles} frames" not in output:
         print(f"FAIL {label}: {name}: the search did not finish, see {work}/search.log")
@@ -226,9 +250,9 @@ def prove_lemma(options, design, work, start):
         print(f"FAIL {label}: {name}: undecided, no inductive invariant found, see {work}/induction.log "
               f"({elapsed()})")
         return 1
-    print(f"PASS {label}: {name}: no hypothesis reaches the running-best compare while a copy runs or between a "
-          f"reset and the end of the next copy; no compare in the window in {cycles} cycles, inductive invariant of "
-          f"{invariant.group(1)} clauses on {sizes[1]} of {sizes[0]} registers ({elapsed()})")
+    print(f"PASS {label}: {name}: {lemma} while a copy runs or between a reset and the end of the next copy; no "
+          f"{noun} in the window in {cycles} cycles, inductive invariant of {invariant.group(1)} clauses on "
+          f"{sizes[1]} of {sizes[0]} registers ({elapsed()})")
     return 0
 
 
@@ -249,12 +273,13 @@ def prove_mutant_in_window(options, design, work, start):
     if status != 0:
         print(f"FAIL {label}: {name}: the miter was not built, see {work}/miter.log")
         return 1
-    paired, left = mutant.reduce_miter(work / "miter.json", work / "paired.json", [re.compile(re.escape(ACTIVE))])
+    paired, left = mutant.reduce_miter(work / "miter.json", work / "paired.json",
+                                       [re.compile(re.escape(options.active))])
     if left != 1:
         print(f"FAIL {label}: {name}: {left} registers left free, expected the active bit alone")
         return 1
     try:
-        guarded_model(work / "paired.json", work / "guarded.json")
+        guarded_model(work / "paired.json", work / "guarded.json", options.active, options.observed)
     except KeyError as missing:
         print(f"FAIL {label}: {name}: no net {missing} in the paired miter")
         return 1
@@ -303,15 +328,20 @@ def prove_mutant_in_window(options, design, work, start):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove that no hypothesis reaches the running-best compare "
-                                     "inside the copy window, or prove with that lemma that a patch to the "
-                                     "active index-mode bit changes no output")
+    parser = argparse.ArgumentParser(description="Prove that the reader of an active configuration bit sees no "
+                                     "event inside the copy window, or prove with that lemma that a patch to the "
+                                     "active bit changes no output")
     parser.add_argument("mode", choices=["lemma", "mutant"])
     parser.add_argument("--patch", help="lemma: a patch under which the lemma is checked; mutant: the mutant")
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default=str(mutant.ROOT / "design.json"))
     parser.add_argument("--lane-groups", type=int, default=3)
     parser.add_argument("--clock-gates", type=int, default=47, help="clock gates that the design holds")
+    parser.add_argument("--gate-cell", action="append", default=[],
+                        help="a further gating cell of the design, read with the ICGx1 model")
+    parser.add_argument("--active", default="u_ingress.cfg_mode", help="the active bit that the mutant loads")
+    parser.add_argument("--observed", default="u_rate_search.rate_valid",
+                        help="the register or net whose event the lemma rules out inside the window")
     parser.add_argument("--search-cycles", type=int, default=40)
     parser.add_argument("--abstraction-cycles", type=int, default=60, help="depth at which the abstraction is stable")
     parser.add_argument("--induction-cycles", type=int, default=12)
