@@ -30,6 +30,7 @@ include lp/power.mk
 include lp/proofs.mk
 include eco/eco4.mk
 include eco/eco4_proofs.mk
+include eco/eco4_checks.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include scripts/environment.mk

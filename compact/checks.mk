@@ -12,14 +12,18 @@ COMPACT_CHECK_DEF ?= $(if $(wildcard $(COMPACT_DEF)),$(COMPACT_DEF),$(COMPACT_PL
 COMPACT_CLOCK_DEF ?= $(COMPACT_DEF)
 COMPACT_SCAN_REPORT ?= $(COMPACT_LAYOUT)/reports/asap7/elmvale_csi/base/scan_chains.txt
 COMPACT_RESET_NETLIST ?= $(COMPACT_RESULTS)/6_final.v
+COMPACT_RTL ?= $(call level_rtl,$(COMPACT_LEVEL))
 COMPACT_LEVEL_CHECKS = scan-shift reset-known vt-mix clock-tree-corners
 COMPACT_LEVEL_FAILS = scan-shift-fails vt-mix-fails clock-tree-corners-fails
+COMPACT_OWN_CHECKS ?= compact-clock-arrival compact-layout-check compact-spares
+COMPACT_OWN_FAILS ?= compact-reset-known-fails compact-clock-arrival-fails compact-layout-check-fails \
+	compact-spares-fails
 
 # The insertion limit holds at every corner, not only at the slow one.
 COMPACT_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_DEF=$(COMPACT_CHECK_DEF) CHECKS_DIR=$(COMPACT_CHECKS) \
 	STAMP_DIR=$(COMPACT_CHECKS)/stamps SCAN_REPORT=$(COMPACT_SCAN_REPORT) CLOCK_DEF=$(COMPACT_CLOCK_DEF) \
 	CLOCK_PARASITICS=$(COMPACT_PARASITICS) CLOCK_SDC=$(COMPACT_FUNC_SDC) CLOCK_PERIOD_PS=$(COMPACT_PERIOD_PS) \
-	INSERTION_CORNER="$(CLOCK_CORNERS)" RTL="$(call level_rtl,$(COMPACT_LEVEL))" RESET_NETLIST=$(COMPACT_RESET_NETLIST)
+	INSERTION_CORNER="$(CLOCK_CORNERS)" RTL="$(COMPACT_RTL)" RESET_NETLIST=$(COMPACT_RESET_NETLIST)
 
 .PHONY: compact-checks compact-checks-fails compact-layout-check compact-layout-check-placed compact-layout-check-fails compact-spares \
 	compact-spares-fails compact-clock-arrival compact-clock-arrival-fails compact-reset-known-fails
@@ -30,7 +34,7 @@ compact-checks:
 	for check in $(COMPACT_LEVEL_CHECKS); do \
 		$(COMPACT_CHECK_MAKE) $$check || status=1; \
 	done; \
-	for check in compact-clock-arrival compact-layout-check compact-spares; do \
+	for check in $(COMPACT_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -40,8 +44,7 @@ compact-checks-fails:
 	for check in $(COMPACT_LEVEL_FAILS); do \
 		$(COMPACT_CHECK_MAKE) $$check || status=1; \
 	done; \
-	for check in compact-reset-known-fails compact-clock-arrival-fails compact-layout-check-fails \
-		compact-spares-fails; do \
+	for check in $(COMPACT_OWN_FAILS); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -50,17 +53,18 @@ compact-checks-fails:
 # The released demonstration damages A0's source, so the level's own copy of subband_pass loses the res_valid reset
 # term here.
 COMPACT_RESET_BAD = $(COMPACT_CHECKS)/reset_damaged
-COMPACT_SUBBAND_PASS = $(COMPACT)/src/rtl/subband_pass.sv
+COMPACT_SUBBAND_PASS ?= $(COMPACT)/src/rtl/subband_pass.sv
+COMPACT_RESET_STROBE ?= res_strobe
 
 compact-reset-known-fails:
 	mkdir -p $(COMPACT_RESET_BAD)
 	sed 's/res_valid <= !reset_seen && (/res_valid <= (/' $(COMPACT_SUBBAND_PASS) > $(COMPACT_RESET_BAD)/subband_pass.sv
-	grep -q 'res_valid <= (res_strobe' $(COMPACT_RESET_BAD)/subband_pass.sv
-	rtl="$(call level_rtl,$(COMPACT_LEVEL))"; \
+	grep -q 'res_valid <= ($(COMPACT_RESET_STROBE)' $(COMPACT_RESET_BAD)/subband_pass.sv
+	rtl="$(COMPACT_RTL)"; \
 		test -n "$$rtl" && [[ " $$rtl " == *" $(COMPACT_SUBBAND_PASS) "* ]] \
 		|| { echo "FAIL reset: $(COMPACT_SUBBAND_PASS) is not among the level's sources"; exit 1; }
 	$(COMPACT_CHECK_MAKE) reset-known-rtl CHECKS_DIR=$(COMPACT_RESET_BAD) STAMP_DIR=$(COMPACT_RESET_BAD)/stamps \
-		RTL="$(patsubst $(COMPACT_SUBBAND_PASS),$(COMPACT_RESET_BAD)/subband_pass.sv,$(call level_rtl,$(COMPACT_LEVEL)))" \
+		RTL="$(patsubst $(COMPACT_SUBBAND_PASS),$(COMPACT_RESET_BAD)/subband_pass.sv,$(COMPACT_RTL))" \
 		> $(COMPACT_RESET_BAD)/check.log 2>&1; \
 		status=$$?; grep 'FAIL' $(COMPACT_RESET_BAD)/check.log; \
 		test $$status -ne 0 && grep -q 'FAIL reset (rtl): .* res_valid' $(COMPACT_RESET_BAD)/check.log

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, B2 the metal-only
 # level eco3 on B1, fast the speed grade, a layout of its own with B1's function at 750 ps, compact the
-# derivative with B2's function in a 250.0 x 100.0 um die, and lp the compact level with gated SRAM clocks.
+# derivative with B2's function in a 250.0 x 100.0 um die, lp the compact level with gated SRAM clocks, and B3
+# the metal-only level eco4 on lp.
 # Every view is taken from the routed database of its level and from the parasitics that the level's
 # sign-off run timed. Until a level has a whole
 # sign-off run, a run of the sign-off command's parasitics, slack and clocks checks alone stands in, and
@@ -11,7 +12,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
-HANDOFF_LEVELS = a0 b1 b2 fast compact lp
+HANDOFF_LEVELS = a0 b1 b2 fast compact lp b3
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TOLERANCE_PS ?= 2.0
@@ -26,36 +27,42 @@ HANDOFF_RESULTS_b2 = $(LAYOUT_DIR)/results/asap7/elmvale_csi/eco3
 HANDOFF_RESULTS_fast = $(FAST_RESULTS)
 HANDOFF_RESULTS_compact = $(COMPACT_RESULTS)
 HANDOFF_RESULTS_lp = $(LP_RESULTS)
+HANDOFF_RESULTS_b3 = $(LP_LAYOUT)/results/asap7/elmvale_csi/eco4
 HANDOFF_SCAN_a0 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b1 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco2/scan_chains.txt
 HANDOFF_SCAN_b2 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco3/scan_chains.txt
 HANDOFF_SCAN_fast = $(FAST_SCAN_REPORT)
 HANDOFF_SCAN_compact = $(COMPACT_SCAN_REPORT)
 HANDOFF_SCAN_lp = $(LP_LAYOUT)/reports/asap7/elmvale_csi/base/scan_chains.txt
+HANDOFF_SCAN_b3 = $(LP_LAYOUT)/reports/asap7/elmvale_csi/eco4/scan_chains.txt
 HANDOFF_DEF_a0 = $(FINAL_DEF)
 HANDOFF_DEF_b1 = $(BUILD)/eco2/final.def
 HANDOFF_DEF_b2 = $(BUILD)/eco3/final.def
 HANDOFF_DEF_fast = $(FAST_DEF)
 HANDOFF_DEF_compact = $(COMPACT_DEF)
 HANDOFF_DEF_lp = $(LP_DEF)
+HANDOFF_DEF_b3 = $(ECO4)/final.def
 HANDOFF_GDS_a0 = $(FINAL_GDS)
 HANDOFF_GDS_b1 = $(BUILD)/eco2/final.gds
 HANDOFF_GDS_b2 = $(BUILD)/eco3/final.gds
 HANDOFF_GDS_fast = $(FAST_LAYOUT)/final.gds
 HANDOFF_GDS_compact = $(COMPACT_LAYOUT)/final.gds
 HANDOFF_GDS_lp = $(LP_LAYOUT)/final.gds
+HANDOFF_GDS_b3 = $(ECO4)/final.gds
 HANDOFF_CONFIG_a0 = signoff/elmvale_csi.toml
 HANDOFF_CONFIG_b1 = signoff/elmvale_csi_eco2.toml
 HANDOFF_CONFIG_b2 = signoff/elmvale_csi_eco3.toml
 HANDOFF_CONFIG_fast = signoff/elmvale_csi_fast.toml
 HANDOFF_CONFIG_compact = signoff/elmvale_csi_compact.toml
 HANDOFF_CONFIG_lp = signoff/elmvale_csi_lp.toml
+HANDOFF_CONFIG_b3 = signoff/elmvale_csi_eco4.toml
 HANDOFF_SIGNOFF_a0 = $(BUILD)/signoff/elmvale_csi
 HANDOFF_SIGNOFF_b1 = $(BUILD)/signoff/elmvale_csi_eco2
 HANDOFF_SIGNOFF_b2 = $(BUILD)/signoff/elmvale_csi_eco3
 HANDOFF_SIGNOFF_fast = $(BUILD)/signoff/$(FAST_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/$(COMPACT_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_lp = $(BUILD)/signoff/$(LP_SIGNOFF_RUN)
+HANDOFF_SIGNOFF_b3 = $(BUILD)/signoff/elmvale_csi_eco4
 
 # Each mode reads constraints/MODE.sdc unless its level names its own file. The grade has its own
 # functional constraints and shares the shift mode's.
@@ -104,7 +111,7 @@ endef
 	handoff-$(level) handoff-check-$(level))
 
 # The layouts are brought up to date first, as for sign-off. handoff-views takes the routed databases as they are.
-handoff: layout eco2-layout eco3-layout fast-layout compact-layout lp-layout
+handoff: layout eco2-layout eco3-layout fast-layout compact-layout lp-layout eco4-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 handoff-views: $(HANDOFF_LEVELS:%=handoff-%)
@@ -300,7 +307,7 @@ handoff-check-fails-$(1): $(HANDOFF_DIR)/$(1)/func.sdc $(HANDOFF_DIR)/$(1)/$(TOP
 		test $$$$status -ne 0 && grep -q 'over .* sinr_' $(HANDOFF_WORK)/$(1)/damaged/check.log
 endef
 
-$(foreach level,a0 compact lp,$(eval $(call handoff_fails_rule,$(level))))
+$(foreach level,a0 compact lp b3,$(eval $(call handoff_fails_rule,$(level))))
 
 # CHANGED MASKS OF B2
 # The GDS layers in which B2 differs from B1, which must hold no base layer.
@@ -308,3 +315,10 @@ handoff-b2: $(HANDOFF_DIR)/b2/changed_masks.txt
 
 $(HANDOFF_DIR)/b2/changed_masks.txt: $(abspath $(HANDOFF_GDS_b1)) $(abspath $(HANDOFF_GDS_b2)) scripts/changed_masks.py
 	$(call changed_masks,$(HANDOFF_GDS_b1),$(HANDOFF_GDS_b2),$@)
+
+# CHANGED MASKS OF B3
+# The GDS layers in which B3 differs from the low-power level, which must hold no base layer.
+handoff-b3: $(HANDOFF_DIR)/b3/changed_masks.txt
+
+$(HANDOFF_DIR)/b3/changed_masks.txt: $(abspath $(HANDOFF_GDS_lp)) $(abspath $(HANDOFF_GDS_b3)) scripts/changed_masks.py
+	$(call changed_masks,$(HANDOFF_GDS_lp),$(HANDOFF_GDS_b3),$@)

@@ -70,6 +70,8 @@ compare-levels-fails:
 # the spare's place in eco2, because eco3 may give it a register's name.
 LEVELS_METAL_BAD = $(LEVELS_DIR)/metal_damaged
 LEVEL_SPARE_FLOP = spare_parser1_flop1
+LEVEL_METAL_START ?= eco2
+LEVEL_METAL_END ?= eco3
 
 compare-levels-metal-fails:
 	mkdir -p $(LEVELS_METAL_BAD)
@@ -78,7 +80,7 @@ compare-levels-metal-fails:
 				for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; moved = 1; break } } \
 		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/moved.def
 	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/moved.def | grep -c '^>') -eq 1
-	! $(call compare_metal,eco2 to moved eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/moved.def,metal_damaged/moved)
+	! $(call compare_metal,$(LEVEL_METAL_START) to moved $(LEVEL_METAL_END),$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/moved.def,metal_damaged/moved)
 	grep -q '^FAIL cells: .*; not metal-only: 1 moved$$' $(LEVELS_METAL_BAD)/moved.txt
 	grep -q '^  moved ' $(LEVELS_METAL_BAD)/moved.txt
 	grep -q '^PASS wiring' $(LEVELS_METAL_BAD)/moved.txt
@@ -96,13 +98,13 @@ compare-levels-metal-fails:
 	FLOP="$$flop" awk '/^COMPONENTS /, /^END COMPONENTS/ { if ($$2 == ENVIRON["FLOP"]) $$3 = "SDFHx2_ASAP7_75t_L" } \
 		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/resized.def
 	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/rehung.def | grep -c '^>') -eq 2
-	! $(call compare_metal,eco2 to rehung eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/rehung.def,metal_damaged/rehung)
+	! $(call compare_metal,$(LEVEL_METAL_START) to rehung $(LEVEL_METAL_END),$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/rehung.def,metal_damaged/rehung)
 	grep -q '^FAIL cells: .*; not metal-only: 1 renamed with changes$$' $(LEVELS_METAL_BAD)/rehung.txt
 	grep -q '^  renamed $(LEVEL_SPARE_FLOP) -> .* with clock leaf CLK on [^ ]* -> CLK on clknet_leaf_' \
 		$(LEVELS_METAL_BAD)/rehung.txt
 	grep -q '^FAIL clock tree: 1 sink changed leaf' $(LEVELS_METAL_BAD)/rehung.txt
 	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/resized.def | grep -c '^>') -eq 1
-	! $(call compare_metal,eco2 to resized eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/resized.def,metal_damaged/resized)
+	! $(call compare_metal,$(LEVEL_METAL_START) to resized $(LEVEL_METAL_END),$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/resized.def,metal_damaged/resized)
 	grep -q '^FAIL cells: .*; not metal-only: 1 renamed with changes$$' $(LEVELS_METAL_BAD)/resized.txt
 	grep -q '^  renamed $(LEVEL_SPARE_FLOP) -> .* with master SDFHx1_ASAP7_75t_L -> SDFHx2_ASAP7_75t_L$$' \
 		$(LEVELS_METAL_BAD)/resized.txt
@@ -110,13 +112,13 @@ compare-levels-metal-fails:
 			print "    - levels_extra_buffer BUFx2_ASAP7_75t_R + PLACED ( 2160 2160 ) N ;"; next } \
 		{ print }' $(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/added.def
 	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/added.def | grep -c '^>') -eq 2
-	! $(call compare_metal,eco2 to added eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/added.def,metal_damaged/added)
+	! $(call compare_metal,$(LEVEL_METAL_START) to added $(LEVEL_METAL_END),$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/added.def,metal_damaged/added)
 	grep -q '^FAIL cells: .*; not metal-only: 1 added$$' $(LEVELS_METAL_BAD)/added.txt
 	grep -q '^  added levels_extra_buffer BUFx2_ASAP7_75t_R ' $(LEVELS_METAL_BAD)/added.txt
 	awk '/^NETS / { nets = 1 } nets && !lifted && $$1 == "NEW" && $$2 == "M7" { $$2 = "M8"; lifted = 1 } { print }' \
 		$(LEVEL_ECO3_DEF) > $(LEVELS_METAL_BAD)/lifted.def
 	test $$(diff $(LEVEL_ECO3_DEF) $(LEVELS_METAL_BAD)/lifted.def | grep -c '^>') -eq 1
-	! $(call compare_metal,eco2 to lifted eco3,$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/lifted.def,metal_damaged/lifted)
+	! $(call compare_metal,$(LEVEL_METAL_START) to lifted $(LEVEL_METAL_END),$(LEVEL_ECO2_DEF),$(LEVELS_METAL_BAD)/lifted.def,metal_damaged/lifted)
 	grep -q '^FAIL wiring: .*; changed on M8, outside M1 to M7' $(LEVELS_METAL_BAD)/lifted.txt
 	grep -q '^PASS cells' $(LEVELS_METAL_BAD)/lifted.txt
 
@@ -184,7 +186,7 @@ compare-levels-fast-fails:
 # CHECKSUMS OF THE LEVELS
 # SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
 # not cleared, or a missing file, fails.
-CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact lp
+CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact lp eco4
 CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
 CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
 CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
@@ -192,6 +194,7 @@ CHECKSUM_FILES_eco3 = $(BUILD)/eco3/final.def $(BUILD)/eco3/final.gds
 CHECKSUM_FILES_fast = $(FAST_DEF) $(FAST_LAYOUT)/final.gds
 CHECKSUM_FILES_compact = $(COMPACT_DEF) $(COMPACT_LAYOUT)/final.gds
 CHECKSUM_FILES_lp = $(LP_DEF) $(LP_LAYOUT)/final.gds
+CHECKSUM_FILES_eco4 = $(ECO4)/final.def $(ECO4)/final.gds
 # A0 with the flow's own GDS, for the failing demonstration
 CHECKSUM_FILES_a0-dated = $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.gds
 

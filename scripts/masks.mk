@@ -21,13 +21,14 @@ changed-masks:
 	$(call changed_masks,$(MASKS_FROM),$(MASKS_TO),$(MASKS_OUT))
 
 # A copy of B1 with one NAND2 moved five sites (1.08 um) east must fail on base layers.
-MASKS_BAD = $(BUILD)/eco3/masks_damaged
+MASKS_BAD ?= $(BUILD)/eco3/masks_damaged
+MASKS_MOVED_FROM ?= $(BUILD)/eco2/final.gds
 MASKS_MOVED_CELL = NAND2x1_ASAP7_75t_L
 
 changed-masks-fails:
 	mkdir -p $(MASKS_BAD)
-	$(MASKS_PYTHON) scripts/move_instance.py $(BUILD)/eco2/final.gds --cell $(MASKS_MOVED_CELL) --dx-um 1.08 \
+	$(MASKS_PYTHON) scripts/move_instance.py $(MASKS_MOVED_FROM) --cell $(MASKS_MOVED_CELL) --dx-um 1.08 \
 		--out $(MASKS_BAD)/moved.gds
-	! $(call changed_masks,$(BUILD)/eco2/final.gds,$(MASKS_BAD)/moved.gds,$(MASKS_BAD)/moved.txt)
+	! $(call changed_masks,$(MASKS_MOVED_FROM),$(MASKS_BAD)/moved.gds,$(MASKS_BAD)/moved.txt)
 	grep -q '^FAIL changed masks: [0-9]* base layers differ' $(MASKS_BAD)/moved.txt
 	grep -Eq '^Active drawing +11/0 +base ' $(MASKS_BAD)/moved.txt
