@@ -101,11 +101,15 @@ doc/eco4_layout.png: $(ECO4)/final.def scripts/eco_picture.py
 
 # HAND-MADE MUTANTS
 # Each patch in eco/eco4/mutants changes B3's new logic, and the sign-off command's bench must fail on it. A mutant
-# that survives fails the target and stays listed until a better test or a proof answers it.
+# that survives fails the target unless a proof run first has shown that it changes no output: the active bit loaded
+# at the copy's first entry (eco4-hand-mutant-proof).
+ECO4_PROVED_MUTANTS = active_first_entry
+
 .PHONY: eco4-hand-mutants
-eco4-hand-mutants: $(ECO4)/design.json
+eco4-hand-mutants: $(ECO4)/design.json eco4-hand-mutant-proof
 	mkdir -p $(ECO4)/checks
 	set -o pipefail; python3 scripts/hand_mutants.py --design $< --config signoff/elmvale_csi_eco4.toml \
+		$(foreach name,$(ECO4_PROVED_MUTANTS),--proved $(name)) \
 		--work $(ECO4)/checks/hand_mutants $(sort $(wildcard eco/eco4/mutants/*.patch)) \
 		| tee $(ECO4)/checks/hand_mutants.log
 
@@ -134,3 +138,11 @@ eco4-patch-nets-before:
 			PATCH_NETS='_05486_ _09055_ _11732_ net1193' PATCH_THROUGH='$(ECO4_PATCH_THROUGH)' PATCH_PORTS='res_*' \
 			|| exit 1; \
 	done
+
+# LANDING CHECKS
+# The bench, mutants and coverage on B3's patched RTL. The landing checks do not run the stage, which needs the
+# low-power level's routed database.
+.PHONY: eco4-mutants
+eco4-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 4
+eco4-mutants: eco4-sources
+	$(call signoff_run,eco4-mutants,signoff/elmvale_csi_eco4.toml)

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--bench-jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--proved", action="append", default=[],
+                        help="a mutant that a proof run beforehand showed to change no output")
     parser.add_argument("patches", nargs="+")
     options = parser.parse_args()
 
@@ -92,11 +94,18 @@ def main():
     for name, verdict, text in results:
         print(f"{name}: {verdict}, {text}")
     caught = sum(1 for _, verdict, _ in results if verdict == "caught")
-    left = [name for name, verdict, _ in results if verdict != "caught"]
-    if left:
-        print(f"FAIL hand mutants: {caught} of {len(results)} caught; not caught: {', '.join(left)}")
+    proved = [name for name, verdict, _ in results if verdict == "survived" and name in options.proved]
+    left = [name for name, verdict, _ in results if verdict != "caught" and name not in proved]
+    unused = sorted(set(options.proved) - {name for name, _, _ in results})
+    if unused:
+        print(f"FAIL hand mutants: no mutant named {', '.join(unused)}")
         return 1
-    print(f"PASS hand mutants: {caught} of {len(results)} caught")
+    summary = f"{caught} of {len(results)} caught" + (f", {len(proved)} proved equivalent ({', '.join(proved)})"
+                                                        if proved else "")
+    if left:
+        print(f"FAIL hand mutants: {summary}; not answered: {', '.join(left)}")
+        return 1
+    print(f"PASS hand mutants: {summary}")
     return 0
 
 

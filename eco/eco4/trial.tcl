@@ -12,7 +12,7 @@ set ::eco_scan_inverters 1
 
 # SPARES AND DISTANCES
 metal_report_spares {parser0 parser1 rate0 rate1}
-foreach {label pattern} {parser u_ingress.in_head* tables u_ingress.shadow_* output u_subband_pass.res_data*} {
+foreach {label pattern} {head u_ingress.in_head* tables u_ingress.shadow_* output u_subband_pass.res_data*} {
   set sum_x 0
   set sum_y 0
   set count 0
