@@ -43,8 +43,8 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade, the compact and the low-power level from a clean"
-	@echo "                 checkout to GDS, the sign-off command and own checks"
+	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade, the compact and the low-power level and B3 from a"
+	@echo "                 clean checkout to GDS, the sign-off command and own checks"
 	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
@@ -54,6 +54,8 @@ help:
 	@echo "make lp-layout   the low-power level, B2's function with gated SRAM clocks in the compact die (build/lp)"
 	@echo "make lp-checks   the low-power level's own checks (lp-gate-enables, compare-levels-lp and lp-macro-hold too)"
 	@echo "make lp-gate-enable-timing  setup at SS and hold at FF of each SRAM clock gate's enable"
+	@echo "make eco4-layout  B3, the metal-only change on the low-power level's routed database (eco4-trial tries it"
+	@echo "                 on a copy first)"
 	@echo "make lp-power    the power reading of the compact level's sign-off run that the low-power level rests on"
 	@echo "make lp-equiv-b2  the low-power netlist and SINR buffer proved equal to B2's RTL, the gates as enables"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
@@ -106,7 +108,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout lp-layout
+signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout lp-layout eco4-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -127,6 +129,9 @@ signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout 
 	$(MAKE) -k --no-print-directory lp-checks lp-checks-fails lp-gate-enables lp-gate-enables-fails compare-levels-lp \
 		compare-levels-lp-fails lp-macro-hold macro-hold-fails lp-gate-enable-timing lp-gate-enable-timing-fails \
 		|| status=1; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_eco4 || status=1; \
+	$(MAKE) -k --no-print-directory eco4-checks eco4-checks-fails eco4-base-fails compare-levels-eco4 \
+		compare-levels-eco4-fails eco4-changed-masks eco4-changed-masks-fails eco4-power || status=1; \
 	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
@@ -192,6 +197,7 @@ CI_STEPS = \
 	lp-layout-check-placed      lp-early,compact-place    1  1 \
 	lp-equiv-b2                 lp-place,compact-place    4  6 \
 	lp-mutants                  lp-place                  4  2 \
+	eco4-mutants                -                         4  2 \
 	mutants                     -                         4  6 \
 	fast-early                  -                         2  4 \
 	model-test                  -                         1  1
