@@ -1,6 +1,6 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -461,6 +461,108 @@
+@@ -461,6 +461,116 @@
       - ``make lp-gate-enables`` on the placed and routed netlists, and ``make lp-gate-enables-fails``, which fails
         on a copy with two gates' enables exchanged
  
@@ -37,26 +37,32 @@
 +     - The code-6 term joins ``dirty_after``, which feeds the dirty register's next state, the copy start and the
 +       ready decode's open condition (``open_ok``). The netlist patch reaches each of the three loads, and the
 +       budget counts them.
-+     - bench run ``index``, case ``report_only_b`` (a lone code-6 word between reports with the next report's first
-+       word offered at once); ``make eco4-hand-mutants`` with code 6 left out of ``open_ok``, of the copy start and
-+       of the dirty register's next state, one at a time
++     - bench run ``index``, case ``report_only_a`` (a lone code-6 word between reports with the next report's first
++       word offered at once, and the stream's stop timed against a lone subband-count word at the same point);
++       ``make eco4-hand-mutants`` with code 6 left out of ``open_ok``, of the copy start and of the dirty register's
++       next state, one at a time
 +   * - T2
 +     - The spare step placed the ingress clusters at the centroid of the ingress, which its 670 table flops pull to
 +       the east end beside the tables. The decode's inputs are driven about 110 um to the west, and a tapped net
 +       cannot use a cluster's buffer. B2's first stage run failed on such a tap (335 to 342 ps against 320 ps at SS).
 +     - serious
-+     - The trial lists every net that gains a load with its driver, length and transition at SS, each input is taken
-+       from the strongest copy nearest the cluster, and the cluster's BUFx2 drives the return into the ready decode,
-+       whose slack the trial reads.
-+     - ``make eco4-trial`` (net table and the return's slack); sign-off ``electrical`` at SS
++     - The trial lists every net that gains a load with its driver, length and transition at SS, and the slack
++       through the return. On this layout cluster parser1 sits 9 um from the dirty term and 32 um from the input
++       registers' mean place, and only code bits 59 and 60 come from 110 um to the west. The decode takes them from
++       their strongest copies that run past the cluster (a BUFx8 and an INVx3, 119 and 123 ps at SS in the trial).
++       The return is 9 um of x1 wire, so the cluster's BUFx2 drives the one long net instead, the active bit's
++       56 um run to rate0.
++     - ``make eco4-trial`` (net table and the return's slack); ``make eco4-patch-nets`` (104 ps worst slew at SS
++       on the sign-off parasitics, +223.0 ps through the return); sign-off ``electrical`` at SS
 +   * - T3
 +     - The chains are west-to-east stripes of 1,025 and 1,026 flops, and the new flops sit in the east stripes of
 +       chains that already hold 1,026. One flop on each of two chains can leave 1,027 against 1,025, and a flop on a
 +       short west chain needs an x1 link of 80 to 130 um (B2 measured 376 ps at 78 um).
 +     - serious
-+     - The chains stay within one flop of each other. Each flop joins a short chain over a link that the trial
-+       measures, or one flop at each stripe boundary between a short chain and an east chain moves across by metal,
-+       so that the east chains take the new flops over short links.
++     - The chains stay within one flop of each other. The shadow bit joins chain 5, the one short chain beside the
++       cluster, over 1.6 um. The active bit joins chain 4 over 28.9 um, and chains 4 and 3 each give their first
++       flop to the chain before them by metal, so that chain 2 of 1,025 flops ends one flop longer. Chains 0 and 2
++       lie 97 to 168 um off (260 to 520 ps in the trial).
 +     - ``make eco4-trial`` (link table, transition at SS and hold at FF); the scan check and the scan-shift
 +       simulation of B3
 +   * - T4
@@ -96,8 +102,10 @@
 +   * - t8
 +     - The budget's count for the mask. The mask is one gate, at the strobe flop's output.
 +     - minor
-+     - Budget corrected to one gate.
-+     - ``make eco4-trial`` (spare table)
++     - Budget corrected to one gate in the RTL. In the netlist the flops and the strobe register have only an
++       inverted output and the strobe's loads read it low, so the mask takes a NOR2 and an inverter, and the active
++       bit one inverter more.
++     - ``make eco4-trial`` (spare table); the stage log's spare table (13 gates in all)
 +   * - t9
 +     - The plan had the reset clear the active bit. The bit has no reset, and the first copy after reset clears
 +       it.
@@ -109,6 +117,32 @@
  Surviving mutants
  -----------------
  
+@@ -490,7 +600,8 @@
+ ``make mutant-proof-fails`` runs the same proof on a control mutant that the bench catches, and passes only when the
+ proof finds the difference at an output.
+ 
+-The sign-off draw put no mutant into B2's new logic, so twelve were written by hand (``runs/eco3.rst``). Eleven
++The sign-off draw put no mutant into B2's new logic, so twelve were written by hand (``runs/eco3.rst``), and
++B3's new logic got thirteen (``runs/eco4.rst``, twelve caught by the bench). Eleven
+ fail the ``index`` run. The twelfth survives and is the last row of the table. The proof takes it as a patch to the
+ RTL (``--patch``), applied to a copy of the level's sources.
+ 
+@@ -549,3 +660,15 @@
+        inside the window in cycle 12 when a copy does not wait for the passes, and ``make
+        eco3-hand-mutant-proof-fails`` finds code 5 left out of the dirty term in cycle 3 and the bit loaded in
+        every cycle in cycle 5. Two earlier attempts were undecided (``runs/eco3.rst``)
++   * - H3a
++     - B3, hand-made mutant ``active_first_entry`` of 13 (``runs/eco4.rst``): the active report-only bit is
++       loaded at the copy's first entry instead of its last, 14 cycles early. No bench run fails.
++     - none found
++     - None needed. No configuration word is accepted while a copy runs, so the shadow bit holds, and no result
++       strobe reaches the mask during a copy.
++     - ``make eco4-hand-mutant-proof`` proves first, on B3's RTL as written, that ``res_strobe`` is low while
++       ``copy_busy`` is set and from a reset to the end of the next copy (invariant on 57 registers, 96 s), then
++       that no output or macro pin differs, with the bits apart only in that window (8,034 register bits paired,
++       induction closed within 18 cycles, 200 s). ``make eco4-copy-lemma-fails`` finds a strobe inside the window
++       in cycle 13 when a copy does not wait for the passes, and ``make eco4-hand-mutant-proof-fails`` finds
++       code 6 left out of the open condition in cycle 3 and the bit loaded in every cycle in cycle 5
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -6,6 +6,7 @@
@@ -230,7 +264,7 @@
    the copy that follows reset and no table write can come that early.
  - The clock-gate enables are forced on by ``rst``, and the gate of the shadow tables by their own reset.
  
-@@ -828,3 +830,61 @@
+@@ -828,3 +830,68 @@
  its timing. The sign-off drop is computed from each instance's average power, while a 256-word write burst clocks one
  macro at its full 6.5 mW for about 240 ns, far longer than the grid's time constants, so the chip is given no more
  than the compact level's remainder of the drop budget.
@@ -281,14 +315,21 @@
 +  Only wires and vias on M1 to M7 change.
 +- The two registers are two of the level's 12 spare flops, each renamed to its register, keeping its master, place
 +  and clock leaf. The level's frozen check lists them as exceptions for that reason.
-+- Every gate is one of the level's 102 spare gates in four clusters. We estimate 12 to 16 of them: one for the mask,
-+  the code-6 decode and its terms in the three loads, the shadow bit's next state with its hold, and the active bit's
-+  next state at the copy's last entry.
-+- The two ingress clusters stand beside the ingress tables at the east end of the unit, far from the parser. Each input
-+  of the decode is therefore taken from the strongest existing driver nearest the cluster, and a cluster's BUFx2
-+  drives the return into the ready decode. A trial of the stage on a copy of the low-power database
-+  (``make eco4-trial``) lists every net that gains a load, with its driver, length and transition at SS, before the
-+  patch is fixed.
-+- The two flops join scan chains so that the chains stay within one flop of each other.
++- Every gate is one of the level's 102 spare gates in four clusters. The patch takes 13 of them: ten in cluster
++  parser1 (the code-6 decode, its term in the dirty net, the shadow bit's next state and hold, the active bit's next
++  state at the copy's last entry, and the BUFx2 that carries the active bit east) and three in rate0 (the mask).
++  The flops and the strobe register have only an inverted output, and the strobe's loads read it low, so the mask
++  takes a NOR2 and an inverter, and the active bit one inverter more.
++- The decode reads the nets that already feed the dirty term beside cluster parser1, and the code bits 59 and 60,
++  whose registers stand about 110 um to the west by the slices, from their strongest copies that run past the
++  cluster (a BUFx8 and an INVx3). The one net that the dirty register, the copy start and the ready decode read
++  (``dirty_after``) comes from one NAND2, and only that gate's table-write input moves to the patch, so the table
++  gate's enable keeps its net. The cluster's BUFx2 drives the one long net, the active bit's 56 um run to rate0,
++  because the return into the dirty term is 9 um long. A trial of the stage on a copy of the low-power database
++  (``make eco4-trial``) lists every net that gains a load, with its driver, length and transition at SS.
++- The shadow bit joins chain 5, a chain of 1,025 flops beside the cluster. The only other short chains lie 97 um and
++  more to the west, so the active bit joins chain 4 over a 29 um link, and chains 4 and 3 each give their first flop
++  to the end of the chain before them by metal, so that chain 2 ends one flop longer. The chains hold 1,025 and
++  1,026 flops, as before.
 +- A layer-by-layer comparison of the low-power level's and B3's GDS lists the changed masks for the hand-off, and no
 +  base layer may be among them.
