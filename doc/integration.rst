@@ -11,7 +11,9 @@ B1's cells, base layers and clock tree and adds the index mode (configuration co
 compact derivative (sign-off level ``elmvale_csi_compact``) has B2's function at 943 ps in a smaller die of 250.0 x
 100.0 um, with its own netlist, clock tree, pins and grid (see Compact derivative). The low-power derivative
 (sign-off level ``elmvale_csi_lp``) is the compact derivative with each SRAM clocked through a gate of its own, in the
-same die, pins and grid (see Low-power derivative). The behaviour at the ports is
+same die, pins and grid (see Low-power derivative). B3 (sign-off level ``elmvale_csi_eco4``) is the low-power
+derivative with configuration code 6, the report-only mode, made in metal alone on its routed database, so it keeps
+the low-power level's cells, base layers, clock tree, pins and grid (see B3 stepping). The behaviour at the ports is
 specified in the Interface document and the reasons behind the figures in the Elmvale-CSI specification.
 
 Figures below name the run that made them:
@@ -53,15 +55,22 @@ Figures below name the run that made them:
   with the hand-off scripts that landed as commit a57011b, which passed. ``make handoff-check-fails`` then
   failed the damaged copies of A0's, the compact level's and the low-power level's functional constraints as it
   should.
+- B3 sign-off: ``make signoff-run LEVEL=elmvale_csi_eco4 SIGNOFF_EXTRA=--record`` on commit 6f55789, which gave
+  ``SIGNOFF PASS elmvale_csi_eco4: 29 passed`` on the layout whose DEF has the SHA-256 sum c76faa5a9d2d... Its row in
+  ``runs/signoff.csv`` landed as commit c8426c4. The B3 views are built from its output
+  (``build/signoff/elmvale_csi_eco4``).
+- B3 hand-off: ``make handoff-b3 handoff-check-b3 eco4-changed-masks`` on the same layout and sign-off run, with the
+  scripts of commit 64ee6b0 (see B3 stepping).
 
 Views
 -----
 
-``make handoff`` brings the five layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
+``make handoff`` brings the layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
 into ``build/handoff/b1/``, those of B2 into ``build/handoff/b2/``, those of the speed grade into
-``build/handoff/fast/`` and those of the compact derivative into ``build/handoff/compact/``. ``make handoff-views``
-writes them from the routed databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1,
-b2, fast, compact) writes one level. The constraints of the timing models, the
+``build/handoff/fast/``, those of the compact and low-power derivatives into ``build/handoff/compact/`` and
+``build/handoff/lp/``, and those of B3 into ``build/handoff/b3/``. ``make handoff-views`` writes them from the routed
+databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1, b2, fast, compact, lp, b3)
+writes one level. The constraints of the timing models, the
 reference sessions and the checks go to ``build/handoff-work/``, which is not part of the hand-off. Nothing generated is
 committed.
 
@@ -80,8 +89,8 @@ File                                Contents and source
 ``scan_chains.txt``                 scan flops of each chain in shift order, from the layout's scan report
 ``timing/MODE_CORNER_*.rpt``        sign-off setup and hold reports, the five worst paths of each path group
 ``sources.txt``                     the sign-off run, DEF checksum and database behind this folder
-``changed_masks.txt``               B2 only: the GDS layers in which B2 differs from B1, from a layer-by-layer
-                                    comparison of the two GDS files (see B2)
+``changed_masks.txt``               B2 and B3 only: the GDS layers in which B2 differs from B1, and B3 from the
+                                    low-power level, from a layer-by-layer comparison of the two GDS files
 ==================================  ===========================================================================
 
 Note the following about these files:
@@ -830,15 +839,15 @@ the compact pin table holds for it.
 Clock arrival
 ~~~~~~~~~~~~~
 
-=======  ============  ===============  ===========  ===============  ================  ==================
-Corner   Compact mean  Low-power mean   Low-power    Port registers,  Model tree arcs   Reference register
-         arrival (ps)  arrival (ps)     less compact worst offset     min to max (ps)   early / late (ps)
-                                        (ps)         (ps)
-=======  ============  ===============  ===========  ===============  ================  ==================
-slow     191.4         194.2            +2.8         10.7             141.4 to 202.2    177.7 / 212.3
-typical  141.2         142.9            +1.6         10.9             107.0 to 150.8    130.4 / 154.6
-fast     113.4         114.3            +0.9         10.9             87.8 to 123.3     104.1 / 122.7
-=======  ============  ===============  ===========  ===============  ================  ==================
+=======  ============  ===============  ============  ===============  ================  ==================
+Corner   Compact mean  Low-power mean   Low-power     Port registers,  Model tree arcs   Reference register
+         arrival (ps)  arrival (ps)     less compact  worst offset     min to max (ps)   early / late (ps)
+                                        (ps)          (ps)
+=======  ============  ===============  ============  ===============  ================  ==================
+slow     191.4         194.2            +2.8          10.7             141.4 to 202.2    177.7 / 212.3
+typical  141.2         142.9            +1.6          10.9             107.0 to 150.8    130.4 / 154.6
+fast     113.4         114.3            +0.9          10.9             87.8 to 123.3     104.1 / 122.7
+=======  ============  ===============  ============  ===============  ================  ==================
 
 The mean arrivals and offsets are the sign-off command's, over the port registers of each level. The minimum model
 arcs lie 3.6 to 7.0 ps below the compact level's. The macro clock pins are among the sinks that the arcs span, and the
@@ -885,3 +894,60 @@ in at most 8.8% of the cycles. A 256-word write burst clocks one macro at its fu
 than the grid's time constants, and the drop under it approaches the compact level's. The chip is therefore given no
 more than the compact level's remainder of the 2% budget, 1.01% on ``VDD`` and 1.00% on ``VSS``, although this level's
 average drop is 0.60%.
+
+B3 stepping
+-----------
+
+B3 adds configuration code 6 to the low-power derivative in metal alone. Its cells, base layers, fill, clock tree,
+pins, outline and grid are the low-power level's (``make compare-levels-eco4``), so the low-power level's clock
+arrival, west-input, power and drop tables hold for it as given. Its sign-off figures equal the low-power level's to
+the last digit given there (setup +144.5 ps at SS, hold +9.5 ps at FF, mean arrival 194.2, 142.9 and 114.3 ps, drop
+0.60% on each rail, 61.51 mW on the workload, which holds no code-6 word).
+
+Report encoder
+~~~~~~~~~~~~~~
+
+With the report-only mode clear, B3 sends what B2 and the low-power level send: each hypothesis's result word (kind
+0) within 13 cycles of its last word, and each report's header and two subband words after its results. With the
+mode set, a report sends its three report words alone, on three consecutive edges, never later than with the mode
+clear, and ``res_valid`` stays low and ``res_data`` at zero in every other cycle. The encoder sees the same header
+and subband words in both modes, because the running best and the subband pass do not read the mode.
+
+Switching the mode
+~~~~~~~~~~~~~~~~~~
+
+- The mode is a table entry. A code-6 word writes its value bit 0 to the shadow bit and asks for a copy, which holds
+  ``sinr_ready`` low as long as a word of any other table code at the same point (18 cycles with nothing else busy,
+  bench run ``index``, case ``report_only_a``). A source that still sends code 6 as a reserved code must send it with
+  bit 0 clear, or stop sending it.
+- A report is computed with the mode as it stood when the report's first word was accepted. A code-6 word inside an
+  open report changes nothing for that report; the first report opened after its pass takes the new mode. A report
+  sends all its results or none.
+- After every reset the mode is clear, because the copy that follows reset loads the cleared shadow bit before
+  ``sinr_ready`` first rises. The firmware must send the code-6 word again after a reset.
+
+Toggles saved
+~~~~~~~~~~~~~
+
+The bench case ``report_only_full`` (run ``rank4``) sends the same three full-size reports with the mode clear and
+then set, and charges every change of a ``res_data`` or ``res_valid`` bit to the report whose word appears at the
+port, or whose word leaves it when the port goes idle:
+
+===========  ====================================  =============================
+Report       ``res_data`` toggles, clear / set     ``res_valid`` toggles
+===========  ====================================  =============================
+first        1,474 / 94                            130 / 2
+second       1,756 / 88                            130 / 2
+third        1,326 / 80                            130 / 2
+===========  ====================================  =============================
+
+The 49 input flops of the encoder therefore change state about 94% less often on each report. The block's own power
+was signed off on the workload alone, in which the mode is clear, so no power figure is given for the mode set.
+
+Views and check
+~~~~~~~~~~~~~~~
+
+The views are the low-power level's kinds, built from B3's sign-off run, and ``changed_masks.txt`` lists the GDS
+layers in which B3 differs from the low-power level: M2 to M7 and V1 to V6, no base layer (``make
+eco4-changed-masks``). ``make handoff-check-b3`` found its 2,454 port paths within 1.08 ps of sign-off's and the
+models at most 0.96 ps more optimistic than the layout netlist.

@@ -32,6 +32,7 @@ Run                     Groups    Stage         Setup     TNS    Hold    Overflo
 `compact`_ (e692d7a)    3         sign-off      +135.5    0      +6.7    0         0     6,897.2     -
 `lp`_ (d21aac3)         3         global route  +130.1    0      +10.0   0         -     7,010.9     49,446
 `lp`_ (d21aac3)         3         sign-off      +144.5    0      +9.5    0         0     6,908.5     -
+`eco4`_ (6f55789)       3         sign-off      +144.5    0      +9.5    -         0     6,908.5     lp + 0
 ======================  ========  ============  ========  =====  ======  ========  ====  ==========  ==========
 
 .. _size: size.rst
@@ -45,6 +46,7 @@ Run                     Groups    Stage         Setup     TNS    Hold    Overflo
 .. _eco3: eco3.rst
 .. _compact: compact.rst
 .. _lp: lp.rst
+.. _eco4: eco4.rst
 
 The setup and hold figures of the sign-off rows are the sign-off command's, on extracted parasitics at every corner.
 The placement row's are the flow's own, with estimated wires and ideal clocks. The ECO rows count instances as A0's
@@ -67,5 +69,8 @@ The ``lp`` rows are the low-power derivative, the compact level with a clock gat
 route row is the flow's own on global-route parasitics. It routed on its first layout, and its record run passed with
 61.51 mW on the workload.
 
-The records of the releases are ``release-1.0.rst`` to ``release-1.5.rst``, one for each release, with its commit,
+The ``eco4`` row is B3, the metal-only change on the low-power level, signed off on its own record run. B3 adds no
+instance, so its count is the low-power level's.
+
+The records of the releases are ``release-1.0.rst`` to ``release-1.6.rst``, one for each release, with its commit,
 verdicts, checksums and own checks.

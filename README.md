@@ -8,8 +8,9 @@ winner's SINRs back from SRAM to give one CQI per subband. Results leave on a 48
 edge. The block is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C) as one flat design of about 50,000
 instances with ten 256x64 SRAM macros, at `LANE_GROUPS` = 3 (45 exponential lanes). A speed grade of B1 runs at
 1.33 GHz (750 ps at SS) in the same outline and pins, the B2 stepping adds an index mode to B1 with a metal-only
-change, a compact derivative carries B2's function in a 250.0 x 100.0 um die, and a low-power derivative is the
-compact level with each SRAM's clock gated by its own enable.
+change, a compact derivative carries B2's function in a 250.0 x 100.0 um die, a low-power derivative is the
+compact level with each SRAM's clock gated by its own enable, and the B3 stepping adds a report-only mode to the
+low-power derivative with a metal-only change.
 
 ![Routed A0 layout](doc/layout.png)
 
@@ -20,6 +21,8 @@ compact level with each SRAM's clock gated by its own enable.
 ![Routed low-power layout, the compact die with gated SRAM clocks](doc/lp_layout.png)
 
 ![B2's patch nets over B1's cells: wires coloured by layer (M2 blue, M3 green, M4 yellow, M5 orange, M6 magenta, M7 cyan), used spares red](doc/eco3_layout.png)
+
+![B3's patch nets over the low-power level's cells: wires coloured by layer as above, used spares red](doc/eco4_layout.png)
 
 ## Status
 
@@ -76,28 +79,45 @@ handoff-check-lp`) passed on the same layout. Its netlist and SINR buffer are pr
 read as enables (`make lp-equiv-b2`, which fails on a buffer with two gates' enables exchanged), and the mutants on its
 RTL leave only the compact level's two survivors.
 
-| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Low power (lp) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +135.5 ps (SS), +258 ps (TT), +315 ps (FF) | +144.5 ps (SS), +286 ps (TT), +335 ps (FF) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +6.7 ps (FF), +12.5 ps (TT), +23.1 ps (SS) | +9.5 ps (FF), +16.2 ps (TT), +26.4 ps (SS) | sign-off `slack` |
-| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | met | sign-off `sdc`, `slack` |
-| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (9.2 ps at SS) | met (10.7 ps at SS) | sign-off `clocks` |
-| Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
-| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
-| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 205.0 ps | 214.2 ps | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
-| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 13.7 ps (10.1 at TT, 9.0 at FF) | 15.8 ps (15.0 at TT, 14.5 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
-| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.24% (108 of 45,882) | 0.31% (141 of 45,936) | `make vt-mix`, `make fast-checks`, `make compact-checks`, `make lp-checks` |
-| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | 0.60% (4.2 mV) on each rail; the chip keeps the compact level's remainder | sign-off `ir` |
-| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | 57.99%, the compact floorplan | `make layout-check`, `make fast-checks`, `make compact-checks` |
-| Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | equal to compact | sign-off `goals`, `make compare-levels`, `make compare-levels-fast`, `make compare-levels-lp` |
-| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | B1's names, sides and order respaced in the band, 10 um channels, chains of 1,025 to 1,026 flops | equal to compact, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| Scan shift through every chain | passes | passes | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks` |
-| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
-| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | - | sign-off `frozen`, `make compare-levels` |
-| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | own tree; outline, pins, macros and supply pins equal to compact | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast` |
-| Size | about 50,000 instances | 45,824 cells, 4,036 taps and end caps (1,320 taps, 2,716 end caps), 10 macros | 45,886 cells, 4,036 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps (882 taps, 2,628 end caps), 10 macros | 45,936 cells, 3,510 taps and end caps as compact, 10 macros and 10 SRAM clock gates | layout |
-| Power on the workload | none; 70.0 mW for lp | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | 61.51 mW, 38.2 mW of it in the macros (estimate); at most 65.4 mW under full traffic (estimate) | sign-off `power` |
+B3 (`elmvale_csi_eco4`), new in release 1.6, adds configuration code 6 to the low-power level: with its value bit 0
+set, a report sends its header and two subband words and no result word, so the chip's report encoder no longer
+sees up to 64 result words a report on its 49 input wires. It is a metal-only change on the low-power level's routed
+database (`runs/eco4.rst`): 13 of its spare gates and two of its spare flops, rewired on M1 to M7, with no cell
+added, removed, moved or resized, the fill, clock gates and clock tree unchanged, and the changed masks M2 to M7 and
+V1 to V6. A trial of the stage on a copy (`make eco4-trial`) measured every tapped net, the slack through both changed
+pins and every candidate scan link before the patch was fixed; the new flops join chains 5 and 4, and chains 4 and 3
+each hand one flop to the chain before them by metal, so the chains still hold 1,025 to 1,026 flops. Its record run,
+`make signoff-run LEVEL=elmvale_csi_eco4 SIGNOFF_EXTRA=--record` on commit 6f55789, gave `SIGNOFF PASS
+elmvale_csi_eco4: 29 passed` with the low-power level's timing, drop and power. The bench gained three cases inside
+the existing runs, and the old cases that sent code 6 as a reserved code send it with bit 0 clear, so each keeps B2's
+result count. Of 13 mutants written by hand into the new logic the bench catches 12, and the thirteenth (the active
+bit loaded at the copy's first entry) is proved to change no output (`make eco4-hand-mutants`, which runs `make
+eco4-hand-mutant-proof` first). Its own checks (`make eco4-checks`, with `make eco4-checks-fails`), the level comparison
+(`make compare-levels-eco4`), the changed-mask list (`make eco4-changed-masks`) and its hand-off views (`make handoff-b3
+handoff-check-b3`) passed on the same layout.
+
+| Target | Limit | A0 | B1 | B2 | Grade (750 ps) | Compact (250 x 100 um) | Low power (lp) | B3 (lp, metal only) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup, 5% OCV, 28 ps uncertainty, `func` and `shift` | >= 0 | +134 ps (SS), +266 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +134 ps (SS), +265 ps (TT), +321 ps (FF) | +34.6 ps (SS), +120 ps (TT), +164 ps (FF) | +135.5 ps (SS), +258 ps (TT), +315 ps (FF) | +144.5 ps (SS), +286 ps (TT), +335 ps (FF) | +144.5 ps (SS), +286 ps (TT), +335 ps (FF) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +8.4 ps (FF), +15 ps (TT), +26 ps (SS) | +9.4 ps (FF), +15.7 ps (TT), +27.2 ps (SS) | +6.7 ps (FF), +12.5 ps (TT), +23.1 ps (SS) | +9.5 ps (FF), +16.2 ps (TT), +26.4 ps (SS) | +9.5 ps (FF), +16.2 ps (TT), +26.5 ps (SS) | sign-off `slack` |
+| Port budgets (west 380 ps, east 470 ps, from the mean clock arrival) | met | met | met | met | met, same picoseconds | met | met | met | sign-off `sdc`, `slack` |
+| Port-register skew at every corner | 5% or 30 ps | met | met | met | met | met (9.2 ps at SS) | met (10.7 ps at SS) | met (10.8 ps at SS) | sign-off `clocks` |
+| Result latency | 14 cycles | 13 | 13 | 13 | 13 | 13 | 13 | 13 | bench `result_latency_cycles` |
+| Full report time | 2,500 cycles | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | 2,387 | bench `report_cycles` |
+| Clock insertion delay at SS | 350 ps | 217 ps | 217 ps | 217 ps | 209.3 ps | 205.0 ps | 214.2 ps | 214.3 ps | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks`, `make eco4-checks` |
+| Skew between west and east port registers at SS | 30 ps | 7.6 ps | 7.6 ps | 7.6 ps | 16.3 ps (10.9 at TT, 10.0 at FF) | 13.7 ps (10.1 at TT, 9.0 at FF) | 15.8 ps (15.0 at TT, 14.5 at FF) | 15.9 ps (15.1 at TT, 14.6 at FF) | `make clock-tree`, `make fast-checks`, `make compact-checks`, `make lp-checks`, `make eco4-checks` |
+| SLVT share of cells | 28% | 0.48% (218 of 45,824) | 0.48% (219 of 45,886) | 0.48% (219 of 45,886) | 6.92% (3,258 of 47,099) | 0.24% (108 of 45,882) | 0.31% (141 of 45,936) | 0.31% (141 of 45,936) | `make vt-mix`, `make fast-checks`, `make compact-checks`, `make lp-checks`, `make eco4-checks` |
+| Static IR drop per rail, 3.5 mW per macro | 2% | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.04% (7.3 mV) | 1.30% (9.1 mV), 4.4 mW per macro | 1.00% (7.0 mV), 0.99% on VDD | 0.60% (4.2 mV) on each rail; the chip keeps the compact level's remainder | 0.60% (4.2 mV) on each rail, as the low-power level | sign-off `ir` |
+| Starting utilization at the floorplan | 46% | 46.00% (floorplan script), 46.02% (`make layout-check`) | same floorplan | B1's floorplan | 46.17%, B1's floorplan | 57.96%, fixed outline, no target | 57.99%, the compact floorplan | the low-power floorplan | `make layout-check`, `make fast-checks`, `make compact-checks` |
+| Outline (die area 31,254 to 31,256 um2, compact level given) | 2.5 to 1 | 279.612 x 111.780 um (31,255 um2) | unchanged | unchanged | equal to B1 | 250.000 x 100.000 um (25,000 um2, goal 24,999 to 25,001) | equal to compact | equal to the low-power level | sign-off `goals`, `make compare-levels`, `make compare-levels-fast`, `make compare-levels-lp`, `make compare-levels-eco4` |
+| Pins, macro orientation, signal layers M1 to M7, eight scan chains | as specified | met | met, chains of 1,025 to 1,026 flops | met, chains of 1,025 to 1,026 flops | equal to B1, chains of 1,025 to 1,026 flops | B1's names, sides and order respaced in the band, 10 um channels, chains of 1,025 to 1,026 flops | equal to compact, chains of 1,025 to 1,026 flops | equal to the low-power level, chains of 1,025 to 1,026 flops | `make layout-check`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks`, `make eco4-checks` |
+| Scan shift through every chain | passes | passes | passes | passes | passes | passes | passes | passes | `make scan-shift`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks`, `make eco4-checks` |
+| Control outputs known after reset (four states) | passes | passes | passes | passes | passes | passes | passes | passes | `make reset-known`, `make eco2-checks`, `make eco3-checks`, `make fast-checks`, `make compact-checks`, `make eco4-checks` |
+| DRC and LVS (ASAP7: no error class beyond a stock block's) | clean | clean | clean | clean | clean, no new marker class | clean, no new marker class | clean, no new marker class | clean, no new marker class | sign-off `drc`, `lvs` |
+| Cells added and moved by each ECO | 200 | - | ECO 1: 36 added, ECO 2: 26 added, none moved | none added, moved or resized; 13 spare gates and 2 spare flops used | - | - | - | none added, moved or resized; 13 spare gates and 2 spare flops used | sign-off `frozen`, `make compare-levels` |
+| Clock tree, outline and pins against A0 | unchanged | - | unchanged (528 tree cells) | unchanged against B1, base layers and fill too; changed masks M2 to M7 and V1 to V6 | own tree; outline, pins, macros and supply pins equal to B1 | own tree and outline; pin names, sides and order equal to B1 | own tree; outline, pins, macros and supply pins equal to compact | unchanged against the low-power level, base layers, fill and clock gates too; changed masks M2 to M7 and V1 to V6 | sign-off `frozen`, `make compare-levels`, `make changed-masks`, `make compare-levels-fast`, `make compare-levels-eco4`, `make eco4-changed-masks` |
+| Size | about 50,000 instances | 45,824 cells, 4,036 taps and end caps (1,320 taps, 2,716 end caps), 10 macros | 45,886 cells, 4,036 taps and end caps, 10 macros | as B1 | 47,099 cells, taps and end caps as B1, 10 macros | 45,882 cells, 3,510 taps and end caps (882 taps, 2,628 end caps), 10 macros | 45,936 cells, 3,510 taps and end caps as compact, 10 macros and 10 SRAM clock gates | as the low-power level | layout |
+| Power on the workload | none; 70.0 mW for lp | 88.3 mW, 64.8 mW of it in the macros (estimate) | 88.3 mW (estimate) | 88.3 mW (estimate) | 111.0 mW, 81.2 mW of it in the macros (estimate) | 88.37 mW, 64.8 mW of it in the macros (estimate) | 61.51 mW, 38.2 mW of it in the macros (estimate); at most 65.4 mW under full traffic (estimate) | 61.51 mW (estimate), as the low-power level; the workload holds no code-6 word | sign-off `power` |
 
 The figures come from the record runs: A0's from `make signoff SIGNOFF_EXTRA=--record` on commit 3e461c7, B1's
 from the B1 level's whole run with `--record` on commit 906003e (`runs/eco2.rst`), B2's from its whole run with
@@ -108,7 +128,8 @@ level's from its whole run with `--record` on commit e692d7a and `make -k compac
 which all but the clock-arrival comparison with B1 ran and passed (`runs/compact.rst`). The grade's setup and
 hold figures are at 750 ps, and its clock figures come from its own tree. The low-power level's come from its whole run
 with `--record` on commit d21aac3 and `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` on the same
-layout (`runs/lp.rst`). They are in `runs/signoff.csv`.
+layout (`runs/lp.rst`). B3's come from its whole run with `--record` on commit 6f55789 and `make eco4-checks
+compare-levels-eco4 eco4-changed-masks` on the same layout (`runs/eco4.rst`). They are in `runs/signoff.csv`.
 Release 1.5's run (commit e07a661) rebuilt the same layouts at all seven levels (equal DEF and GDS checksums) and its
 record check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
@@ -122,6 +143,19 @@ scripts of commit 4bacd6f, are in `doc/design_review.rst`, section Surviving mut
 signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
 
 ### Open
+
+- B3 took ten gates, the BUFx2 and two flops of cluster parser1 and three gates of rate0. A later metal-only change on
+  B3 has 89 spare gates (three BUFx2 among them) and 10 flops, with one flop, two AOI22 and no BUFx2 left in parser1.
+- B3's power was signed off on the workload alone, which holds no code-6 word. With the mode set, the saving is given
+  as the bench's toggle counts at the east port (about 94% fewer `res_data` changes on a full-size report), not as a
+  power figure.
+- B3's goal `eco_cells` counts cells added less cells removed, so that its two renamed spare flops count as no cell.
+  The frozen check's own figures are 2 added, 2 removed, 0 moved and 0 resized, and `base_layers` finds no change.
+- B3's hand-made survivor is proved equivalent from a start of zeros with `scan_en` free, and the SRAM gates'
+  `ICGx8DC` is read with the `ICGx1` model. `make eco4-hand-mutants` and the proofs are not part of `make signoff` or
+  `make ci`.
+- The plan expected B3's ingress clusters about 110 um from the decode. On this layout cluster parser1 sits 9 um from
+  the dirty term, so the cluster's BUFx2 carries the active bit to rate0 instead of the return into the ready decode.
 
 - The power reading predicts 0.30 mW from a clock gate on the slices' subband sums (`sb_sum`), and 0.61 mW with
   `sb_carry` on the same gate. No register gate was added, since the SRAM gates alone meet the 70.0 mW goal with
@@ -152,8 +186,9 @@ signoff` or `make ci`, because each proof takes 10 to 20 minutes on one core.
   new logic). The lemma closed only by IC3 on a reduced model of 57 registers, whose invariant ABC alone checked,
   and plain induction did not close it. These proofs are not part of `make signoff` or `make ci`.
 - The bench has 12 runs, the most the sign-off command takes, so a later case must join an existing run.
-- No scan link of B2 needed a pair of spare inverting gates, so the chain tracers still follow buffers and inverters
-  only.
+- No scan link of B2 or B3 needed a pair of spare inverting gates, so the chain tracers still follow buffers and
+  inverters only (the ECO stage's tracer follows inverters on the low-power layout, whose timing repair put inverter
+  pairs into some scan links).
 - The SRAM has only a typical timing view, so every path and power figure that touches it is an estimate.
 - The IR-drop figure feeds each rail over all of its M9 pin shapes; the bump plan of the chip is not known here.
 - The mutant proofs start with every register at zero, which the reset synchronizer reads as reset, and then take
@@ -183,7 +218,9 @@ mutants and coverage on the changed RTL, and the early run on the resynthesized 
 grade at 750 ps for the early run on its netlist, and it places the compact and low-power derivatives, checks their
 floorplans and runs the early run on their placed DEFs. For the low-power level it also runs the gate-enable trace on
 the placed netlist, the bench, mutants and coverage on its patched RTL, and the proof of its netlist and SINR buffer
-against B2's RTL with the gates as enables (`make lp-equiv-b2`). Steps that share build products run in order, and the others run side by side
+against B2's RTL with the gates as enables (`make lp-equiv-b2`). For B3 it builds the patched sources and runs the
+bench, mutants and coverage on its RTL (`make eco4-mutants`); the B3 stage needs the low-power level's routed
+database, which the landing checks do not build. Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
 run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
@@ -191,9 +228,15 @@ run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8
 release run on the other 8, at most 19.9 GB in use), and a clean clone of commit 28eeefe passed them in 20.9 minutes on 8
 cores of an otherwise idle machine (at most 7.3 GB).
 
-`make signoff` rebuilds A0, the speed grade, the compact and the low-power level from the checkout to the GDS, runs the ECO stages on the routed
-databases (B2's on B1's), and then runs the whole sign-off and the project's own checks at each level in turn, the
-comparisons of the levels, B2's changed-mask list against B1 and the DEF and GDS checksums of every level. A GDS is
+`make signoff` first checks its environment (`make signoff-environment`: the kit's layer map under `$PDK_ROOT`, the
+flow and its platform at `$FLOW_HOME`, the tools and the sign-off command's lock check, each missing item named in a
+line within seconds). It then rebuilds A0, the speed grade, the compact and the low-power level from the checkout to the GDS, runs the ECO stages on the routed
+databases (B2's on B1's, B3's on the low-power level's), and then runs the whole sign-off and the project's own checks at each level in turn, the
+comparisons of the levels, the changed-mask lists of B2 against B1 and of B3 against the low-power level, and the DEF
+and GDS checksums of every level. `make eco4-trial` runs B3's patch on a copy of the low-power level and lists every
+tapped net, the slack through both changed pins and every candidate scan link and stripe boundary move, and `make
+eco4-patch-nets` gives the same figures on B3's sign-off parasitics. `make lp-gate-enable-timing` times the SRAM
+gates' enables of the low-power level (and `make eco4-gate-enable-timing` B3's). A GDS is
 the flow's with its dates cleared, so one database always gives the same file (`make gds-twice`). `make
 eco3-trial` runs B2's patch on a copy of B1 and measures the crossing net and every candidate scan link. The speed grade's own checks (`make fast-checks`) time its clock tree at the slow, typical and fast
 corners with its 750 ps constraints, and hold its layout to B1's outline, pins, macros, supply pins and scan ports,
@@ -206,10 +249,11 @@ enable register, hold its footprint to the compact level's, and time the SRAM pi
 compact level's. `make lp-power` reads the compact record run's power by class, unit and register and counts the
 SRAM enables. `make
 compact-congestion` maps the global router's guides against the track supply per layer. `make
-handoff` writes the hand-off views of A0, B1, B2, the speed grade and the compact and low-power derivatives (GDS, abstract LEF,
-Liberty models by mode and corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and B2's
-changed-mask list) into `build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/`, `build/handoff/fast/` and
-`build/handoff/compact/` and `build/handoff/lp/`, as `doc/integration.rst` describes. `make handoff-check-LEVEL` times each level's views
+handoff` writes the hand-off views of A0, B1, B2, the speed grade, the compact and low-power derivatives and B3 (GDS,
+abstract LEF, Liberty models by mode and corner, netlist, SPEF, SDC, pin order, scan chains and timing reports, and
+the changed-mask lists of B2 and B3) into `build/handoff/a0/`, `build/handoff/b1/`, `build/handoff/b2/`,
+`build/handoff/fast/`, `build/handoff/compact/`, `build/handoff/lp/` and `build/handoff/b3/`, as
+`doc/integration.rst` describes. `make handoff-check-LEVEL` times each level's views
 against the sign-off run that they came from. `make handoff-check-fails` gives the west inputs 10 ps less setup
 budget in a copy of the functional constraints of A0, of the compact level and of the low-power level, one target
 each (`handoff-check-fails-a0`, `handoff-check-fails-compact`, `handoff-check-fails-lp`), and the check must fail on
@@ -231,7 +275,7 @@ The project needs:
 | `rtl/` | SystemVerilog, one module per file; `exp_table_pkg.sv` is generated by `model/exp_table.py` |
 | `model/` | bit-exact reference model and the table generator |
 | `tb/`, `tests/` | the self-checking testbench, the vector generator and its cases, scan and reset benches, the cell models of the mutant proof |
-| `eco/` | the ECOs of the B1 stepping and the metal-only change of B2: source patches, patch logic, ECO stage scripts and their build rules |
+| `eco/` | the ECOs of the B1 stepping and the metal-only changes of B2 and B3: source patches, patch logic, hand-made mutants, ECO stage scripts and their build rules |
 | `fast/`, `compact/`, `lp/` | build rules of the speed grade and the compact and low-power derivatives, their own checks, and the low-power level's RTL patch and power reading |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan generator, pin order, grid, scan, clock-tree, route and finish scripts and settings |
