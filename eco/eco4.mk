@@ -146,3 +146,31 @@ eco4-patch-nets-before:
 eco4-mutants: SIGNOFF_ARGS = --only lock,design,bench,mutants,coverage -j 4
 eco4-mutants: eco4-sources
 	$(call signoff_run,eco4-mutants,signoff/elmvale_csi_eco4.toml)
+
+# RESULT COUNTS OF THE CASES
+# Every case of the low-power level keeps its result count under B3. The old stimulus, which sent code 6 with bit 0
+# set in three cases, must fail the same count under B3's model.
+.PHONY: eco4-result-counts eco4-result-counts-fails
+eco4-result-counts: $(ECO4)/design.json $(LP)/design.json
+	python3 scripts/result_counts.py --old $(LP)/src --new $(ECO4)/src
+
+eco4-result-counts-fails: $(ECO4)/design.json $(LP)/design.json
+	! python3 scripts/result_counts.py --old $(LP)/src --new $(ECO4)/src --old-stimulus > $(ECO4)/result_counts_old.txt
+	cat $(ECO4)/result_counts_old.txt
+	grep -q '^FAIL result counts: 3 old cases change' $(ECO4)/result_counts_old.txt
+
+# B3'S BENCH ON THE LOW-POWER RTL
+# It must fail, and only in B3's new cases. On B3's own RTL it passes, which the check must reject.
+ECO4_NEW_CASES = report_only_a report_only_b report_only_full
+
+.PHONY: eco4-bench-on-lp eco4-bench-on-lp-fails
+eco4-bench-on-lp: $(ECO4)/design.json $(LP)/design.json
+	python3 scripts/bench_on_rtl.py --design $(ECO4)/design.json --rtl-design $(LP)/design.json \
+		--config signoff/elmvale_csi_eco4.toml --work $(ECO4)/checks/bench_on_lp $(ECO4_NEW_CASES:%=--new-case %)
+
+eco4-bench-on-lp-fails: $(ECO4)/design.json
+	! python3 scripts/bench_on_rtl.py --design $(ECO4)/design.json --rtl-design $(ECO4)/design.json \
+		--config signoff/elmvale_csi_eco4.toml --work $(ECO4)/checks/bench_on_eco4 $(ECO4_NEW_CASES:%=--new-case %) \
+		> $(ECO4)/checks/bench_on_eco4.txt
+	cat $(ECO4)/checks/bench_on_eco4.txt
+	grep -q '^FAIL bench on RTL: test=index: passes although it runs report_only' $(ECO4)/checks/bench_on_eco4.txt

@@ -177,7 +177,7 @@ Output hold at FF, worst                    +41.0 ps (``scan_out[3]``)    +41.7 
 Worst slew (SS)                             263.7 ps                      263.7 ps
 Power on the workload (TT)                  61.511 mW                     61.511 mW
 Static drop, VDD and VSS                    0.60%, 0.60%                  0.60%, 0.60%
-Port skew, functional mode at SS           10.7 ps                       10.8 ps
+Port skew, functional mode at SS            10.7 ps                       10.8 ps
 Mean clock arrival, SS/TT/FF                194.2/142.9/114.3 ps          194.2/142.9/114.3 ps
 Stock DRC markers (15 rules)                30,614                        30,619
 Cells added, removed, moved, resized        -                             2, 2, 0, 0 (the renames)
@@ -244,6 +244,41 @@ the GDS comparison finds no M1 drawing that differs. ``make compare-levels-eco4-
 pin, a macro, a supply pin and a scan port moved, with a wider die, and on the metal-only comparison with a logic cell
 moved one site, a renamed spare flop hung on another clock leaf, a renamed spare flop resized, a cell added and a wire
 segment moved from M7 to M8.
+
+Bench and cases
+---------------
+
+The bench's twelve runs are the most that sign-off takes, so B3's three cases join existing runs: ``report_only_a``
+and ``report_only_b`` the ``index`` run, and ``report_only_full`` the ``rank4`` run. The old cases that sent code 6
+with bit 0 set (four words in ``malformed``, one in ``restrict_b`` and one in ``index_b``) send it with bit 0 clear,
+and change in no other bit. ``make eco4-result-counts`` (``scripts/result_counts.py``) counts each case's result
+words:
+
+==================  ======  ========================  ======
+Case                B2      B2's stimulus, B3 model   B3
+==================  ======  ========================  ======
+malformed           193     175                       193
+restrict_b          101     97                        101
+index_b             218     206                       218
+report_only_a       -       -                         30
+report_only_b       -       -                         222
+report_only_full    -       -                         192
+==================  ======  ========================  ======
+
+The other twelve cases have the same stimulus and count in both levels (320 results in ``workload``). ``make
+eco4-result-counts-fails`` judges B2's unchanged stimulus under B3's model and fails on the three cases above.
+``make eco4-bench-on-lp`` (``scripts/bench_on_rtl.py``) runs B3's bench on the low-power level's RTL through the
+sign-off command: the ``index`` and ``rank4`` runs fail with 20 errors each, every one of them in a ``report_only``
+case (results that should have been dropped, and a lone code-6 word that stopped the stream for 2 edges against 18),
+and the other ten runs pass. ``make eco4-bench-on-lp-fails`` runs it on B3's own RTL, where nothing fails, and the
+check rejects that.
+
+The bench counts the ``res_data`` and ``res_valid`` bit changes of each report (``TOGGLES`` lines of the ``rank4``
+run): on the three full-size reports of ``report_only_full``, 1,474, 1,756 and 1,326 ``res_data`` changes and 130
+``res_valid`` changes each with the mode clear, against 94, 88 and 80 and 2 with it set. The workload's bench figures
+stay 13 cycles of latency and 2,387 cycles a report. A rank-4-only report after a rank-4 winner in
+``report_only_full`` takes 2,405 cycles in both modes, within the 2,500 that the limits allow; the workload's figure
+is unchanged.
 
 Hand-made mutants of the new logic
 ----------------------------------
