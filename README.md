@@ -223,10 +223,11 @@ bench, mutants and coverage on its RTL (`make eco4-mutants`); the B3 stage needs
 database, which the landing checks do not build. Steps that share build products run in order, and the others run side by side
 within the cores that `nproc` reports and the free memory. Thread counts are fixed, so the placed DEFs do not depend
 on the machine. Each step writes its output to `build/ci/STEP.log`, and a failed step prints the end of its log. The
-run fails when any step fails or cannot run. It takes 15 to 25 minutes on 7 or 8 cores: a clean clone of commit
-8899aac passed 25 of 25 steps in 22.9 minutes (`.ci/run` under `env -i` with an empty HOME, pinned to 7 cores beside a
-release run on the other 8, at most 19.9 GB in use), and a clean clone of commit 28eeefe passed them in 20.9 minutes on 8
-cores of an otherwise idle machine (at most 7.3 GB).
+run fails when any step fails or cannot run. It takes 20 to 26 minutes on 7 or 8 cores: a clean clone of commit
+b880c93 passed 26 of 26 steps in 25.6 minutes (`.ci/run` under `env -i` with an empty HOME, pinned to 7 cores beside a
+release run on the other 8, at most 19.7 GB in use), and a clean clone of commit 28eeefe passed the 25 steps of its
+time in 20.9 minutes on 8 cores of an otherwise idle machine (at most 7.3 GB). `.ci/run` installs pytest with pip, or
+from the distribution's packages where the system Python refuses pip installs.
 
 `make signoff` first checks its environment (`make signoff-environment`: the kit's layer map under `$PDK_ROOT`, the
 flow and its platform at `$FLOW_HOME`, the tools and the sign-off command's lock check, each missing item named in a
