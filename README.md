@@ -26,8 +26,8 @@ low-power derivative with a metal-only change.
 
 ## Status
 
-Release 1.5 is the current release. It is one `make signoff SIGNOFF_EXTRA=--release` of all seven levels on a clean
-checkout of commit e07a661 (127 minutes on 8 threads, `runs/release-1.5.rst`):
+Release 1.6 is the current release. It is one `make signoff SIGNOFF_EXTRA=--release` of all eight levels on a clean
+checkout of commit 5ea844c (125 minutes on 8 threads, exit 0, `runs/release-1.6.rst`):
 
 - A0 (`elmvale_csi`): `SIGNOFF PASS elmvale_csi: 29 passed`
 - A0 with ECO 1 (`elmvale_csi_eco1`): `SIGNOFF PASS elmvale_csi_eco1: 30 passed`
@@ -37,13 +37,12 @@ checkout of commit e07a661 (127 minutes on 8 threads, `runs/release-1.5.rst`):
 - the compact derivative (`elmvale_csi_compact`): `SIGNOFF PASS elmvale_csi_compact: 29 passed`
 - the low-power derivative (`elmvale_csi_lp`): `SIGNOFF PASS elmvale_csi_lp: 29 passed`, 61.51 mW on the workload
   against its 70.0 mW goal
+- B3 (`elmvale_csi_eco4`): `SIGNOFF PASS elmvale_csi_eco4: 30 passed`, 61.51 mW on the workload against the same goal
 
-The DEF and GDS sums of the six levels of release 1.4 are unchanged, and the low-power level's equal its record run's.
-Every own check passed with its failing demonstration. The run itself ended with exit 2, because its environment had
-no `PDK_ROOT` and B2's changed-mask list could not find the kit's layer map; that check and its demonstration were run
-again in the same build with `PDK_ROOT` set and passed, with release 1.4's result. Nothing stands open in
-`signoff/pending`. Releases 1.0 to 1.4, each with its commit, verdicts, checksums and own checks, are recorded in
-`runs/release-1.0.rst` to `runs/release-1.4.rst`.
+The DEF and GDS sums of the seven levels of release 1.5 are unchanged, and B3's equal its record run's. Every own
+check passed with its failing demonstration, and B3's changed-mask list shows M2 to M7 and V1 to V6 and no base
+layer. Nothing stands open in `signoff/pending`. Releases 1.0 to 1.5, each with its commit, verdicts, checksums and
+own checks, are recorded in `runs/release-1.0.rst` to `runs/release-1.5.rst`.
 
 B1 is A0 with two functional ECOs: a rate tie goes to the lower rank, then to the lower precoder (ECO 1), and
 configuration code 4 loads a rank-restriction bitmap (ECO 2). Both are scripts on the routed database (`eco/`), which
@@ -130,7 +129,7 @@ hold figures are at 750 ps, and its clock figures come from its own tree. The lo
 with `--record` on commit d21aac3 and `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` on the same
 layout (`runs/lp.rst`). B3's come from its whole run with `--record` on commit 6f55789 and `make eco4-checks
 compare-levels-eco4 eco4-changed-masks` on the same layout (`runs/eco4.rst`). They are in `runs/signoff.csv`.
-Release 1.5's run (commit e07a661) rebuilt the same layouts at all seven levels (equal DEF and GDS checksums) and its
+Release 1.6's run (commit 5ea844c) rebuilt the same layouts at all eight levels (equal DEF and GDS checksums) and its
 record check held every figure to within 2% of these. Figures that touch the SRAM rest on its typical-only view and are estimates.
 
 Two control mutants survive the bench at every level (a compare register's control held at 1 in `log_accumulator`,
