@@ -2,10 +2,14 @@
 # The scan flops are cut west to east into stripes of equal count, one stripe a chain, in the
 # order of the scan ports along the north edge. Each stripe is walked as a snake of narrow
 # columns, down the first and up the last, so that both ends of a chain lie near the north edge.
+# With SCAN_STRIPES = south_north, for scan ports on the west edge, the stripes are cut south to
+# north and walked as a snake of low rows, east along the first and west along the last, and
+# each port's buffer stands at SCAN_PORT_X beside its pin.
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set column_width [ord::microns_to_dbu 5.0]
+set ::scan_across [expr { [info exists ::env(SCAN_STRIPES)] && $::env(SCAN_STRIPES) eq "south_north" }]
 
 proc port_net { block name } {
   set bterm [$block findBTerm $name]
@@ -28,8 +32,13 @@ proc port_buffer { block port chain input output } {
   [$buffer findITerm Y] connect $output
   set pin [[$block findBTerm "$port\[$chain\]"] getBBox]
   set core [$block getCoreArea]
-  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin])) }]
-  $buffer setLocation $x [expr { [$core yMax] - [$master getHeight] }]
+  if { $::scan_across } {
+    set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin])) }]
+    $buffer setLocation [ord::microns_to_dbu $::env(SCAN_PORT_X)] $y
+  } else {
+    set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin])) }]
+    $buffer setLocation $x [expr { [$core yMax] - [$master getHeight] }]
+  }
   $buffer setPlacementStatus PLACED
 }
 
@@ -48,7 +57,14 @@ set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     set box [$inst getBBox]
-    lappend flops [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $inst]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    # Across the stripes, the walk's first coordinate is the height.
+    if { $::scan_across } {
+      lappend flops [list $y $x $inst]
+    } else {
+      lappend flops [list $x $y $inst]
+    }
   }
 }
 set count [llength $flops]
@@ -72,7 +88,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   set order {}
   for { set column 0 } { $column < $columns } { incr column } {
-    set direction [expr { $column % 2 == 0 ? "-decreasing" : "-increasing" }]
+    set direction [expr { ($column + $::scan_across) % 2 == 0 ? "-decreasing" : "-increasing" }]
     foreach flop [lsort -integer $direction -index 1 [lindex $by_column $column]] {
       lappend order [lindex $flop 2]
     }

@@ -1,7 +1,9 @@
 # SPARE GATE CLUSTERS
 # Two clusters go beside the parser and two beside the rate search, each into the emptiest
 # 10 um window of the logic band within 20 um of the logic that it serves, so that an ECO
-# finds room there.
+# finds room there. A level may instead name one target a cluster in SPARE_TARGETS (name and
+# comma-separated instance patterns, the name's letters choosing the mix), whose clusters then
+# keep apart from each other, and may hold every window within SPARE_BAND_X (west and east edge).
 # Gates keep their inputs tied low and are dont_touch. The flops are left free and clocked,
 # because the clock tree builder stops at a dont_touch sink.
 
@@ -59,16 +61,40 @@ proc centroid { block pattern } {
 }
 
 # EMPTIEST WINDOWS NEAR EACH TARGET
+if { [info exists ::env(SPARE_TARGETS)] } {
+  set targets {}
+  foreach {name patterns} $::env(SPARE_TARGETS) {
+    lappend targets $name [split $patterns ,] 1
+  }
+} else {
+  set targets [list parser [list $::env(SPARE_PARSER)] 2 rate [list $::env(SPARE_RATE)] 2]
+}
+set column_min 0
+set column_max $columns
+if { [info exists ::env(SPARE_BAND_X)] } {
+  lassign $::env(SPARE_BAND_X) band_west band_east
+  set column_min [expr { ([ord::microns_to_dbu $band_west] - [$core xMin]) / $bin + 1 }]
+  set column_max [expr { ([ord::microns_to_dbu $band_east] - [$core xMin]) / $bin }]
+}
 set sites {}
-foreach {side pattern} [list parser $::env(SPARE_PARSER) rate $::env(SPARE_RATE)] {
-  lassign [centroid $block $pattern] target_x target_y
+set taken {}
+foreach {side patterns wanted} $targets {
+  set sum_x 0
+  set sum_y 0
+  foreach pattern $patterns {
+    lassign [centroid $block $pattern] part_x part_y
+    incr sum_x $part_x
+    incr sum_y $part_y
+  }
+  set target_x [expr { $sum_x / [llength $patterns] }]
+  set target_y [expr { $sum_y / [llength $patterns] }]
   set center_column [expr { ($target_x - [$core xMin]) / $bin }]
   set center_row [expr { ($target_y - [$core yMin]) / $bin }]
   set candidates {}
   for { set column [expr { $center_column - $reach }] } { $column <= $center_column + $reach } { incr column } {
     for { set row [expr { $center_row - $reach }] } { $row <= $center_row + $reach } { incr row } {
-      if { $column - $window / 2 < 0 || $row - $window / 2 < $band_row
-           || $column + $window / 2 >= $columns || $row + $window / 2 >= $rows } { continue }
+      if { $column - $window / 2 < $column_min || $row - $window / 2 < $band_row
+           || $column + $window / 2 >= $column_max || $row + $window / 2 >= $rows } { continue }
       set area 0.0
       for { set i [expr { $column - $window / 2 }] } { $i <= $column + $window / 2 } { incr i } {
         for { set j [expr { $row - $window / 2 }] } { $j <= $row + $window / 2 } { incr j } {
@@ -84,7 +110,7 @@ foreach {side pattern} [list parser $::env(SPARE_PARSER) rate $::env(SPARE_RATE)
   foreach candidate [lsort -real -index 0 $candidates] {
     lassign $candidate score column row
     set apart 1
-    foreach other $chosen {
+    foreach other [concat $taken $chosen] {
       if { abs($column - [lindex $other 0]) < $window && abs($row - [lindex $other 1]) < $window } {
         set apart 0
       }
@@ -92,11 +118,21 @@ foreach {side pattern} [list parser $::env(SPARE_PARSER) rate $::env(SPARE_RATE)
     if { $apart } {
       lappend chosen [list $column $row]
     }
-    if { [llength $chosen] == 2 } { break }
+    if { [llength $chosen] == $wanted } { break }
   }
-  foreach site $chosen index {0 1} {
-    lappend sites [list $side$index {*}$site]
+  if { [llength $chosen] != $wanted } {
+    utl::error FLW 932 "found [llength $chosen] of $wanted spare windows for $side"
   }
+  if { $wanted == 1 } {
+    lappend sites [list $side {*}[lindex $chosen 0]]
+    lappend taken [lindex $chosen 0]
+  } else {
+    foreach site $chosen index {0 1} {
+      lappend sites [list $side$index {*}$site]
+    }
+  }
+  utl::info FLW 933 "spare target $side: [join $patterns ,] at [ord::dbu_to_microns $target_x]\
+ [ord::dbu_to_microns $target_y]"
 }
 
 # CLUSTERS

@@ -8,6 +8,22 @@ source [file join [file dirname [info script]] .. port_buffers.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+# A level whose pins stand beside macros (PORT_BUFFERS_CLEAR_MACROS = 1) puts such a buffer just clear of the
+# macro's halo, on the side that faces the middle of the core.
+set keepouts {}
+if { [info exists ::env(PORT_BUFFERS_CLEAR_MACROS)] && $::env(PORT_BUFFERS_CLEAR_MACROS) } {
+  lassign $::env(MACRO_HALO) halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
+        [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+    }
+  }
+}
+set core_middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set moved 0
 set far 0.0
 foreach bterm [$block getBTerms] {
@@ -32,6 +48,12 @@ foreach bterm [$block getBTerms] {
   set h [$master getHeight]
   set x [expr { min(max($px - $w / 2, [$core xMin]), [$core xMax] - $w) }]
   set y [expr { min(max($py - $h / 2, [$core yMin]), [$core yMax] - $h) }]
+  foreach keepout $keepouts {
+    lassign $keepout west south east north
+    if { $x + $w > $west && $x < $east && $y + $h > $south && $y < $north } {
+      set x [expr { $x < $core_middle ? $east : $west - $w }]
+    }
+  }
   lassign [$inst getLocation] ox oy
   set d [ord::dbu_to_microns [expr { abs($ox - $x) + abs($oy - $y) }]]
   set far [expr { max($far, $d) }]

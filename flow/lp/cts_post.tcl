@@ -48,6 +48,7 @@ if { [llength $leaves] == 0 } {
 # SRAM CLOCK GATES
 # Each gate goes beside its macro's clock pin and takes the feed of the compact level's macro buffer, the net one
 # level above the nearest leaf, so that the macro stays about one buffer ahead of the registers around it.
+set gate_buffers 0
 foreach pin $::sram_gate_pins {
   set gate [$pin getInst]
   set macro_pin ""
@@ -73,6 +74,22 @@ foreach pin $::sram_gate_pins {
   set parent [$feed getFirstOutput]
   if { $parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]] } {
     set feed [[lindex [signal_pins [$parent getInst] in] 0] getNet]
+  }
+  # Where SRAM_GATE_BUFFERS is set, the gate hangs on a buffer of the leaf's master at the feed's driver, so that
+  # the wire out to the macro loads that buffer alone and not the registers' branch of the tree.
+  set driver [$feed getFirstOutput]
+  if { [info exists ::env(SRAM_GATE_BUFFERS)] && $::env(SRAM_GATE_BUFFERS) && $driver ne "NULL" } {
+    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_gate_buffer_$gate_buffers]
+    set net [odb::dbNet_create $block sram_gate_clock_$gate_buffers]
+    incr gate_buffers
+    $net setSigType [$feed getSigType]
+    [lindex [signal_pins $buffer in] 0] connect $feed
+    [lindex [signal_pins $buffer out] 0] connect $net
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 977 "[$buffer getName] on [$feed getName] beside [[$driver getInst] getName] for [$gate getName]"
+    set feed $net
   }
   $pin connect $feed
   $gate setLocation $pin_x $pin_y
