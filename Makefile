@@ -31,6 +31,9 @@ include lp/proofs.mk
 include eco/eco4.mk
 include eco/eco4_proofs.mk
 include eco/eco4_checks.mk
+include tall/tall.mk
+include tall/signoff.mk
+include tall/checks.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include scripts/environment.mk

@@ -4,7 +4,7 @@ import argparse
 import fnmatch
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import compare_levels
 
@@ -14,6 +14,11 @@ ROW_HEIGHT = 0.27
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.005
 PIN_TOLERANCE_UM = 2.0
+M4_PITCH = 0.048
+# A pin order that gives places in um holds each pin to the track nearest its place.
+PIN_PLACE_TOLERANCE_UM = M4_PITCH / 2
+PIN_EDGE_TOLERANCE_UM = 0.5
+COLUMN_JOINT = 2 * M4_PITCH
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLOP_PATTERNS = ("DFF*", "SDF*", "ASYNC_DFF*")
 CHAIN_CELLS = ("BUF*", "INV*", "HB*", "CKINV*")
@@ -621,11 +626,249 @@ def check_pin_reference(checks, placed_path, reference_path):
                   + ("" if scan_faults else " in the reference's order"))
 
 
+# MACRO COLUMNS
+# A level whose macros stand in columns names their places in MACRO_COLUMN_X (west to east) and MACRO_COLUMN_Y
+# (north to south). A dictionary sort of the macro names fills the columns in turn, the west column in MY and the
+# others in R0.
+def dictionary_key(name):
+    return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", name)]
+
+
+def column_places(settings, names):
+    columns = [float(value) for value in settings["MACRO_COLUMN_X"].split()]
+    rows = [float(value) for value in settings["MACRO_COLUMN_Y"].split()]
+    places = {}
+    for index, name in enumerate(sorted(names, key=dictionary_key)[:len(columns) * len(rows)]):
+        column = index // len(rows)
+        places[name] = (columns[column], rows[index % len(rows)], "MY" if column == 0 else "R0")
+    return places, columns, rows
+
+
+def nearest_column(outline, columns):
+    return min(range(len(columns)), key=lambda index: abs(outline[0] - columns[index]))
+
+
+def check_macro_columns(checks, design, masters, settings):
+    halo_x, halo_y = [float(value) for value in settings["MACRO_HALO"].split()]
+    macros = {name: component for name, component in design.components.items()
+              if component["master"] == MACRO_MASTER}
+    places, columns, rows = column_places(settings, macros)
+    faults = []
+    if len(macros) != len(columns) * len(rows):
+        faults.append(f"{len(macros)} {MACRO_MASTER} macros for {len(columns)} columns of {len(rows)}")
+
+    # PLACES AND ORIENTATIONS
+    for name in sorted(macros, key=dictionary_key):
+        component = macros[name]
+        if name not in places:
+            faults.append(f"{name}: no place left in the columns")
+            continue
+        x, y, expected = places[name]
+        if component["location"] is None:
+            faults.append(f"{name}: not placed")
+            continue
+        orientation = ORIENTATIONS.get(component["orientation"], component["orientation"])
+        if orientation != expected:
+            faults.append(f"{name}: {orientation}, not {expected}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"{name}: {component['status']}, not fixed")
+        if abs(component["location"][0] - x) > 0.0005 or abs(component["location"][1] - y) > 0.0005:
+            faults.append(f"{name} at ({component['location'][0]:.3f}, {component['location'][1]:.3f}), "
+                          f"not at its place ({x:.3f}, {y:.3f})")
+
+    # KEEP-OUTS
+    keepouts = [(outline[0] - halo_x, outline[1] - halo_y, outline[2] + halo_x, outline[3] + halo_y)
+                for outline in (box(component, masters) for component in macros.values()
+                                if component["location"] is not None)]
+    intruders = 0
+    for name, component in design.components.items():
+        if component["master"] == MACRO_MASTER or component["location"] is None:
+            continue
+        outline = box(component, masters)
+        if any(overlaps(outline, keepout) for keepout in keepouts):
+            intruders += 1
+            faults.append(f"{name} ({component['master']}) lies in a macro keep-out")
+    checks.report("macros", faults,
+                  f"{len(macros)} macros in {len(columns)} columns of {len(rows)} at the places of MACRO_COLUMN_X "
+                  f"and MACRO_COLUMN_Y, west column MY, others R0, {intruders} cells in keep-outs")
+
+
+# Stacked macros must not touch, because the supply stripes on M4 of two macros would then stand closer than wide
+# M4 allows. Each joint is two M4 pitches, and each macro's y stays on the M4 grid from the die origin.
+def check_macro_joints(checks, design, masters, settings):
+    columns = [float(value) for value in settings["MACRO_COLUMN_X"].split()]
+    stacks = defaultdict(list)
+    for name, component in design.components.items():
+        if component["master"] == MACRO_MASTER and component["location"] is not None:
+            outline = box(component, masters)
+            stacks[nearest_column(outline, columns)].append((outline, name))
+    grid = round(M4_PITCH * 1000)
+    faults = []
+    joints = []
+    for column, stack in sorted(stacks.items()):
+        stack.sort(key=lambda entry: entry[0][1])
+        for (lower, lower_name), (upper, upper_name) in zip(stack, stack[1:]):
+            joint = upper[1] - lower[3]
+            joints.append(joint)
+            if joint < -0.0005:
+                faults.append(f"{upper_name} overlaps {lower_name} by {-joint:.3f} um")
+            elif joint < 0.0005:
+                faults.append(f"{upper_name} touches {lower_name}, a joint of {joint:.3f} um")
+            elif abs(joint - COLUMN_JOINT) > 0.0005:
+                faults.append(f"joint of {joint:.3f} um between {lower_name} and {upper_name}, "
+                              f"not {COLUMN_JOINT:.3f}")
+        for outline, name in stack:
+            if round((outline[1] - design.die[1]) * 1000) % grid:
+                faults.append(f"{name}: y {outline[1]:.3f} um is off the {M4_PITCH:.3f} um grid from the die origin")
+    if not joints:
+        faults.append("no stacked macros")
+    figure = (f"{len(joints)} joints of {min(joints):.3f} to {max(joints):.3f} um in {len(stacks)} columns"
+              if joints else "no joints")
+    checks.report("macro joints", faults, f"{figure}, each macro's y on the {M4_PITCH:.3f} um grid")
+
+
+# The band between the columns holds all of the logic, so no placement blockage may lie in it.
+def check_band_blockages(checks, design, masters, settings):
+    columns = [float(value) for value in settings["MACRO_COLUMN_X"].split()]
+    west_edges, east_edges = [], []
+    for component in design.components.values():
+        if component["master"] == MACRO_MASTER and component["location"] is not None:
+            outline = box(component, masters)
+            column = nearest_column(outline, columns)
+            if column == 0:
+                west_edges.append(outline[2])
+            elif column == len(columns) - 1:
+                east_edges.append(outline[0])
+    faults = [f"unread blockage: {statement[:60]}" for statement in design.unread_blockages]
+    if not west_edges or not east_edges:
+        checks.report("band blockages", faults + ["no macro column on one side of the band"], "no band")
+        return
+    band = (max(west_edges), design.die[1], min(east_edges), design.die[3])
+    inside = [blockage for blockage in design.blockages if overlaps(blockage, band)]
+    for blockage in inside:
+        faults.append(f"placement blockage ( {blockage[0]:.3f} {blockage[1]:.3f} ) ( {blockage[2]:.3f} "
+                      f"{blockage[3]:.3f} ) lies in the band between the columns")
+    checks.report("band blockages", faults,
+                  f"band from x {band[0]:.3f} to {band[2]:.3f} um, {len(design.blockages)} placement blockages "
+                  f"in the DEF, {len(inside)} in the band")
+
+
+# PIN PLACES
+# A pin order may give each pin's edge and its place in um along that edge, x on the north and south edges and y
+# on the west and east edges.
+EDGES = ("west", "north", "east", "south")
+BUS_BIT = re.compile(r"(.+)\[(\d+)\]")
+
+
+def read_pin_places(path):
+    entries = []
+    with open(path) as order:
+        for number, line in enumerate(order, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3 or words[0] not in EDGES or not re.fullmatch(r"-?\d+(\.\d+)?", words[1]):
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+            entries.append((words[0], float(words[1]), words[2]))
+    if not entries:
+        raise ValueError(f"{path}: no pins")
+    return entries
+
+
+def pin_side(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    edge = min(distances, key=distances.get)
+    if distances[edge] > PIN_EDGE_TOLERANCE_UM:
+        return None, None
+    return edge, x if edge in ("north", "south") else y
+
+
+def check_pin_places(checks, design, order_path, edge_rules):
+    die = design.die
+    try:
+        entries = read_pin_places(order_path)
+    except (OSError, ValueError) as error:
+        checks.report("pins", [str(error)], "pin order not read")
+        return
+    faults = []
+
+    # THE ORDER ITSELF
+    counts = Counter(name for _, _, name in entries)
+    faults += [f"{name} is listed {count} times" for name, count in sorted(counts.items()) if count > 1]
+    for edge, pattern in edge_rules:
+        matched = [entry for entry in entries if fnmatch.fnmatchcase(entry[2], pattern)]
+        if not matched:
+            faults.append(f"no pin of the order matches {pattern}")
+        faults += [f"{name} is on the {side} edge of the order, not the {edge}"
+                   for side, _, name in matched if side != edge]
+    buses = defaultdict(list)
+    for edge, position, name in entries:
+        bit = BUS_BIT.fullmatch(name)
+        if bit:
+            buses[(bit.group(1), edge)].append((int(bit.group(2)), position, name))
+    for (_, edge), bits in sorted(buses.items()):
+        bits.sort()
+        for (_, before, lower), (_, after, upper) in zip(bits, bits[1:]):
+            if after <= before:
+                faults.append(f"{upper} at {after:.3f} um is not past {lower} at {before:.3f} um on the {edge} "
+                              f"edge of the order")
+
+    # PINS AGAINST THE ORDER
+    signal_pins = {name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    faults += [f"{name} is missing from the pin order" for name in sorted(signal_pins - set(counts))]
+    faults += [f"{name} is in the pin order but not in the design" for name in sorted(set(counts) - signal_pins)]
+    found = defaultdict(list)
+    for edge, position, name in entries:
+        if name not in signal_pins:
+            continue
+        location = design.pins[name]["location"]
+        if location is None:
+            faults.append(f"{name} is not placed")
+            continue
+        side, along = pin_side(location, die)
+        if side is None:
+            faults.append(f"{name} at ({location[0]:.3f}, {location[1]:.3f}) lies on no edge")
+            continue
+        found[side].append((along, name))
+        if side != edge:
+            faults.append(f"{name} is on the {side} edge, not the {edge}")
+        elif abs(along - position) > PIN_PLACE_TOLERANCE_UM:
+            faults.append(f"{name} at {along:.3f} um, {along - position:+.3f} from its place in the order")
+    for edge in EDGES:
+        wanted = [name for side, _, name in sorted(entries, key=lambda entry: entry[1]) if side == edge]
+        placed = [name for _, name in sorted(found.get(edge, []))]
+        wanted_common = [name for name in wanted if name in set(placed)]
+        placed_common = [name for name in placed if name in set(wanted)]
+        if wanted_common != placed_common:
+            first = next(index for index, (a, b) in enumerate(zip(wanted_common, placed_common)) if a != b)
+            faults.append(f"{edge} edge order differs from position {first}: {placed_common[first]} in place of "
+                          f"{wanted_common[first]}")
+
+    # CLOCK AT THE MIDDLE OF ITS EDGE
+    clock = [(edge, position) for edge, position, name in entries if name == "clk"]
+    clock_text = "no clk"
+    if not clock:
+        faults.append("the pin order has no clk")
+    else:
+        edge, position = clock[0]
+        middle = (die[0] + die[2]) / 2 if edge in ("north", "south") else (die[1] + die[3]) / 2
+        offset = abs(position - middle)
+        clock_text = f"clk {offset:.2f} um from the middle of the {edge} edge"
+        if offset > PIN_TOLERANCE_UM:
+            faults.append(f"clk lies {offset:.2f} um from the middle of the {edge} edge")
+    checks.report("pins", faults,
+                  ", ".join(f"{len(found[edge])} {edge}" for edge in EDGES if edge in found)
+                  + f", each within {PIN_PLACE_TOLERANCE_UM:.3f} um of its place in the order, {clock_text}")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Hold the floorplan and the placed design to the floorplan and scan targets, and to the "
                     "footprint of a reference level")
-    parser.add_argument("--config", required=True, help="the flow's design settings")
+    parser.add_argument("--config", action="append", required=True,
+                        help="the flow's design settings, given again for each file that a level's settings include, "
+                             "the included first")
     parser.add_argument("--settings", required=True, help="the generated floorplan settings")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
@@ -640,9 +883,24 @@ def main():
                         help="hold the macros to MACRO_ROW_X and MACRO_ROW_Y and the pin channels to their keep-outs")
     parser.add_argument("--pin-reference", help="DEF of a level whose pin names, sides and order the design keeps, "
                                                 "wherever its pins lie")
+    parser.add_argument("--macro-columns", action="store_true",
+                        help="hold the macros to the columns of MACRO_COLUMN_X and MACRO_COLUMN_Y, with the joints "
+                             "between stacked macros and their y on the M4 grid")
+    parser.add_argument("--no-blockage-between-columns", action="store_true",
+                        help="fail on any placement blockage in the band between the west and east macro columns")
+    parser.add_argument("--pin-places", action="store_true",
+                        help="the pin order gives each pin's edge and place in um along it")
+    parser.add_argument("--pin-edge", nargs=2, action="append", default=[], metavar=("EDGE", "PATTERN"),
+                        help="the pins that match PATTERN are on EDGE in the pin order")
     options = parser.parse_args()
+    if options.macro_columns and options.macro_places:
+        parser.error("--macro-columns and --macro-places exclude each other")
+    if options.no_blockage_between_columns and not options.macro_columns:
+        parser.error("--no-blockage-between-columns needs --macro-columns")
+    if options.pin_edge and not options.pin_places:
+        parser.error("--pin-edge needs --pin-places")
 
-    settings = read_settings(options.config, options.settings)
+    settings = read_settings(*options.config, options.settings)
     masters = read_lef(options.lef)
     floorplan = Def(options.floorplan)
     placed = Def(options.placed)
@@ -651,10 +909,19 @@ def main():
     check_utilization(checks, floorplan, masters, settings, target=not options.report_utilization)
     if options.core_grid:
         check_outline(checks, placed, settings, *options.core_grid)
-    check_macros(checks, placed, masters, settings, fixed_places=options.macro_places)
+    if options.macro_columns:
+        check_macro_columns(checks, placed, masters, settings)
+        check_macro_joints(checks, placed, masters, settings)
+        if options.no_blockage_between_columns:
+            check_band_blockages(checks, placed, masters, settings)
+    else:
+        check_macros(checks, placed, masters, settings, fixed_places=options.macro_places)
     if options.macro_places:
         check_channels(checks, placed, masters, settings)
-    check_pins(checks, placed, settings, options.pin_order)
+    if options.pin_places:
+        check_pin_places(checks, placed, options.pin_order, options.pin_edge)
+    else:
+        check_pins(checks, placed, settings, options.pin_order)
     check_scan(checks, placed, settings)
     check_layers(checks, placed, settings)
     if options.reference_def:

@@ -199,6 +199,9 @@ def main():
     parser.add_argument("--guides", required=True)
     parser.add_argument("--bin", type=float, default=5.0, help="map bin in um")
     parser.add_argument("--band", type=float, nargs=2, help="logic band bottom and top in um")
+    parser.add_argument("--band-x", type=float, nargs=2,
+                        help="west and east edge in um of a logic band that runs south to north between two macro "
+                             "columns")
     parser.add_argument("--top", type=int, default=8, help="hottest bins listed a layer")
     parser.add_argument("--png", help="picture of every layer's map")
     parser.add_argument("--macro-size", type=float, nargs=2, default=(16.72, 42.0), help="macro width and height, um")
@@ -264,8 +267,48 @@ def main():
     print("wire length by class (um, from guides): " +
           ", ".join(f"{group} {length:.0f}" for group, length in sorted(totals.items(), key=lambda x: -x[1])))
 
+    # REGIONS
+    # A band given as an x range lies between two macro columns, whose ends are the lowest and highest macro edges.
+    # The ends of the core are full width, and a bin belongs to the region that holds its centre.
+    macro_size = [int(value * units_per_um) for value in options.macro_size]
+    macros = sorted(place for name, place in places.items() if masters[name] == MACRO)
+    region_of = {}
+    if options.band_x:
+        if not macros:
+            sys.exit(f"congestion_map: no {MACRO} in {options.def_path} to bound the columns")
+        west, east = (int(value * units_per_um) for value in options.band_x)
+        south = min(y for _, y in macros)
+        north = max(y for _, y in macros) + macro_size[1]
+        for column in range(columns):
+            for row in range(rows):
+                x, y = (column + 0.5) * size, (row + 0.5) * size
+                if y < south:
+                    region_of[(column, row)] = "south end"
+                elif y > north:
+                    region_of[(column, row)] = "north end"
+                elif x < west:
+                    region_of[(column, row)] = "west column"
+                elif x > east:
+                    region_of[(column, row)] = "east column"
+                else:
+                    region_of[(column, row)] = "band"
+        regions = ["band", "north end", "south end", "west column", "east column"]
+        for region in regions:
+            keys = [key for key, name in region_of.items() if name == region]
+            low_x, high_x = min(c for c, _ in keys) * options.bin, (max(c for c, _ in keys) + 1) * options.bin
+            low_y, high_y = min(r for _, r in keys) * options.bin, (max(r for _, r in keys) + 1) * options.bin
+            print(f"{region}: x {low_x:g}-{high_x:g} um, y {low_y:g}-{high_y:g} um, {len(keys)} bins")
+
     for layer in DIRECTIONS:
         ratios = {key: value / supply[layer] for key, value in demand[layer].items()}
+        if options.band_x:
+            means = []
+            for region in regions:
+                keys = [key for key, name in region_of.items() if name == region]
+                means.append(f"{region} mean {100 * sum(ratios.get(key, 0.0) for key in keys) / len(keys):.1f}%")
+            print(f"{layer} ({DIRECTIONS[layer]}, pitch {pitches[layer] / units_per_um:.3f} um): " + ", ".join(means) +
+                  f", bins over 70% {sum(1 for r in ratios.values() if r > 0.7)}, "
+                  f"over 90% {sum(1 for r in ratios.values() if r > 0.9)}")
         if options.band:
             low, high = (int(value * units_per_um) // size for value in options.band)
             band = [ratio for (column, row), ratio in ratios.items() if low <= row < high]
@@ -282,15 +325,27 @@ def main():
             total = sum(share.values())
             parts = ", ".join(f"{group} {100 * tracks / total:.0f}%"
                               for group, tracks in sorted(share.items(), key=lambda x: -x[1])[:3])
+            where = f" {region_of[(column, row)]}" if region_of else ""
             print(f"  {layer} ({column * options.bin:.0f}-{(column + 1) * options.bin:.0f}, "
-                  f"{row * options.bin:.0f}-{(row + 1) * options.bin:.0f}) um: {100 * ratio:.0f}% ({parts})")
+                  f"{row * options.bin:.0f}-{(row + 1) * options.bin:.0f}) um{where}: {100 * ratio:.0f}% ({parts})")
+
+    # PIN EDGES
+    # Wires that cross a band edge over the columns' length, against the horizontal tracks there.
+    if options.band_x:
+        for edge in (west, east):
+            crossing = defaultdict(set)
+            for net, boxes in guides.items():
+                for x0, y0, x1, y1, layer in boxes:
+                    if DIRECTIONS.get(layer) == "H" and x0 < edge < x1 and y0 < north and y1 > south:
+                        crossing[layer].add(net)
+            print(f"band edge x = {edge / units_per_um:.2f} um: " +
+                  ", ".join(f"{layer} {len(crossing[layer])} wires against {(north - south) / pitches[layer]:.0f} "
+                            f"tracks" for layer in DIRECTIONS if DIRECTIONS[layer] == "H"))
 
     # PIN CHANNELS
     # Wires that leave a channel between two macros upward, half a micron below the macro tops, against the
     # vertical tracks there.
-    macro_size = [int(value * units_per_um) for value in options.macro_size]
-    macros = sorted(place for name, place in places.items() if masters[name] == MACRO)
-    if macros:
+    if macros and not options.band_x:
         middle = macros[0][1] + macro_size[1] - units_per_um // 2
         for left, right in zip(macros, macros[1:]):
             start, end = left[0] + macro_size[0], right[0]
@@ -309,17 +364,29 @@ def main():
 
     if options.png:
         scale = 4
-        picture = []
+        maps = []
         for layer in DIRECTIONS:
+            block = []
             for row in reversed(range(rows)):
                 line = []
                 for column in range(columns):
                     ratio = demand[layer].get((column, row), 0.0) / supply[layer]
                     line.extend([colour(ratio)] * scale)
-                picture.extend([line] * scale)
-            picture.extend([[(255, 255, 255)] * (columns * scale)] * 2)
+                block.extend([line] * scale)
+            maps.append(block)
+        if rows > columns:
+            # A tall die reads better with the layers side by side.
+            picture = [sum((block[index] + [(255, 255, 255)] * 2 for block in maps), [])
+                       for index in range(rows * scale)]
+            start = "west"
+        else:
+            picture = []
+            for block in maps:
+                picture.extend(block)
+                picture.extend([[(255, 255, 255)] * (columns * scale)] * 2)
+            start = "top"
         write_png(options.png, picture)
-        print(f"picture {options.png}: layers {' '.join(DIRECTIONS)} from the top, north up")
+        print(f"picture {options.png}: layers {' '.join(DIRECTIONS)} from the {start}, north up")
 
 
 if __name__ == "__main__":

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
+import math
 import re
 import sys
 from collections import Counter, defaultdict
+
+import check_floorplan
 
 GATE = re.compile(r"spare_([a-z]+\d+)_(\d+)")
 FLOP = re.compile(r"spare_([a-z]+\d+)_flop(\d+)")
@@ -26,7 +30,7 @@ def drive_of(kind):
 
 
 def read_components(path):
-    """{name: (master, status)} of a DEF's COMPONENTS section, which must be read in full."""
+    """{name: (master, status, origin, orientation)} of a DEF's COMPONENTS section, which must be read in full."""
     with open(path) as text:
         content = text.read()
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END\s+COMPONENTS", content, re.S | re.M)
@@ -41,7 +45,10 @@ def read_components(path):
         if not found:
             raise ValueError(f"{path}: unparsed component: {statement[:80]}")
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\b", found.group(3))
-        components[found.group(1).replace("\\", "")] = (found.group(2), place.group(1) if place else "UNPLACED")
+        point = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", found.group(3))
+        components[found.group(1).replace("\\", "")] = (
+            found.group(2), place.group(1) if place else "UNPLACED",
+            (int(point.group(1)), int(point.group(2))) if point else None, point.group(3) if point else None)
     if len(components) != int(section.group(1)):
         raise ValueError(f"{path}: read {len(components)} components of the {section.group(1)} declared")
     return components
@@ -57,6 +64,106 @@ def read_reference_mix(path):
     if len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
         raise ValueError(f"{path}: unparsed gate_mix {found.group(1)}")
     return {kind: int(count) for kind, count in zip(words[::2], words[1::2])}
+
+
+def read_die(path):
+    """Database units per um and the die's corners in um."""
+    with open(path) as text:
+        content = text.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", content, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", content, re.M)
+    if not units or not die:
+        raise ValueError(f"{path}: no UNITS or rectangular DIEAREA")
+    return int(units.group(1)), tuple(int(value) / int(units.group(1)) for value in die.groups())
+
+
+# Each cluster's target in a level's settings: cluster names and comma-separated instance patterns
+def read_targets(path):
+    with open(path) as config:
+        text = config.read().replace("\\\n", " ")
+    found = re.search(r"^\s*export\s+SPARE_TARGETS\s*:?=\s*(.*)$", text, re.M)
+    if not found:
+        raise ValueError(f"{path}: no SPARE_TARGETS")
+    words = found.group(1).split()
+    if not words or len(words) % 2:
+        raise ValueError(f"{path}: unparsed SPARE_TARGETS {found.group(1)}")
+    return [(name, patterns.split(",")) for name, patterns in zip(words[::2], words[1::2])]
+
+
+def centre(component, masters, units):
+    master, _, origin, orientation = component
+    if master not in masters:
+        raise ValueError(f"no LEF for {master}")
+    width, height = masters[master]["size"]
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return origin[0] / units + width / 2, origin[1] / units + height / 2
+
+
+def mean(points):
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+# DISTANCE TO THE TARGET LOGIC
+# A target with several patterns is taken, as the spare script takes it, at the mean of the patterns' centroids.
+def report_places(checks, components, clusters, options):
+    try:
+        targets = read_targets(options.targets)
+        masters = check_floorplan.read_lef(options.lef)
+        units, die = read_die(options.def_path)
+        members = defaultdict(list)
+        for name, component in components.items():
+            found = re.match(r"spare_([a-z]+\d+)_", name)
+            if found and component[2] is not None:
+                members[found.group(1)].append(centre(component, masters, units))
+        faults = []
+        rows = []
+        for cluster, patterns in targets:
+            if not members.get(cluster):
+                faults.append(f"no placed cluster {cluster}")
+                continue
+            parts, count = [], 0
+            for pattern in patterns:
+                matches = re.compile(fnmatch.translate(pattern)).match
+                points = [centre(component, masters, units) for name, component in components.items()
+                          if component[2] is not None and not name.startswith("spare_") and matches(name)]
+                if not points:
+                    faults.append(f"{cluster}: no placed instance matches {pattern}")
+                    continue
+                parts.append(mean(points))
+                count += len(points)
+            if len(parts) != len(patterns):
+                continue
+            cluster_x, cluster_y = mean(members[cluster])
+            target_x, target_y = mean(parts)
+            rows.append((cluster, len(members[cluster]), cluster_x, cluster_y, ",".join(patterns), count, target_x,
+                         target_y, math.hypot(cluster_x - target_x, cluster_y - target_y)))
+    except (OSError, ValueError) as error:
+        checks.report("cluster places", [str(error)], "not measured")
+        return
+    faults += [f"{cluster} has no target" for cluster in clusters if cluster not in dict(targets)]
+
+    # TABLE
+    width = max([len(row[4]) for row in rows] + [len("target logic")])
+    print(f"{'cluster':<8}  {'cells':>5}  {'x um':>6}  {'y um':>6}  {'target logic':<{width}}  {'cells':>5}  "
+          f"{'x um':>6}  {'y um':>6}  {'distance um':>11}")
+    for cluster, cells, x, y, patterns, count, target_x, target_y, distance in rows:
+        print(f"{cluster:<8}  {cells:>5}  {x:>6.2f}  {y:>6.2f}  {patterns:<{width}}  {count:>5}  {target_x:>6.2f}  "
+              f"{target_y:>6.2f}  {distance:>11.2f}")
+
+    # NORTH AND SOUTH HALVES
+    middle = (die[1] + die[3]) / 2
+    for side, half in options.half:
+        placed = [row for row in rows if row[0].rstrip("0123456789") == side]
+        if not placed:
+            faults.append(f"no {side} cluster measured")
+        for row in placed:
+            if (row[3] > middle) != (half == "north"):
+                faults.append(f"{row[0]} at y {row[3]:.2f} um is not in the {half} half of the die "
+                              f"(middle at {middle:.2f} um)")
+    checks.report("cluster places", faults,
+                  ", ".join(f"{row[0]} {row[8]:.2f} um" for row in rows) + " from the target logic"
+                  + "".join(f", {side} clusters held to the {half} half" for side, half in options.half))
 
 
 class Checks:
@@ -90,7 +197,22 @@ def main():
                         help="every cluster of SIDE holds more CELL gates than the reference cluster")
     parser.add_argument("--min-drive", type=float, required=True,
                         help="every cluster holds a gate of at least this drive")
+    parser.add_argument("--cluster-gates", nargs=2, action="append", default=[], metavar=("SIDE", "COUNT"),
+                        help="every cluster of SIDE holds exactly COUNT gates")
+    parser.add_argument("--targets", help="settings whose SPARE_TARGETS names each cluster's target logic, to "
+                                          "report each cluster's distance from it")
+    parser.add_argument("--half", nargs=2, action="append", default=[], metavar=("SIDE", "HALF"),
+                        help="every cluster of SIDE has its centre in the north or south HALF of the die")
+    parser.add_argument("--lef", action="append", default=[], help="cell views, for the cells' centres")
     options = parser.parse_args()
+    if options.targets and not options.lef:
+        parser.error("--targets needs --lef")
+    if options.half and not options.targets:
+        parser.error("--half needs --targets")
+    if any(half not in ("north", "south") for _, half in options.half):
+        parser.error("--half takes north or south")
+    if any(not count.isdigit() for _, count in options.cluster_gates):
+        parser.error("--cluster-gates takes a count")
 
     try:
         components = read_components(options.def_path)
@@ -104,7 +226,7 @@ def main():
     flops = defaultdict(Counter)
     ties = Counter()
     faults = []
-    for name, (master, status) in sorted(components.items()):
+    for name, (master, status, _, _) in sorted(components.items()):
         if not name.startswith("spare_"):
             continue
         kind = kind_of(master)
@@ -197,6 +319,21 @@ def main():
             faults.append(f"{cluster} has no gate of x{options.min_drive:g} drive or more")
     checks.report("drive", faults, f"x{options.min_drive:g} or more: "
                                    + ", ".join(f"{cluster} {strongest[cluster]}" for cluster in clusters))
+
+    # GATES PER CLUSTER
+    if options.cluster_gates:
+        faults = []
+        for side, count in options.cluster_gates:
+            side_clusters = [cluster for cluster in clusters if cluster.rstrip("0123456789") == side]
+            if not side_clusters:
+                faults.append(f"no {side} cluster")
+            faults += [f"{cluster} has {sum(gates[cluster].values())} gates, not {count}"
+                       for cluster in side_clusters if sum(gates[cluster].values()) != int(count)]
+        checks.report("gates per cluster", faults,
+                      ", ".join(f"{cluster} {sum(gates[cluster].values())}" for cluster in clusters))
+
+    if options.targets:
+        report_places(checks, components, clusters, options)
 
     print(f"spares: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

@@ -75,15 +75,16 @@ foreach pin $::sram_gate_pins {
   if { $parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]] } {
     set feed [[lindex [signal_pins [$parent getInst] in] 0] getNet]
   }
-  # Where SRAM_GATE_BUFFERS is set, the gate hangs on a buffer of the leaf's master at the feed's driver, so that
-  # the wire out to the macro loads that buffer alone and not the registers' branch of the tree.
+  # Where SRAM_GATE_BUFFERS is set, the gate hangs instead on a twin of the feed's driver, fed from the net above it,
+  # so that the wire out to the macro loads the twin alone and not the registers' branch, at the same depth.
   set driver [$feed getFirstOutput]
-  if { [info exists ::env(SRAM_GATE_BUFFERS)] && $::env(SRAM_GATE_BUFFERS) && $driver ne "NULL" } {
-    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_gate_buffer_$gate_buffers]
+  if { [info exists ::env(SRAM_GATE_BUFFERS)] && $::env(SRAM_GATE_BUFFERS) && $driver ne "NULL"
+       && [llength [signal_pins [$driver getInst] in]] == 1 } {
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] sram_gate_buffer_$gate_buffers]
     set net [odb::dbNet_create $block sram_gate_clock_$gate_buffers]
     incr gate_buffers
     $net setSigType [$feed getSigType]
-    [lindex [signal_pins $buffer in] 0] connect $feed
+    [lindex [signal_pins $buffer in] 0] connect [[lindex [signal_pins [$driver getInst] in] 0] getNet]
     [lindex [signal_pins $buffer out] 0] connect $net
     lassign [[$driver getInst] getLocation] driver_x driver_y
     $buffer setLocation $driver_x $driver_y
