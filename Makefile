@@ -36,6 +36,7 @@ include tall/signoff.mk
 include tall/checks.mk
 include scripts/levels.mk
 include scripts/masks.mk
+include scripts/report_times.mk
 include scripts/environment.mk
 include flow/handoff.mk
 

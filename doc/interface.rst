@@ -217,6 +217,32 @@ The 196 cycles cover the pass of the report before it and its own pass and repor
 For 64 rank-4 hypotheses (2,304 lane slots) this is the limit of 2,500 cycles.
 A configuration word accepted inside a report takes a cycle of the stream and no lane slot, so each one adds a cycle to the bound.
 
+Measured report times
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench times every full report of every run against this bound and prints it (``full report N: C cycles, S lane slots``, ``N`` counted from 0 within the case).
+The workload run's worst is the sign-off figure ``report_cycles``.
+The worst of all runs at each level is given below, from ``make report-times`` on the level sources of commit d17eeee (the tall level's sources are B3's).
+Every worst report is a full rank-4 report of 2,304 lane slots.
+
+===========  =======================  =====  ==================  ====================  =======  ========
+Level        Configuration            Worst  Run                 Case                  Report   Workload
+===========  =======================  =====  ==================  ====================  =======  ========
+A0           ``elmvale_csi``          2,387  ``+test=workload``  ``workload``          4        2,387
+ECO 1        ``elmvale_csi_eco1``     2,387  ``+test=workload``  ``workload``          4        2,387
+B1           ``elmvale_csi_eco2``     2,387  ``+test=workload``  ``workload``          4        2,387
+B2           ``elmvale_csi_eco3``     2,387  ``+test=workload``  ``workload``          4        2,387
+speed grade  ``elmvale_csi_fast``     2,387  ``+test=workload``  ``workload``          4        2,387
+compact      ``elmvale_csi_compact``  2,387  ``+test=workload``  ``workload``          4        2,387
+low-power    ``elmvale_csi_lp``       2,387  ``+test=workload``  ``workload``          4        2,387
+B3           ``elmvale_csi_eco4``     2,405  ``+test=rank4``     ``report_only_full``  1 and 4  2,387
+tall         ``elmvale_csi_tall``     2,405  ``+test=rank4``     ``report_only_full``  1 and 4  2,387
+===========  =======================  =====  ==================  ====================  =======  ========
+
+The workload's report 4 follows a rank-1 winner, whose pass takes 18 lane slots.
+In ``report_only_full`` reports 1 (mode clear) and 4 (mode set) follow a rank-4 winner, whose pass takes 36, and that case is in B3's bench alone, which the tall level shares.
+Both figures are within the bound and the 2,500-cycle limit, and 2,405 is one cycle short of the worst case in the Elmvale-CSI specification, section Throughput.
+
 Reset
 -----
 

@@ -16,6 +16,11 @@ Synthesis of B2's RTL gave 41,596 cells, 8,207 flops and 12,758.6 um2 with the m
 The whole flow to the final DEF takes about three minutes on 8 threads, so every attempt below ran to global route
 at least.
 
+The level is new in release 1.4, and its die is 80% of the released outline. The routed layout:
+
+.. image:: ../doc/compact_layout.png
+   :alt: Routed compact layout, 250.0 x 100.0 um
+
 First global route on B1's arrangement
 --------------------------------------
 

@@ -8,6 +8,14 @@ checks, the level comparison, the changed-mask list, the patch-net figures and t
 layout afterwards (``make eco3-checks compare-levels changed-masks loop-slack patch-nets``). The B1 figures are those
 of B1's sign-off run in the same build, whose DEF is release 1.2's (``d9b851d7...``).
 
+With value bit 0 set, a hypothesis whose only error is ``e_index`` competes for the running best. The change
+rewires 13 of B1's spare gates and two of its spare flops on M1 to M7, adds, removes, moves or resizes no cell, and
+leaves the fill as it was. The picture shows the patch's own nets over B1's cells, with wires coloured by layer (M2
+blue, M3 green, M4 yellow, M5 orange, M6 magenta, M7 cyan) and the used spares red:
+
+.. image:: ../doc/eco3_layout.png
+   :alt: B2's patch nets over B1's cells
+
 The patch
 ---------
 

@@ -9,6 +9,15 @@ SIGNOFF_EXTRA=--record``, and its row in ``runs/signoff.csv`` landed as c8426c4.
 the hand-made mutants, the proofs and the own checks below ran on that layout afterwards. The low-power figures are
 those of the low-power level's record run in the same build.
 
+B3 is new in release 1.6. With the mode's value bit 0 set, a report sends its header and two subband words and no
+result word, so the chip's report encoder no longer sees up to 64 result words a report on its 49 input wires. The
+change rewires 13 spare gates and two spare flops on M1 to M7, adds, removes, moves or resizes no cell, leaves the
+fill, the clock gates and the clock tree as they were, and changes the masks M2 to M7 and V1 to V6. The picture shows
+the patch's nets over the low-power level's cells, coloured by layer as in B2's record, with the used spares red:
+
+.. image:: ../doc/eco4_layout.png
+   :alt: B3's patch nets over the low-power level's cells
+
 The patch
 ---------
 
@@ -278,7 +287,8 @@ run): on the three full-size reports of ``report_only_full``, 1,474, 1,756 and 1
 ``res_valid`` changes each with the mode clear, against 94, 88 and 80 and 2 with it set. The workload's bench figures
 stay 13 cycles of latency and 2,387 cycles a report. A rank-4-only report after a rank-4 winner in
 ``report_only_full`` takes 2,405 cycles in both modes, within the 2,500 that the limits allow; the workload's figure
-is unchanged.
+is unchanged. ``make report-times`` finds no longer full report in any run at any level. Every level before B3
+has its worst in the workload run, at 2,387 cycles (Interface, section Measured report times).
 
 Hand-made mutants of the new logic
 ----------------------------------

@@ -2,9 +2,15 @@ Speed grade at 750 ps
 =====================
 
 The speed grade ``elmvale_csi_fast`` is B1's RTL synthesized, placed and routed afresh for 750 ps at SS in B1's
-outline, pins and macro row (``make fast-layout``, build folder ``build/fast``). Its flow is the released one with the
-floorplan settings fixed to B1's (``flow/fast/floorplan.mk``) and its own constraints (``constraints/fast``). The
-record run was ``make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on commit 6962a78.
+outline, pins, macro row and supply pins (``make fast-layout``, build folder ``build/fast``). Its flow is the released
+one with the floorplan settings fixed to B1's (``flow/fast/floorplan.mk``) and its own constraints
+(``constraints/fast``). The record run was ``make signoff-run LEVEL=elmvale_csi_fast SIGNOFF_EXTRA=--record`` on
+commit 6962a78.
+
+The routed layout:
+
+.. image:: ../doc/fast_layout.png
+   :alt: Routed speed grade layout
 
 Where A0's paths stand at 750 ps
 --------------------------------

@@ -8,6 +8,11 @@ the compact level's die, with the compact level's fixed floorplan settings (``ma
 --record`` on commit d21aac3, and its row landed as commit 9d28db0. It passed with 61.51 mW on the workload against
 the 70.0 mW goal and the compact level's 88.37 mW.
 
+The level is new in release 1.5. The routed layout, the compact die with gated SRAM clocks:
+
+.. image:: ../doc/lp_layout.png
+   :alt: Routed low-power layout, the compact die with gated SRAM clocks
+
 Power reading of the compact level
 ----------------------------------
 
@@ -313,6 +318,8 @@ compare-levels-lp compare-levels-lp-fails``) every check passed and each failing
 - the gate-enable trace on the routed netlist, each gate's ``ENA`` and its macro's ``ce_in`` reaching the same
   ``bank_enable`` register with the same polarity, and a copy with two gates' enables exchanged failing on that pair;
 - the footprint against the compact level (outline, 137 pins, 10 macros, supply pins and scan ports equal).
+
+Its hand-off views (``make handoff-lp handoff-check-lp``) passed their check on the same layout and sign-off run.
 
 Release 1.5 (``runs/release-1.5.rst``) rebuilt the level from a clean checkout with the same DEF and GDS sums, signed it
 off again (``SIGNOFF PASS elmvale_csi_lp: 29 passed``) and ran these checks, their failing demonstrations and ``make
