@@ -47,8 +47,8 @@ help:
 	@echo "make synth       synthesis at the slow corner"
 	@echo "make place       floorplan, scan, global and detailed placement"
 	@echo "make layout      clock tree, routing, fill and GDS, after placement"
-	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade, the compact and the low-power level and B3 from a"
-	@echo "                 clean checkout to GDS, the sign-off command and own checks"
+	@echo "make signoff     A0, ECO 1, B1, B2, the speed grade, the compact and the low-power level, B3 and the tall level"
+	@echo "                 from a clean checkout to GDS, the sign-off command and own checks"
 	@echo "make eco3-layout  B2, the metal-only change on B1's routed database (eco3-trial tries it on a copy first)"
 	@echo "make fast-layout  the speed grade at 750 ps, B1's RTL synthesized and laid out in B1's outline (build/fast)"
 	@echo "make fast-checks  the speed grade's own checks (compare-levels-fast holds it to B1's footprint)"
@@ -60,6 +60,8 @@ help:
 	@echo "make lp-gate-enable-timing  setup at SS and hold at FF of each SRAM clock gate's enable"
 	@echo "make eco4-layout  B3, the metal-only change on the low-power level's routed database (eco4-trial tries it"
 	@echo "                 on a copy first)"
+	@echo "make tall-layout  B3's function laid out afresh in the 100.0 x 250.0 um die (build/tall)"
+	@echo "make tall-own-checks  the tall level's own checks (tall-own-checks-fails gives their failing demonstrations)"
 	@echo "make lp-power    the power reading of the compact level's sign-off run that the low-power level rests on"
 	@echo "make lp-equiv-b2  the low-power netlist and SINR buffer proved equal to B2's RTL, the gates as enables"
 	@echo "make handoff     the hand-off views of A0, B1, B2 and the speed grade (GDS, LEF, Liberty, netlist, SPEF, SDC) in"
@@ -112,7 +114,7 @@ signoff-run: SIGNOFF_ARGS = -j $(SIGNOFF_CORES) $(SIGNOFF_EXTRA)
 signoff-run:
 	$(call signoff_run,$(LEVEL),signoff/$(LEVEL).toml)
 
-signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout lp-layout eco4-layout
+signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout lp-layout eco4-layout tall-layout
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DEF) || status=1; done; \
@@ -136,6 +138,8 @@ signoff: signoff-environment .WAIT layout eco-layout fast-layout compact-layout 
 	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_eco4 || status=1; \
 	$(MAKE) -k --no-print-directory eco4-checks eco4-checks-fails eco4-base-fails compare-levels-eco4 \
 		compare-levels-eco4-fails eco4-changed-masks eco4-changed-masks-fails eco4-power || status=1; \
+	$(MAKE) --no-print-directory signoff-run LEVEL=elmvale_csi_tall || status=1; \
+	$(MAKE) -k --no-print-directory tall-own-checks tall-own-checks-fails || status=1; \
 	$(MAKE) --no-print-directory layout-checksums layout-checksums-fails || status=1; \
 	exit $$status
 
@@ -202,13 +206,19 @@ CI_STEPS = \
 	lp-equiv-b2                 lp-place,compact-place    4  6 \
 	lp-mutants                  lp-place                  4  2 \
 	eco4-mutants                -                         4  2 \
+	tall-place                  -                         4  2 \
+	tall-layout-check           tall-place                1  1 \
+	tall-footprint              tall-layout-check         1  1 \
+	tall-spares                 tall-footprint            1  1 \
+	tall-gate-enables-placed    tall-spares               1  1 \
+	tall-early                  tall-gate-enables-placed  2  4 \
 	mutants                     -                         4  6 \
 	fast-early                  -                         2  4 \
 	model-test                  -                         1  1
 
 # Left to its default, an early run started its six timing runs at once.
 CI_EARLY_JOBS = 2
-early eco1-early eco2-early eco3-early fast-early compact-early: SIGNOFF_ARGS += -j $(CI_EARLY_JOBS)
+early eco1-early eco2-early eco3-early fast-early compact-early tall-early: SIGNOFF_ARGS += -j $(CI_EARLY_JOBS)
 
 # The stamps under build/stamps are written when make reads this file, before the first step starts, so the steps'
 # own make runs find them current and write none of them.

@@ -186,7 +186,7 @@ compare-levels-fast-fails:
 # CHECKSUMS OF THE LEVELS
 # SHA-256 sums of each level's routed DEF and final GDS, for the release record. A GDS whose dates are
 # not cleared, or a missing file, fails.
-CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact lp eco4
+CHECKSUM_LEVELS ?= a0 eco1 eco2 eco3 fast compact lp eco4 tall
 CHECKSUM_FILES_a0 = $(FINAL_DEF) $(FINAL_GDS)
 CHECKSUM_FILES_eco1 = $(LEVEL_ECO1_DEF) $(BUILD)/eco1/final.gds
 CHECKSUM_FILES_eco2 = $(LEVEL_ECO2_DEF) $(BUILD)/eco2/final.gds
@@ -195,6 +195,7 @@ CHECKSUM_FILES_fast = $(FAST_DEF) $(FAST_LAYOUT)/final.gds
 CHECKSUM_FILES_compact = $(COMPACT_DEF) $(COMPACT_LAYOUT)/final.gds
 CHECKSUM_FILES_lp = $(LP_DEF) $(LP_LAYOUT)/final.gds
 CHECKSUM_FILES_eco4 = $(ECO4)/final.def $(ECO4)/final.gds
+CHECKSUM_FILES_tall = $(TALL_DEF) $(TALL_GDS)
 # A0 with the flow's own GDS, for the failing demonstration
 CHECKSUM_FILES_a0-dated = $(FINAL_DEF) $(LAYOUT_RESULTS)/6_final.gds
 

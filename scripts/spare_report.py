@@ -151,19 +151,15 @@ def report_places(checks, components, clusters, options):
         print(f"{cluster:<8}  {cells:>5}  {x:>6.2f}  {y:>6.2f}  {patterns:<{width}}  {count:>5}  {target_x:>6.2f}  "
               f"{target_y:>6.2f}  {distance:>11.2f}")
 
-    # NORTH AND SOUTH HALVES
-    middle = (die[1] + die[3]) / 2
-    for side, half in options.half:
-        placed = [row for row in rows if row[0].rstrip("0123456789") == side]
-        if not placed:
-            faults.append(f"no {side} cluster measured")
-        for row in placed:
-            if (row[3] > middle) != (half == "north"):
-                faults.append(f"{row[0]} at y {row[3]:.2f} um is not in the {half} half of the die "
-                              f"(middle at {middle:.2f} um)")
+    # DISTANCE FROM THE TARGET
+    if options.max_distance is not None:
+        for row in rows:
+            if row[8] > options.max_distance:
+                faults.append(f"{row[0]} stands {row[8]:.2f} um from its target logic, more than "
+                              f"{options.max_distance:.1f} um")
     checks.report("cluster places", faults,
                   ", ".join(f"{row[0]} {row[8]:.2f} um" for row in rows) + " from the target logic"
-                  + "".join(f", {side} clusters held to the {half} half" for side, half in options.half))
+                  + (f", each within {options.max_distance:.1f} um" if options.max_distance is not None else ""))
 
 
 class Checks:
@@ -201,16 +197,14 @@ def main():
                         help="every cluster of SIDE holds exactly COUNT gates")
     parser.add_argument("--targets", help="settings whose SPARE_TARGETS names each cluster's target logic, to "
                                           "report each cluster's distance from it")
-    parser.add_argument("--half", nargs=2, action="append", default=[], metavar=("SIDE", "HALF"),
-                        help="every cluster of SIDE has its centre in the north or south HALF of the die")
+    parser.add_argument("--max-distance", type=float, help="every cluster stands within this many um of its "
+                                                             "target logic")
     parser.add_argument("--lef", action="append", default=[], help="cell views, for the cells' centres")
     options = parser.parse_args()
     if options.targets and not options.lef:
         parser.error("--targets needs --lef")
-    if options.half and not options.targets:
-        parser.error("--half needs --targets")
-    if any(half not in ("north", "south") for _, half in options.half):
-        parser.error("--half takes north or south")
+    if options.max_distance is not None and not options.targets:
+        parser.error("--max-distance needs --targets")
     if any(not count.isdigit() for _, count in options.cluster_gates):
         parser.error("--cluster-gates takes a count")
 

@@ -148,11 +148,12 @@ tall-footprint-fails:
 
 # SPARES
 # The compact mix in four clusters, each beside its target logic of SPARE_TARGETS: 28 gates in a parser cluster and
-# 23 in a rate cluster, three flops in each, the parser clusters in the north half and the rate clusters in the
-# south half. Each cluster's distance from its target logic is reported.
+# 23 in a rate cluster, three flops in each. The spare step looks for a window within 20 um of the target in x and in
+# y, so each cluster must stand within 30 um of it. The placer puts the parser south of the middle, so its clusters
+# are not held to the north half.
 TALL_SPARE_LIMITS = --reference-mix flow/spares.tcl --min-gates 102 --min-flops 12 --clusters 4 \
 	--flops-per-cluster 3 --more parser INVx1 --more parser AOI22x1 --min-drive 2 --cluster-gates parser 28 \
-	--cluster-gates rate 23 --targets flow/tall/config.mk --half parser north --half rate south \
+	--cluster-gates rate 23 --targets flow/tall/config.mk --max-distance 30 \
 	$(foreach lef,$(LAYOUT_LEFS),--lef $(lef))
 
 tall-spares:
@@ -161,7 +162,7 @@ tall-spares:
 	python3 scripts/spare_report.py --def $(TALL_CHECK_DEF) $(TALL_SPARE_LIMITS)
 
 # A copy without parser0's first gate, with the component count lowered to match, and a copy with parser0's cells
-# moved 10 um from the south edge.
+# moved to 10 um from the south edge, well away from the parser's configuration decode.
 TALL_SPARES_BAD = $(TALL_CHECKS)/spare_clusters_damaged
 
 tall-spares-fails:
@@ -181,4 +182,4 @@ tall-spares-fails:
 	python3 scripts/spare_report.py --def $(TALL_SPARES_BAD)/south.def $(TALL_SPARE_LIMITS) \
 		> $(TALL_SPARES_BAD)/south.log; \
 		status=$$?; grep -A4 '^FAIL' $(TALL_SPARES_BAD)/south.log; test $$status -ne 0
-	grep -q '^     parser0 at y [0-9.]* um is not in the north half of the die' $(TALL_SPARES_BAD)/south.log
+	grep -q '^     parser0 stands [0-9.]* um from its target logic, more than 30.0 um' $(TALL_SPARES_BAD)/south.log

@@ -75,3 +75,9 @@ tall-power:
 tall-power-fails:
 	$(MAKE) --no-print-directory eco4-power-fails ECO4_POWER_REPORT=$(TALL_POWER_REPORT) \
 		ECO4_POWER_DIR=$(TALL_POWER_DIR)
+
+# The landing checks have no routed netlist, so they read one written from the placed DEF.
+.PHONY: tall-gate-enables-placed
+tall-gate-enables-placed:
+	$(MAKE) --no-print-directory lp-gate-enables-placed LP_PLACED_DEF=$(TALL_PLACED_DEF) \
+		LP_GATE_DIR=$(TALL_CHECKS)/gate_enables_placed

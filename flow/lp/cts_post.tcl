@@ -84,12 +84,13 @@ foreach pin $::sram_gate_pins {
     set net [odb::dbNet_create $block sram_gate_clock_$gate_buffers]
     incr gate_buffers
     $net setSigType [$feed getSigType]
-    [lindex [signal_pins $buffer in] 0] connect [[lindex [signal_pins [$driver getInst] in] 0] getNet]
+    set upper [[lindex [signal_pins [$driver getInst] in] 0] getNet]
+    [lindex [signal_pins $buffer in] 0] connect $upper
     [lindex [signal_pins $buffer out] 0] connect $net
     lassign [[$driver getInst] getLocation] driver_x driver_y
     $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 977 "[$buffer getName] on [$feed getName] beside [[$driver getInst] getName] for [$gate getName]"
+    utl::info FLW 977 "[$buffer getName] on [$upper getName] beside [[$driver getInst] getName] for [$gate getName]"
     set feed $net
   }
   $pin connect $feed
