@@ -123,3 +123,18 @@ elmvale_csi_lp,setup_slack_ns,0.144531
 elmvale_csi_lp,synth_cells,41600
 elmvale_csi_lp,timed_endpoints,34205
 elmvale_csi_lp,wire_length_um,277071
+elmvale_csi_tall,bench_report_cycles,2387
+elmvale_csi_tall,bench_result_latency_cycles,13
+elmvale_csi_tall,cell_area_um2,6887.74
+elmvale_csi_tall,core_area_um2,23484
+elmvale_csi_tall,die_area_um2,25000
+elmvale_csi_tall,excepted_endpoints,4
+elmvale_csi_tall,exceptions,6
+elmvale_csi_tall,hold_slack_ns,0.008841
+elmvale_csi_tall,max_delays_ns,0.943
+elmvale_csi_tall,period_ns,0.943
+elmvale_csi_tall,power_mw,61.6324
+elmvale_csi_tall,setup_slack_ns,0.132272
+elmvale_csi_tall,synth_cells,41638
+elmvale_csi_tall,timed_endpoints,34213
+elmvale_csi_tall,wire_length_um,268935
