@@ -13,8 +13,11 @@ compact derivative (sign-off level ``elmvale_csi_compact``) has B2's function at
 (sign-off level ``elmvale_csi_lp``) is the compact derivative with each SRAM clocked through a gate of its own, in the
 same die, pins and grid (see Low-power derivative). B3 (sign-off level ``elmvale_csi_eco4``) is the low-power
 derivative with configuration code 6, the report-only mode, made in metal alone on its routed database, so it keeps
-the low-power level's cells, base layers, clock tree, pins and grid (see B3 stepping). The behaviour at the ports is
-specified in the Interface document and the reasons behind the figures in the Elmvale-CSI specification.
+the low-power level's cells, base layers, clock tree, pins and grid (see B3 stepping). The tall derivative (sign-off
+level ``elmvale_csi_tall``) has B3's function in a die of 100.0 x 250.0 um that stands on end, with the SINR stream on
+the north edge, the results on the south edge and clock, reset and scan on the west edge, and its own netlist, clock
+tree, pins and grid (see Tall derivative). The behaviour at the ports is specified in the Interface document and the
+reasons behind the figures in the Elmvale-CSI specification.
 
 Figures below name the run that made them:
 
@@ -61,6 +64,12 @@ Figures below name the run that made them:
   (``build/signoff/elmvale_csi_eco4``).
 - B3 hand-off: ``make handoff-b3 handoff-check-b3 eco4-changed-masks`` on the same layout and sign-off run, with the
   scripts of commit 64ee6b0 (see B3 stepping).
+- Tall sign-off: ``make signoff-run LEVEL=elmvale_csi_tall SIGNOFF_EXTRA=--record`` on commit 1b7ffcd, which gave
+  ``SIGNOFF PASS elmvale_csi_tall: 28 passed`` on the layout whose DEF has the SHA-256 sum 630aac06cff3... Its row in
+  ``runs/signoff.csv`` landed as commit 35601f1. The tall views are built from its output
+  (``build/signoff/elmvale_csi_tall``).
+- Tall hand-off: ``make handoff-tall handoff-check-tall handoff-check-fails-tall`` on 24 December 2026, on the same
+  layout and sign-off run, which passed, and ``make tall-level-checks`` for the clock arrival (see Tall derivative).
 
 Views
 -----
@@ -68,11 +77,11 @@ Views
 ``make handoff`` brings the layouts up to date and writes the views of A0 into ``build/handoff/a0/``, those of B1
 into ``build/handoff/b1/``, those of B2 into ``build/handoff/b2/``, those of the speed grade into
 ``build/handoff/fast/``, those of the compact and low-power derivatives into ``build/handoff/compact/`` and
-``build/handoff/lp/``, and those of B3 into ``build/handoff/b3/``. ``make handoff-views`` writes them from the routed
-databases as they stand, without running the layout, and ``make handoff-LEVEL`` (a0, b1, b2, fast, compact, lp, b3)
-writes one level. The constraints of the timing models, the
-reference sessions and the checks go to ``build/handoff-work/``, which is not part of the hand-off. Nothing generated is
-committed.
+``build/handoff/lp/``, those of B3 into ``build/handoff/b3/`` and those of the tall derivative into
+``build/handoff/tall/``. ``make handoff-views`` writes them from the routed databases as they stand, without running
+the layout, and ``make handoff-LEVEL`` (a0, b1, b2, fast, compact, lp, b3, tall) writes one level. The constraints of
+the timing models, the reference sessions and the checks go to ``build/handoff-work/``, which is not part of the
+hand-off. Nothing generated is committed.
 
 ==================================  ===========================================================================
 File                                Contents and source
@@ -85,7 +94,8 @@ File                                Contents and source
 ``elmvale_csi_CORNER.spef``         the parasitics that sign-off timed, copied from its ``parasitics/`` folder
 ``elmvale_csi_MODE_CORNER.lib``     timing model for each mode (func, shift) and corner (slow, typical, fast)
 ``func.sdc``, ``shift.sdc``         standalone constraints of each mode, with the budgets resolved
-``pin_order.txt``                   pin order of the layout (the committed ``flow/pin_order.txt``)
+``pin_order.txt``                   pin order of the layout (the committed ``flow/pin_order.txt``, and
+                                    ``flow/tall/pin_order.txt`` for the tall derivative)
 ``scan_chains.txt``                 scan flops of each chain in shift order, from the layout's scan report
 ``timing/MODE_CORNER_*.rpt``        sign-off setup and hold reports, the five worst paths of each path group
 ``sources.txt``                     the sign-off run, DEF checksum and database behind this folder
@@ -951,3 +961,128 @@ The views are the low-power level's kinds, built from B3's sign-off run, and ``c
 layers in which B3 differs from the low-power level: M2 to M7 and V1 to V6, no base layer (``make
 eco4-changed-masks``). ``make handoff-check-b3`` found its 2,454 port paths within 1.08 ps of sign-off's and the
 models at most 0.96 ps more optimistic than the layout netlist.
+
+Tall derivative
+---------------
+
+The tall derivative has B3's function and behaviour at the ports, the report-only mode and the gated SRAM clocks
+included, at 943 ps for a slot that stands the other way, a die of exactly 100.0 x 250.0 um with the channel
+estimator on the north edge, the report encoder to the south and the clock spine and test controller to the west. It
+is synthesized, placed, clocked and routed afresh from B3's RTL, so its netlist, clock tree, pins, grid and internal
+timing are its own. It reads the released ``constraints/func.sdc`` and ``constraints/shift.sdc``, so every port keeps
+its name, budget, driver and load (see Port budgets), and only the edges change. The ``sinr_*`` ports take the budgets
+given there for the west edge, the ``res_*`` ports those of the east edge, and the west ports those of the north edge.
+On the sign-off workload the longest result latency is 13 cycles and the longest full report takes 2,387 cycles, as
+in B3. The figures below come from the tall record run and its views, both listed at the top of these notes.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core runs from (2.16, 2.16) to (97.74, 247.86) um, 910 rows of 1,770 sites. The ten SRAMs stand in two columns of
+five, bank 0 along the west edge and bank 1 along the east edge, and the logic runs between them from the SINR pins at
+the north end to the result pins at the south end. Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep,
+and the abstract blocks M1 to M9 over the whole die, as in the other levels. The views' ``pin_order.txt`` is the
+committed ``flow/tall/pin_order.txt``. It gives each pin's edge, the place of the pin's west or south side in um along
+that edge, and its port, and the abstract has each of the 135 signal pins on that edge at that place:
+
+=====  =====  ===============================================  ==================================================
+Edge   Layer  Pins in order                                    Position (um)
+=====  =====  ===============================================  ==================================================
+north  M5     ``sinr_data[0]`` to ``sinr_data[63]``,           x = 17.520 (``sinr_data[0]``) to 82.320
+              ``sinr_valid``, ``sinr_ready``, from the west    (``sinr_ready``), 66 pins 0.960 to 1.008 apart
+south  M5     ``res_data[0]`` to ``res_data[47]``,             x = 21.648 (``res_data[0]``) to 78.240
+              ``res_valid``, from the west                     (``res_valid``), 49 pins 1.152 to 1.200 apart
+west   M4     scan chains 0 to 3, ``rst_n``, ``clk``,          see below
+              ``scan_en``, ``scan_mode``, scan chains 4 to 7,
+              from the south
+=====  =====  ===============================================  ==================================================
+
+The west pins, from the south:
+
+==================================  ====================
+Pins                                y (um)
+==================================  ====================
+``scan_in[0]``, ``scan_out[0]``     11.376, 23.664
+``scan_in[1]``, ``scan_out[1]``     42.096, 54.384
+``scan_in[2]``, ``scan_out[2]``     72.816, 85.104
+``scan_in[3]``, ``scan_out[3]``     103.488, 115.776
+``rst_n``                           123.024
+``clk``                             124.992
+``scan_en``                         127.008
+``scan_mode``                       129.024
+``scan_in[4]``, ``scan_out[4]``     134.208, 146.496
+``scan_in[5]``, ``scan_out[5]``     164.928, 177.216
+``scan_in[6]``, ``scan_out[6]``     195.648, 207.936
+``scan_in[7]``, ``scan_out[7]``     226.368, 238.656
+==================================  ====================
+
+``clk`` covers y = 124.992 to 125.016 um, at the middle of the west edge. ``VDD`` and ``VSS`` remain the only supply
+pins. M9 runs south to north, so each net has five straps of 1.6 um on M9 from y = 2.151 to 247.869 um (``VSS`` at
+x = 4.56 + 21.6 k um, ``VDD`` at x = 7.76 + 21.6 k um, k = 0 to 4) and twelve on M8 across the core (``VSS`` at
+y = 4.56 + 21.6 k um, ``VDD`` at y = 7.76 + 21.6 k um, k = 0 to 11). The abstract gives all of them as pin shapes.
+The eight scan chains hold 8,207 flops, 1,025 on chain 0 and 1,026 on the others.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The tall tree is new, and its registers see the clock later than the low-power level's at every corner:
+
+=======  ==============  ===========  =============  ===============  ==================
+Corner   Low-power mean  Tall mean    Tall less      Port registers,  Reference register
+         arrival (ps)    arrival      low-power      worst offset     early / late (ps)
+                         (ps)         (ps)           (ps)
+=======  ==============  ===========  =============  ===============  ==================
+slow     194.2           218.1        +23.9          11.9             198.4 / 237.9
+typical  142.9           159.8        +16.9          10.9             146.1 / 173.5
+fast     114.3           127.8        +13.5          10.9             117.3 / 138.5
+=======  ==============  ===========  =============  ===============  ==================
+
+The mean arrivals and offsets are the sign-off command's, over the 128 port registers of the tall level and the 130 of
+the low-power level. The clock-arrival check of ``make tall-level-checks`` gives the same means within 0.1 ps over all
+8,231 sinks, with an insertion delay of 230.2 ps at the slow corner (target 350 ps) and a spread of 14.2, 10.4 and 8.8
+ps between the 114 port registers of the two stream edges at the slow, typical and fast corners. The chip balances the
+tree of this slot to the tall level's mean arrival. A tree balanced to the low-power level's would launch into the north
+inputs and capture the south outputs and ``sinr_ready`` 13.5 to 23.9 ps earlier than the tall budgets assume, more than
+the 8 ps hold uncertainty, so the low-power level's balance does not serve this slot. The reference register of the
+views is ``u_ingress.shadow_se[12][13]$_DFFE_PP_/CLK``, whose arrival lies within 0.1 ps of the registers' mean at every
+corner.
+
+North inputs
+~~~~~~~~~~~~
+
+With the specification's driver every north input meets hold at every corner, with at least 13.44 ps on the layout
+netlist and 13.61 ps on the models (``sinr_data[20]``, fast corner). The least delay before the north pins is -9.85 ps
+(``sinr_data[63]``, fast corner), so no delay is needed. ``sinr_data[63]`` is the one input whose buffer does not stand
+at its pin. Timing repair drives it from an inverter 47 um south of the edge, so its pin carries 6.5 fF of wire
+against about 0.2 fF on the other inputs. Its hold at the fast corner is 22.65 ps with the driver and 9.85 ps with a
+sharp edge, and its models read up to 2.92 ps better than the layout netlist (``sinr_data[63]`` hold at the slow
+corner), within the 7 ps limit. ``build/handoff-work/tall/north_hold.txt`` lists every input at every corner.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power on the workload is 61.63 mW at TT, 38.21 mW of it in the macros (estimate), against the low-power level's
+61.51 mW. The static drop and the remainder of the 2% budget (14 mV at 0.7 V) that the chip is given are:
+
+=====  ===================  =================
+Rail   Tall static drop     Left for the chip
+=====  ===================  =================
+VDD    0.66429% (4.65 mV)   1.34% (9.35 mV)
+VSS    0.66543% (4.66 mV)   1.33% (9.34 mV)
+=====  ===================  =================
+
+The largest drop on both rails lies at ``u_sinr_buffer.g_bank[1].g_macro[3]`` (x = 89.4 um, y = 83 um). Sign-off
+feeds the five M9 straps of each rail as ideal sources along their whole length, so the block's figure holds only if
+the chip drops onto every one of them with vias spread along each strap. As in the low-power derivative, sign-off
+takes each instance's average power over the workload, while a 256-word write burst clocks one macro at its full
+6.5 mW for about 240 ns. No tall figure under such a burst was measured, so the remainder above rests on the average
+drop.
+
+Views and check
+~~~~~~~~~~~~~~~
+
+The views are the low-power level's kinds, built from the tall record run. ``make handoff-check-tall`` found its
+2,412 port paths within 0.13 ps of sign-off's and the models at most 2.92 ps more optimistic than the layout netlist
+(``sinr_data[63]`` hold at the slow corner), and at most 23.5 ps more pessimistic (``scan_out[0]`` hold at the slow
+corner). ``make handoff-check-fails-tall`` gives the north inputs 10 ps less setup budget in a copy of the views'
+functional constraints, and the check then fails with differences of 10.04 ps at those inputs.

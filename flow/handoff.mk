@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # One folder of views for each level: A0 is the base layout, B1 the ECO level eco2, B2 the metal-only
 # level eco3 on B1, fast the speed grade, a layout of its own with B1's function at 750 ps, compact the
-# derivative with B2's function in a 250.0 x 100.0 um die, lp the compact level with gated SRAM clocks, and B3
-# the metal-only level eco4 on lp.
+# derivative with B2's function in a 250.0 x 100.0 um die, lp the compact level with gated SRAM clocks, B3
+# the metal-only level eco4 on lp, and tall B3's function in a 100.0 x 250.0 um die.
 # Every view is taken from the routed database of its level and from the parasitics that the level's
 # sign-off run timed. Until a level has a whole
 # sign-off run, a run of the sign-off command's parasitics, slack and clocks checks alone stands in, and
@@ -12,7 +12,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
-HANDOFF_LEVELS = a0 b1 b2 fast compact lp b3
+HANDOFF_LEVELS = a0 b1 b2 fast compact lp b3 tall
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_TOLERANCE_PS ?= 2.0
@@ -28,6 +28,7 @@ HANDOFF_RESULTS_fast = $(FAST_RESULTS)
 HANDOFF_RESULTS_compact = $(COMPACT_RESULTS)
 HANDOFF_RESULTS_lp = $(LP_RESULTS)
 HANDOFF_RESULTS_b3 = $(LP_LAYOUT)/results/asap7/elmvale_csi/eco4
+HANDOFF_RESULTS_tall = $(TALL_RESULTS)
 HANDOFF_SCAN_a0 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b1 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco2/scan_chains.txt
 HANDOFF_SCAN_b2 = $(LAYOUT_DIR)/reports/asap7/elmvale_csi/eco3/scan_chains.txt
@@ -35,6 +36,7 @@ HANDOFF_SCAN_fast = $(FAST_SCAN_REPORT)
 HANDOFF_SCAN_compact = $(COMPACT_SCAN_REPORT)
 HANDOFF_SCAN_lp = $(LP_LAYOUT)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_SCAN_b3 = $(LP_LAYOUT)/reports/asap7/elmvale_csi/eco4/scan_chains.txt
+HANDOFF_SCAN_tall = $(TALL_LAYOUT)/reports/asap7/elmvale_csi/base/scan_chains.txt
 HANDOFF_DEF_a0 = $(FINAL_DEF)
 HANDOFF_DEF_b1 = $(BUILD)/eco2/final.def
 HANDOFF_DEF_b2 = $(BUILD)/eco3/final.def
@@ -42,6 +44,7 @@ HANDOFF_DEF_fast = $(FAST_DEF)
 HANDOFF_DEF_compact = $(COMPACT_DEF)
 HANDOFF_DEF_lp = $(LP_DEF)
 HANDOFF_DEF_b3 = $(ECO4)/final.def
+HANDOFF_DEF_tall = $(TALL_DEF)
 HANDOFF_GDS_a0 = $(FINAL_GDS)
 HANDOFF_GDS_b1 = $(BUILD)/eco2/final.gds
 HANDOFF_GDS_b2 = $(BUILD)/eco3/final.gds
@@ -49,6 +52,7 @@ HANDOFF_GDS_fast = $(FAST_LAYOUT)/final.gds
 HANDOFF_GDS_compact = $(COMPACT_LAYOUT)/final.gds
 HANDOFF_GDS_lp = $(LP_LAYOUT)/final.gds
 HANDOFF_GDS_b3 = $(ECO4)/final.gds
+HANDOFF_GDS_tall = $(TALL_GDS)
 HANDOFF_CONFIG_a0 = signoff/elmvale_csi.toml
 HANDOFF_CONFIG_b1 = signoff/elmvale_csi_eco2.toml
 HANDOFF_CONFIG_b2 = signoff/elmvale_csi_eco3.toml
@@ -56,6 +60,7 @@ HANDOFF_CONFIG_fast = signoff/elmvale_csi_fast.toml
 HANDOFF_CONFIG_compact = signoff/elmvale_csi_compact.toml
 HANDOFF_CONFIG_lp = signoff/elmvale_csi_lp.toml
 HANDOFF_CONFIG_b3 = signoff/elmvale_csi_eco4.toml
+HANDOFF_CONFIG_tall = signoff/elmvale_csi_tall.toml
 HANDOFF_SIGNOFF_a0 = $(BUILD)/signoff/elmvale_csi
 HANDOFF_SIGNOFF_b1 = $(BUILD)/signoff/elmvale_csi_eco2
 HANDOFF_SIGNOFF_b2 = $(BUILD)/signoff/elmvale_csi_eco3
@@ -63,11 +68,20 @@ HANDOFF_SIGNOFF_fast = $(BUILD)/signoff/$(FAST_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/$(COMPACT_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_lp = $(BUILD)/signoff/$(LP_SIGNOFF_RUN)
 HANDOFF_SIGNOFF_b3 = $(BUILD)/signoff/elmvale_csi_eco4
+HANDOFF_SIGNOFF_tall = $(BUILD)/signoff/$(TALL_SIGNOFF_RUN)
 
 # Each mode reads constraints/MODE.sdc unless its level names its own file. The grade has its own
 # functional constraints and shares the shift mode's.
 HANDOFF_SDC_fast_func = $(FAST_FUNC_SDC)
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)),constraints/$(2).sdc)
+
+# PIN ORDER AND INPUT STREAM
+# The tall level has a pin order of its own, with the input stream on the north edge. Each level's input-stream
+# checks take the input ports of that edge from its pin order.
+HANDOFF_PINS_tall = flow/tall/pin_order.txt
+HANDOFF_INPUT_EDGE_tall = north
+handoff_pins = $(or $(HANDOFF_PINS_$(1)),flow/pin_order.txt)
+handoff_input_edge = $(or $(HANDOFF_INPUT_EDGE_$(1)),west)
 
 # The level's whole sign-off run where its folder exists, the partial run otherwise. A whole run that
 # has emptied its folder and not yet written its report stops the views, since it will replace the
@@ -111,7 +125,7 @@ endef
 	handoff-$(level) handoff-check-$(level))
 
 # The layouts are brought up to date first, as for sign-off. handoff-views takes the routed databases as they are.
-handoff: layout eco2-layout eco3-layout fast-layout compact-layout lp-layout eco4-layout
+handoff: layout eco2-layout eco3-layout fast-layout compact-layout lp-layout eco4-layout tall-layout
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-views
 
 handoff-views: $(HANDOFF_LEVELS:%=handoff-%)
@@ -154,7 +168,7 @@ $(HANDOFF_DIR)/$(1)/scan_chains.txt: $(abspath $(HANDOFF_SCAN_$(1)))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/pin_order.txt: flow/pin_order.txt
+$(HANDOFF_DIR)/$(1)/pin_order.txt: $(call handoff_pins,$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -216,7 +230,7 @@ $(HANDOFF_DIR)/$(1)/sources.txt: $(HANDOFF_WORK)/$(1)/run.txt
 	  echo "models $(HANDOFF_RESULTS_$(1))/6_final.odb with the parasitics above"; \
 	  echo "constraints $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))) with the reference register of the routed database"; \
 	  echo "scan $(HANDOFF_SCAN_$(1))"; \
-	  echo "pins flow/pin_order.txt"; } > $$@
+	  echo "pins $(call handoff_pins,$(1))"; } > $$@
 
 # CHECK
 # Each mode and corner is timed in a fresh session from the standalone constraints, the layout netlist,
@@ -232,7 +246,7 @@ $(HANDOFF_WORK)/$(1)/check/$(mode)_$(corner).tsv: $(HANDOFF_DIR)/$(1)/$(mode).sd
 	mv $$@.tmp $$@
 ))
 
-# The west inputs again with a sharp edge at the pin, from the model constraints, which have no driver.
+# The input stream again with a sharp edge at the pin, from the model constraints, which have no driver.
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_WORK)/$(1)/check/ideal_func_$(corner).tsv: $(HANDOFF_WORK)/$(1)/func_model.sdc $(HANDOFF_DIR)/$(1)/$(TOP).v \
 		$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).spef flow/handoff_check.tcl $(HANDOFF_SEQ_LIBS)
@@ -262,7 +276,8 @@ $(HANDOFF_WORK)/$(1)/check/model_$(mode)_$(corner).tsv: $(HANDOFF_DIR)/$(1)/$(TO
 # The functional reset has a bound from the pin, which a model's setup arc does not carry.
 handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		$(HANDOFF_WORK)/$(1)/check/$(mode)_$(corner).tsv $(HANDOFF_WORK)/$(1)/check/model_$(mode)_$(corner).tsv)) \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(1)/check/ideal_func_%.tsv) $(HANDOFF_WORK)/$(1)/run.txt scripts/handoff_hold.py
+		$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(1)/check/ideal_func_%.tsv) $(HANDOFF_WORK)/$(1)/run.txt \
+		scripts/handoff_hold.py $(call handoff_pins,$(1))
 	status=0; \
 	python3 scripts/handoff_check.py --signoff $$(HANDOFF_RUN_$(1)) --slacks $(HANDOFF_WORK)/$(1)/check \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
@@ -272,14 +287,15 @@ handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 		--model-slacks $(HANDOFF_WORK)/$(1)/check \
 		--model-tolerance-ps $(HANDOFF_MODEL_TOLERANCE_PS) --model-skip rst_n --label "hand-off $(1)" || status=1; \
 	python3 scripts/handoff_hold.py --slacks $(HANDOFF_WORK)/$(1)/check --corners $(HANDOFF_CORNERS) \
-		--out $(HANDOFF_WORK)/$(1)/west_hold.txt || status=1; \
+		--pin-order $(call handoff_pins,$(1)) --edge $(call handoff_input_edge,$(1)) \
+		--out $(HANDOFF_WORK)/$(1)/$(call handoff_input_edge,$(1))_hold.txt || status=1; \
 	exit $$$$status
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rule,$(level))))
 
 # FAILING DEMONSTRATIONS
-# The west inputs' setup budget loses 10 ps in a copy of a level's functional constraints, which are timed at the
+# The input stream's setup budget loses 10 ps in a copy of a level's functional constraints, which are timed at the
 # slow corner on that level's views and compared with its sign-off run. Each level has a target of its own. The
 # low-power level's target needs that level among HANDOFF_LEVELS, and joins the list below once its views exist.
 HANDOFF_FAILS_LEVELS = a0 compact lp
@@ -307,7 +323,7 @@ handoff-check-fails-$(1): $(HANDOFF_DIR)/$(1)/func.sdc $(HANDOFF_DIR)/$(1)/$(TOP
 		test $$$$status -ne 0 && grep -q 'over .* sinr_' $(HANDOFF_WORK)/$(1)/damaged/check.log
 endef
 
-$(foreach level,a0 compact lp b3,$(eval $(call handoff_fails_rule,$(level))))
+$(foreach level,a0 compact lp b3 tall,$(eval $(call handoff_fails_rule,$(level))))
 
 # CHANGED MASKS OF B2
 # The GDS layers in which B2 differs from B1, which must hold no base layer.
