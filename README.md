@@ -26,7 +26,7 @@ them, and B2 and B3 metal-only changes on those of B1 and the low-power level.
 | [Compact](runs/compact.rst) | `elmvale_csi_compact` | B2's RTL laid out afresh in a 250.0 x 100.0 um die (release 1.4) | PASS, 29 passed | +135.5, +6.7 ps | 88.37 mW | e692d7a |
 | [Low power](runs/lp.rst) | `elmvale_csi_lp` | the compact level with each SRAM's clock gated by its own enable (release 1.5) | PASS, 29 passed | +144.5, +9.5 ps | 61.51 mW | d21aac3 |
 | [B3](runs/eco4.rst) | `elmvale_csi_eco4` | the low-power level with configuration code 6, the report-only mode (release 1.6) | PASS, 30 passed | +144.5, +9.5 ps | 61.51 mW | 6f55789 |
-| Tall | `elmvale_csi_tall` | B3's function in a 100.0 x 250.0 um die, input stream north, results south | in progress; figures in `runs/tall.rst` once signed off | | | |
+| [Tall](runs/tall.rst) | `elmvale_csi_tall` | B3's function laid out afresh in a 100.0 x 250.0 um die, input stream north, results south | record run PASS, 28 passed | +132.3, +8.8 ps | 61.63 mW | 1b7ffcd |
 
 ## Status
 
@@ -36,6 +36,10 @@ seven levels of release 1.5 are unchanged, and B3's equal its record run's. Ever
 demonstration, and B3's changed-mask list shows M2 to M7 and V1 to V6 and no base layer. Nothing stands open in
 `signoff/pending`. Releases 1.0 to 1.5 are recorded in `runs/release-1.0.rst` to `runs/release-1.5.rst`, each with
 its commit, verdicts, checksums and own checks.
+
+The tall level is signed off on its record run (commit 1b7ffcd, SIGNOFF PASS, row in commit 35601f1), with every own
+check and failing demonstration passed on that layout and its hand-off views checked (`runs/tall.rst`). It is not yet
+in a release.
 
 ## Targets and results
 
@@ -162,12 +166,13 @@ gds-twice`).
 | Compact | `make compact-layout` | `make compact-checks` | `make compact-congestion` |
 | Low power | `make lp-layout` | `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` | `make lp-gate-enable-timing lp-power lp-equiv-b2` |
 | B3 | `make eco4-layout` | `make eco4-checks compare-levels-eco4 eco4-changed-masks` | `make eco4-trial eco4-patch-nets eco4-gate-enable-timing eco4-hand-mutants` |
+| Tall | `make tall-layout` | `make tall-own-checks` | `make tall-congestion tall-placement-map tall-trial-NAME` |
 | All | | `make report-times` | `make handoff handoff-check-LEVEL help` |
 
 The failing demonstrations are the `-fails` targets beside the checks (the ECO levels run A0's checks, and
 `macro-hold-fails` goes with `lp-macro-hold`), and each run record says what its level's checks measure. `make
-handoff` writes the hand-off views of the seven released levels into `build/handoff/` as `doc/integration.rst`
-describes, and `make handoff-check-fails` must fail on copies of the constraints of A0, the compact and the low-power
+handoff` writes the hand-off views of the seven released levels and the tall level into `build/handoff/` as
+`doc/integration.rst` describes, and `make handoff-check-fails` must fail on copies of the constraints of A0, the compact and the low-power
 level with 10 ps less setup budget at the west inputs (`handoff-check-fails-a0`, `-compact`, `-lp`).
 
 ## Tools
