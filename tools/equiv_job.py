@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 SCAN_OUTPUTS = "scan_out"
+SCAN_ENABLE = "scan_en"
 
 
 def drop_output(text, top, port):
@@ -58,6 +59,52 @@ def swap_enables(text, first, second):
     return text
 
 
+def plain_scan_flops(text, scan_enable):
+    """Read each scan flop whose SE pin is held low as the plain flop with the same D, CLK and QN."""
+    cells = list(re.finditer(r"^(\s*)(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.S | re.M))
+    # A buffer passes its input on, an inverter flips it, and a tie cell gives a constant.
+    drivers = {}
+    for cell in cells:
+        kind = cell.group(2)
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", cell.group(4)))
+        if kind.startswith(("BUF", "INV")) and "Y" in pins:
+            drivers[pins["Y"]] = (pins.get("A"), kind.startswith("INV"))
+        elif kind.startswith("TIELO") and "L" in pins:
+            drivers[pins["L"]] = ("1'b0", False)
+        elif kind.startswith("TIEHI") and "H" in pins:
+            drivers[pins["H"]] = ("1'b0", True)
+
+    def held_low(net):
+        inverted = False
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            net, flip = drivers[net]
+            inverted ^= flip
+        return net in (scan_enable, "1'b0") and not inverted
+
+    pieces = []
+    start = 0
+    count = 0
+    for cell in cells:
+        flop = re.fullmatch(r"SDFHx\d_ASAP7_75t_(\w+)", cell.group(2))
+        if not flop:
+            continue
+        pins = cell.group(4)
+        enable = re.search(r"\.SE\(([^)]*)\)", pins)
+        name = cell.group(3).strip()
+        if not enable or not held_low(enable.group(1).strip()):
+            sys.exit(f"scan flop {name} has an SE pin that is not held low by {scan_enable}")
+        kept = ",".join(part for part in re.split(r",(?=\s*\.)", pins) if not re.match(r"\s*\.S[EI]\(", part))
+        pieces.append(text[start:cell.start()])
+        pieces.append(f"{cell.group(1)}DFFHQNx1_ASAP7_75t_{flop.group(1)} {name} ({kept.strip()});")
+        start = cell.end()
+        count += 1
+    pieces.append(text[start:])
+    print(f"read {count} scan flops as plain flops, with {scan_enable} held low")
+    return "".join(pieces)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lay out an equivalence job of the RTL against one netlist.")
     parser.add_argument("--top", default="elmvale_csi")
@@ -74,6 +121,8 @@ def main():
                         help="a cell netlist of a macro's model, read with the netlist in place of the macro's box")
     parser.add_argument("--clock-gates-as-enables", action="store_true",
                         help="let a library clock gate stand for an enable of what it clocks")
+    parser.add_argument("--plain-scan-flops", action="store_true",
+                        help="read scan flops whose SE pin is held low as plain flops")
     parser.add_argument("--swap-enables", nargs=2, metavar="GATE",
                         help="give two clock gates each other's enable, to see the check fail")
     args = parser.parse_args()
@@ -95,6 +144,8 @@ def main():
     netlist = drop_output(Path(args.netlist).read_text(), args.top, SCAN_OUTPUTS)
     if args.swap_gate:
         netlist = swap_one_gate(netlist)
+    if args.plain_scan_flops:
+        netlist = plain_scan_flops(netlist, SCAN_ENABLE)
     if args.swap_enables:
         netlist = swap_enables(netlist, *args.swap_enables)
     (inputs / "netlist.v").write_text(netlist)
@@ -127,7 +178,7 @@ def main():
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
-        "constants: {scan_en: 0}",
+        f"constants: {{{SCAN_ENABLE}: 0}}",
         f"budget_wall_s: {args.wall}",
         f"threads: {args.threads}",
         "report_json: 'report.json'",
