@@ -34,6 +34,7 @@ include eco/eco4_checks.mk
 include tall/tall.mk
 include tall/signoff.mk
 include tall/checks.mk
+include tall/proofs.mk
 include scripts/levels.mk
 include scripts/masks.mk
 include scripts/report_times.mk
@@ -197,6 +198,12 @@ CI_STEPS = \
 	eco-mutants                 eco-sources               4  6 \
 	eco-early                   eco-sources               2  4 \
 	compact-place               -                         4  2 \
+	tall-place                  -                         4  2 \
+	tall-layout-check           tall-place                1  1 \
+	tall-footprint              tall-layout-check         1  1 \
+	tall-spares                 tall-footprint            1  1 \
+	tall-gate-enables-placed    tall-spares               1  1 \
+	tall-early                  tall-gate-enables-placed  2  4 \
 	compact-early               compact-place             2  4 \
 	compact-layout-check-placed compact-early,place       1  1 \
 	lp-place                    -                         4  2 \
@@ -206,12 +213,6 @@ CI_STEPS = \
 	lp-equiv-b2                 lp-place,compact-place    4  6 \
 	lp-mutants                  lp-place                  4  2 \
 	eco4-mutants                -                         4  2 \
-	tall-place                  -                         4  2 \
-	tall-layout-check           tall-place                1  1 \
-	tall-footprint              tall-layout-check         1  1 \
-	tall-spares                 tall-footprint            1  1 \
-	tall-gate-enables-placed    tall-spares               1  1 \
-	tall-early                  tall-gate-enables-placed  2  4 \
 	mutants                     -                         4  6 \
 	fast-early                  -                         2  4 \
 	model-test                  -                         1  1

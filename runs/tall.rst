@@ -38,7 +38,8 @@ by ``scripts/tall_pin_order.py``). They are derived as follows.
   1.2 um. Clock, reset and scan are on the west edge on M4: ``clk`` at y = 124.992 um, the middle of the core, with
   ``rst_n``, ``scan_en`` and ``scan_mode`` beside it, and each chain's ``scan_in`` and ``scan_out`` beside the
   stripe of the core's height that the chain's flops take. The west pins beside the west column climb to M6 inside
-  the die margin and cross the column on M6.
+  the die margin and cross the column on M6. In the routed DEF the wires of ``clk``, ``rst_n``, ``scan_en``,
+  ``scan_mode`` and the scan inputs use M4, M5 and M6 within the 2.16 um margin.
 
 ``make tall-layout-check`` holds a layout to these settings: the core grid, the macro places and orientations, the
 joints of 0.096 um and the 0.048 um grid, no placement blockage between the columns, the pins' edges and order, and
@@ -205,6 +206,11 @@ The final layout (below) places the same cells in the same places, since nothing
 At its global route the router used 16.1% of the tracks with no overflow and named its tightest area at (51.3, 79.8)
 to (53.6, 82.1) um, 83% full. ``make tall-congestion`` on it gives band means of 14.0, 34.8, 28.3, 19.8, 14.0 and 17.6%
 on M2 to M7, each within 0.3 points of the first run's.
+
+The first floorplan routed with no overflow and met timing at global route (+91.3 ps at SS), so none of the levers
+that the plan lists for congestion (the columns' places along the height, the halo at the pin edges, the slice
+array's shape, the feed's layers, an RTL patch) was needed. The columns stay in the middle of the height and the
+RTL is B3's.
 
 Placement trials
 ~~~~~~~~~~~~~~~~
@@ -400,6 +406,21 @@ new check's failing demonstration:
 - the clock tree at SS, TT and FF and the mean arrival beside the low-power level, above;
 - the gate-enable trace and timing, the SRAM-pin hold and the macro clock slew, above;
 - the power table beside the low-power level.
+
+Equivalence with B3
+-------------------
+
+``make tall-equiv-b3`` proves the routed netlist (``6_final.v`` of the record run's layout) equal to B3's RTL, with
+each SRAM as its simulation model on both sides and each gate read as an enable, as the low-power level's proof does
+against B2, with ``scan_en`` held low and ``scan_out`` left out. With scan flops in the netlist the search found no
+relation between the registers (no answer after 15 to 28 minutes, even with every SE pin tied low), so the job reads
+each scan flop as a plain flop once its SE pin is shown held low by ``scan_en`` (tools/README.rst). The block job
+passed (exit 0) in 3 min 41 s with 172,746 golden and 172,758 candidate registers, the twelve spare flops being the
+difference, and the SINR buffer alone passed in 90 s. ``make tall-equiv-b3-fails`` found the buffer with bank 0's
+first two gates on each other's enable different at ``read_sinr[14]``, found the routed netlist with one NAND2 made a
+NOR2 different at ``res_data[19]``, and refused a netlist whose first scan flop takes its SE pin from ``rst_n``. The
+exchange of two enables on the whole routed block ended with no answer after 17 min 39 s, so that demonstration
+stands on the buffer alone, synthesized from the level's RTL, as at the low-power level.
 
 Hand-off
 --------

@@ -38,25 +38,26 @@ demonstration, and B3's changed-mask list shows M2 to M7 and V1 to V6 and no bas
 its commit, verdicts, checksums and own checks.
 
 The tall level is signed off on its record run (commit 1b7ffcd, SIGNOFF PASS, row in commit 35601f1), with every own
-check and failing demonstration passed on that layout and its hand-off views checked (`runs/tall.rst`). It is not yet
+check and failing demonstration passed on that layout, its routed netlist proved equal to B3's RTL (`make
+tall-equiv-b3`) and its hand-off views checked (`runs/tall.rst`). It is not yet
 in a release.
 
 ## Targets and results
 
-| Target | Limit | Worst of the eight signed-off levels |
+| Target | Limit | Worst of the nine signed-off levels |
 |---|---|---|
 | Setup, 5% OCV, 28 ps uncertainty, both modes | >= 0 | +34.6 ps at SS (speed grade at 750 ps), +134 ps at 943 ps |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +6.7 ps at FF (compact) |
 | Port budgets, port-register skew | met, 5% or 30 ps | met |
 | Result latency, full report time | 14, 2,500 cycles | 13, 2,387 on the workload (2,405 in B3's bench, see Report times) |
-| Clock insertion, west-east port skew at SS | 350, 30 ps | 217 ps (A0, B1, B2), 16.3 ps (speed grade) |
+| Clock insertion, input-to-output port skew at SS | 350, 30 ps | 230.2 ps (tall), 16.3 ps (speed grade) |
 | SLVT share of cells | 28% | 6.92% (speed grade) |
 | Static IR drop per rail, 3.5 mW per macro | 2% | 1.30% (speed grade, at 4.4 mW per macro) |
-| Starting utilization at the floorplan | 46% | 46.00% (A0), 46.17% (speed grade); 57.96% and 57.99% in the fixed compact die |
-| Outline | 2.5 to 1 | 279.612 x 111.780 um; the compact die 250.000 x 100.000 um |
+| Starting utilization at the floorplan | 46% | 46.00% (A0), 46.17% (speed grade); 57.96% and 57.99% in the fixed compact die, 57.90% in the tall die |
+| Outline | 2.5 to 1 | 279.612 x 111.780 um; the compact die 250.000 x 100.000 um, the tall die 100.000 x 250.000 um |
 | Pins, macros, layers, scan chains, scan shift, reset, DRC, LVS | as specified | met |
 | Cells added and moved by each ECO; clock tree, outline and pins | 200; unchanged | 36 (ECO 1) and 26 (ECO 2) added, none moved, none in B2 and B3; unchanged |
-| Power on the workload | 70.0 mW (low power, B3) | 61.51 mW; 88.3 to 111.0 mW at the levels without a goal |
+| Power on the workload | 70.0 mW (low power, B3, tall) | 61.63 mW (tall); 88.3 to 111.0 mW at the levels without a goal |
 
 `runs/README.rst`, section Sign-off figures by level, gives every figure of every level with its check. They come
 from each level's record run (`--record` on the commit above, at A0 `make signoff SIGNOFF_EXTRA=--record`) and its
@@ -166,7 +167,7 @@ gds-twice`).
 | Compact | `make compact-layout` | `make compact-checks` | `make compact-congestion` |
 | Low power | `make lp-layout` | `make lp-checks lp-gate-enables compare-levels-lp lp-macro-hold` | `make lp-gate-enable-timing lp-power lp-equiv-b2` |
 | B3 | `make eco4-layout` | `make eco4-checks compare-levels-eco4 eco4-changed-masks` | `make eco4-trial eco4-patch-nets eco4-gate-enable-timing eco4-hand-mutants` |
-| Tall | `make tall-layout` | `make tall-own-checks` | `make tall-congestion tall-placement-map tall-trial-NAME` |
+| Tall | `make tall-layout` | `make tall-own-checks` | `make tall-congestion tall-placement-map tall-trial-NAME tall-equiv-b3` |
 | All | | `make report-times` | `make handoff handoff-check-LEVEL help` |
 
 The failing demonstrations are the `-fails` targets beside the checks (the ECO levels run A0's checks, and
