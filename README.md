@@ -16,7 +16,7 @@ Each level has a sign-off configuration `signoff/LEVEL.toml` and a run record (l
 Setup is the worst slack at SS and hold the worst at FF. ECO 1 and ECO 2 are scripts on the routed database before
 them, and B2 and B3 metal-only changes on those of B1 and the low-power level.
 
-| Level | Configuration | What it is | Release 1.6 | Setup, hold | Power | Record run |
+| Level | Configuration | What it is | Release 1.7 | Setup, hold | Power | Record run |
 |---|---|---|---|---|---|---|
 | [A0](runs/a0-signoff.rst) | `elmvale_csi` | the base revision | PASS, 29 passed | +134, +8.4 ps | 88.3 mW | 3e461c7 |
 | [ECO 1](runs/eco1.rst) | `elmvale_csi_eco1` | A0 with rate ties going to the lower rank, then the lower precoder | PASS, 30 passed | +134.3, +8.37 ps | 88.3 mW | 3e461c7 |
@@ -26,21 +26,17 @@ them, and B2 and B3 metal-only changes on those of B1 and the low-power level.
 | [Compact](runs/compact.rst) | `elmvale_csi_compact` | B2's RTL laid out afresh in a 250.0 x 100.0 um die (release 1.4) | PASS, 29 passed | +135.5, +6.7 ps | 88.37 mW | e692d7a |
 | [Low power](runs/lp.rst) | `elmvale_csi_lp` | the compact level with each SRAM's clock gated by its own enable (release 1.5) | PASS, 29 passed | +144.5, +9.5 ps | 61.51 mW | d21aac3 |
 | [B3](runs/eco4.rst) | `elmvale_csi_eco4` | the low-power level with configuration code 6, the report-only mode (release 1.6) | PASS, 30 passed | +144.5, +9.5 ps | 61.51 mW | 6f55789 |
-| [Tall](runs/tall.rst) | `elmvale_csi_tall` | B3's function laid out afresh in a 100.0 x 250.0 um die, input stream north, results south | record run PASS, 28 passed | +132.3, +8.8 ps | 61.63 mW | 1b7ffcd |
+| [Tall](runs/tall.rst) | `elmvale_csi_tall` | B3's function laid out afresh in a 100.0 x 250.0 um die, input stream north, results south | PASS, 29 passed | +132.3, +8.8 ps | 61.63 mW | 1b7ffcd |
 
 ## Status
 
-Release 1.6 is the current release: one `make signoff SIGNOFF_EXTRA=--release` of the first eight levels on a clean
-checkout of commit 5ea844c (125 minutes on 8 threads, exit 0, `runs/release-1.6.rst`). The DEF and GDS sums of the
-seven levels of release 1.5 are unchanged, and B3's equal its record run's. Every own check passed with its failing
-demonstration, and B3's changed-mask list shows M2 to M7 and V1 to V6 and no base layer. Nothing stands open in
-`signoff/pending`. Releases 1.0 to 1.5 are recorded in `runs/release-1.0.rst` to `runs/release-1.5.rst`, each with
+Release 1.7 is the current release: one `make signoff SIGNOFF_EXTRA=--release` of all nine levels on a clean
+checkout of commit bfeadd9 (176 minutes on 8 threads, exit 0, `runs/release-1.7.rst`). SIGNOFF PASS at every level,
+the DEF and GDS sums of the eight levels of release 1.6 unchanged, and the tall level's equal to its record run's
+(commit 1b7ffcd). Every own check passed with its failing demonstration. Nothing stands open in `signoff/pending`.
+The tall level's routed netlist is proved equal to B3's RTL (`make tall-equiv-b3`) and its hand-off views are checked
+(`runs/tall.rst`). Releases 1.0 to 1.6 are recorded in `runs/release-1.0.rst` to `runs/release-1.6.rst`, each with
 its commit, verdicts, checksums and own checks.
-
-The tall level is signed off on its record run (commit 1b7ffcd, SIGNOFF PASS, row in commit 35601f1), with every own
-check and failing demonstration passed on that layout, its routed netlist proved equal to B3's RTL (`make
-tall-equiv-b3`) and its hand-off views checked (`runs/tall.rst`). It is not yet
-in a release.
 
 ## Targets and results
 
@@ -61,7 +57,7 @@ in a release.
 
 `runs/README.rst`, section Sign-off figures by level, gives every figure of every level with its check. They come
 from each level's record run (`--record` on the commit above, at A0 `make signoff SIGNOFF_EXTRA=--record`) and its
-own checks on the same layout, and are in `runs/signoff.csv`. Release 1.6's run rebuilt the same layouts (equal DEF
+own checks on the same layout, and are in `runs/signoff.csv`. Release 1.7's run rebuilt the same layouts (equal DEF
 and GDS checksums), and its record check held every figure to within 2% of these. Power and every figure that touches
 the SRAM rest on its typical-only view and are estimates.
 
@@ -143,18 +139,19 @@ report, a review or a failing test.
 The test command is `make ci` (what `.ci/run` calls). It runs the model's self-test, the bench, mutants and coverage
 on the RTL of A0, ECO 1, B1, B2, the low-power level and B3 (`make mutants`, `eco-mutants`, `lp-mutants`,
 `eco4-mutants`), synthesis and placement of A0 with its placed checks and the placed netlist's equivalence, the
-placement and floorplan checks of the compact and low-power levels, the low-power gate-enable trace and `make
-lp-equiv-b2`, and an early sign-off run at every level but B3, whose stage needs the routed low-power database. Steps
+placement and floorplan checks of the compact, low-power and tall levels, the tall level's footprint and spare checks,
+the gate-enable traces and `make lp-equiv-b2`, and an early sign-off run at every level but B3, whose stage needs the
+routed low-power database. Steps
 that share products run in order and the others side by side within `nproc` cores and the free memory, at fixed
 thread counts, so the placed DEFs do not depend on the machine. Each step logs to `build/ci/STEP.log`, a failed step
-prints the end of its log, and the run fails when any step fails or cannot run. It takes 20 to 26 minutes on 7 or 8
-cores: a clean clone of commit b880c93 passed 26 of 26 steps in 25.6 minutes (`.ci/run` under `env -i` with an empty
-HOME, on 7 cores beside a release run, at most 19.7 GB), and one of commit 28eeefe passed its 25 steps in 20.9
-minutes on 8 idle cores (at most 7.3 GB). `.ci/run` installs pytest with pip, or from the distribution where the
+prints the end of its log, and the run fails when any step fails or cannot run. It takes about 28 minutes on 7
+cores: a clean clone of commit fba66b5 passed 32 of 32 steps in 27.7 minutes (`.ci/run` under `env -i` with an empty
+HOME, on 7 cores, mostly beside a release run, at most 17.2 GB). With the tall steps last, commit bfeadd9 took 32.7
+minutes on the same cores, so they now start with the other placements. `.ci/run` installs pytest with pip, or from the distribution where the
 system Python refuses pip installs.
 
 `make signoff` checks its environment first (`make signoff-environment` names each missing kit, flow, tool or lock
-item within seconds), rebuilds A0, the grade, the compact and the low-power level to the GDS, runs the ECO stages,
+item within seconds), rebuilds A0, the grade, the compact, low-power and tall levels to the GDS, runs the ECO stages,
 and runs the whole sign-off and own checks of each level, the level comparisons, the changed-mask lists and the DEF
 and GDS checksums. A GDS is the flow's with its dates cleared, so one database always gives the same file (`make
 gds-twice`).
