@@ -76,6 +76,16 @@ rank-1 winner's (Interface, section Measured report times).
 
 ## Open items
 
+- The tall level keeps the placer's order: the ingress, tables, parser and lane feed sit south of the middle, and
+  four trials that held units to the core's ends overflowed at global route (23 to 74) with 6 to 10% more wire. Its
+  parser spare clusters therefore stand south of the middle, parser1 27.8 um from its target.
+- The tall level's `sinr_data[63]` pin drives an `INVx3` 47 um inside the die (6.5 fF on the pin net); its hand-off
+  model stays within 2.92 ps of the layout netlist. Its drop remainder for the chip rests on the static drop only.
+- The tall proof finds an exchange of two gates' enables on the SINR buffer alone; on the whole routed block that job
+  ends with no answer, and the block job is shown to fail on a changed gate instead. The proof reads scan flops as
+  plain flops once their SE pins are shown held low.
+- The clock check names its port-register groups west and east after the released pins; at the tall level they are
+  the north input-stream and south result registers.
 - B3 took ten gates, the BUFx2 and two flops of cluster parser1 and three gates of rate0. 89 spare gates (three
   BUFx2) and 10 flops are left, with one flop, two AOI22 and no BUFx2 in parser1.
 - The plan expected B3's ingress clusters about 110 um from the decode. Parser1 sits 9 um from the dirty term, so its
