@@ -46,6 +46,7 @@ Bits       Field       Meaning
 =========  ==========  ==============================================================
 
 A hypothesis is ``nsb`` consecutive SINR words, one for each subband, where ``nsb`` is the active subband count.
+Configuration words may stand between them and do not interrupt the hypothesis.
 Its precoder and rank are taken from its first word.
 Layers at and above the rank are ignored, so a rank 2 word uses only bits 23:0.
 A report is a sequence of hypotheses that ends with the word whose ``last`` bit is set.
@@ -68,15 +69,16 @@ Bits       Field       Meaning
 Code   Table                  Bits      Value
 =====  =====================  ========  ===========================================================
 0      beta                   11:0      signed, 1/16 dB, the same format as a layer SINR
-1      threshold ``T``        15:0      unsigned fraction, ``T = value / 65536``
+1      threshold ``T``        15:0      unsigned fraction, ``T = value / 65535``, the scale of ``y``
 2      spectral efficiency    15:0      unsigned, 1/1024 bit/s/Hz
 3      subband count ``nsb``  4:0       1 to 18; the CQI field is ignored
 =====  =====================  ========  ===========================================================
 
-A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 4 to 15 are accepted and change nothing.
+Value bits above a code's listed bits are ignored.
+A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 4 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 Code 4 is kept for the rank-restriction bitmap of the B1 stepping.
 
-Every configuration word writes a shadow table.
+Every other configuration word is a table write: it writes a shadow table and asks for a copy, even when it writes the value already there.
 The block computes with an active set, which is loaded from the shadow by a copy.
 The copy is made only while no report is open and no subband pass is waiting or running, and a report's first word is accepted only after every earlier change has been copied.
 A report is therefore computed with the configuration words accepted before its first word, including one taken in the first cycle after a copy, and with none accepted after it.
@@ -216,6 +218,7 @@ A source that offers words back to back sees a full report of 64 hypotheses over
 The 196 cycles cover the pass of the report before it and its own pass and report words.
 For 64 rank-4 hypotheses (2,304 lane slots) this is the limit of 2,500 cycles.
 A configuration word accepted inside a report takes a cycle of the stream and no lane slot, so each one adds a cycle to the bound.
+Only full reports have this bound. The words of other reports wait for the passes before their own and give way to later reports' results, so no fixed time is given for them.
 
 Measured report times
 ~~~~~~~~~~~~~~~~~~~~~
@@ -254,5 +257,5 @@ Words accepted up to edge ``a + 1`` and results not sent by then are lost, and t
 After ``rst_n`` rises, ``sinr_ready`` rises within 30 cycles, once the reset tables are copied, and the first word offered is taken at the first edge at which ``sinr_ready`` is high.
 Nothing outside the block is reset by it.
 
-In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` resets the control registers directly.
+In ``scan_mode`` the synchronizer is bypassed: from the first rising edge at which ``rst_n`` is low, ``sinr_ready`` and ``res_valid`` are low, ``res_data`` is zero and every control register holds its reset value, and a word accepted at that edge is lost.
 With ``scan_mode`` high and ``scan_en`` low the block otherwise works as in functional operation.

@@ -180,8 +180,8 @@ the next edge in these cases:
   changed rank tag cannot take a lane slot from the next hypothesis.
 - The word accepted now is a report's last word and the next report cannot start yet. Its bank may still wait for a
   pass, the report FIFO may lack room, or the shadow tables may have changed and need the copy first.
-- The word accepted now is a configuration word and no report is open. The stream then stays stopped until the copy
-  is done.
+- The word accepted now is a configuration word and no report is open. After a table write the stream stays stopped
+  until the copy is done, and after a word that changes nothing for that one cycle.
 - A subband pass is about to start. The pass sequencer raises its hold five edges before the pass's first lane slot,
   so no word is accepted in the three edges before that slot (``ceil(4 / LANE_GROUPS) + 1`` in general). A rank-4
   word accepted four edges ahead takes the two slots just before the pass, and one accepted three edges ahead would

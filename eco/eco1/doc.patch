@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -164,7 +164,10 @@
+@@ -167,7 +167,10 @@
  ~~~~~~~~~~~~
  
  A hypothesis is eligible when its error bits are all clear.

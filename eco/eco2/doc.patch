@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -57,7 +57,8 @@
+@@ -59,7 +59,8 @@
  Bits       Field       Meaning
  =========  ==========  ==============================================================
  63         kind        1 for a configuration word
@@ -10,20 +10,21 @@
  58:55      cqi         CQI index, 1 to 15 (codes 0 to 2)
  54:16      reserved    ignored
  15:0       value       see below
-@@ -70,18 +71,20 @@
- 1      threshold ``T``        15:0      unsigned fraction, ``T = value / 65536``
+@@ -72,19 +73,21 @@
+ 1      threshold ``T``        15:0      unsigned fraction, ``T = value / 65535``, the scale of ``y``
  2      spectral efficiency    15:0      unsigned, 1/1024 bit/s/Hz
  3      subband count ``nsb``  4:0       1 to 18; the CQI field is ignored
 +4      rank restriction       3:0       bit ``r - 1`` set restricts rank ``r``;
 +                                        the CQI field is ignored
  =====  =====================  ========  ===========================================================
  
--A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 4 to 15 are accepted and change nothing.
+ Value bits above a code's listed bits are ignored.
+-A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 4 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 -Code 4 is kept for the rank-restriction bitmap of the B1 stepping.
-+A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 5 to 15 are accepted and change nothing.
++A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 5 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 +In the A0 revision code 4 is reserved and ignored like codes 5 to 15.
  
- Every configuration word writes a shadow table.
+ Every other configuration word is a table write: it writes a shadow table and asks for a copy, even when it writes the value already there.
 -The block computes with an active set, which is loaded from the shadow by a copy.
 +The block computes with an active set, the rank-restriction bitmap included, which is loaded from the shadow by a copy.
  The copy is made only while no report is open and no subband pass is waiting or running, and a report's first word is accepted only after every earlier change has been copied.
@@ -35,7 +36,7 @@
  
  Result words
  ------------
-@@ -134,7 +137,7 @@
+@@ -137,7 +140,7 @@
  =========  ==========  ==============================================================
  
  Subbands at and above ``nsb`` read 0.
@@ -44,7 +45,7 @@
  
  Computation
  -----------
-@@ -163,12 +166,13 @@
+@@ -166,12 +169,13 @@
  Running best
  ~~~~~~~~~~~~
  
@@ -59,7 +60,7 @@
  
  Subband pass
  ~~~~~~~~~~~~
-@@ -189,7 +193,8 @@
+@@ -192,7 +196,8 @@
  the hypothesis
  no ``last`` bit where the source meant one        the next words join the same report
  more than 64 hypotheses in a report               ``e_over`` on the 65th and later; their words are not stored

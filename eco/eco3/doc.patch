@@ -8,7 +8,7 @@
  
  Ports
  -----
-@@ -59,7 +60,7 @@
+@@ -60,7 +61,7 @@
  =========  ==========  ==============================================================
  63         kind        1 for a configuration word
  62:59      code        table: 0 beta, 1 threshold, 2 spectral efficiency, 3 subband count,
@@ -17,7 +17,7 @@
  58:55      cqi         CQI index, 1 to 15 (codes 0 to 2)
  54:16      reserved    ignored
  15:0       value       see below
-@@ -74,18 +75,22 @@
+@@ -75,19 +76,23 @@
  3      subband count ``nsb``  4:0       1 to 18; the CQI field is ignored
  4      rank restriction       3:0       bit ``r - 1`` set restricts rank ``r``;
                                          the CQI field is ignored
@@ -25,12 +25,13 @@
 +                                        bits 15:1 and the CQI field are ignored
  =====  =====================  ========  ===========================================================
  
--A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 5 to 15 are accepted and change nothing.
+ Value bits above a code's listed bits are ignored.
+-A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 5 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 -In the A0 revision code 4 is reserved and ignored like codes 5 to 15.
-+A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 6 to 15 are accepted and change nothing.
++A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 6 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 +In the A0 revision code 4 is reserved and ignored like codes 5 to 15, and in A0 and B1 so is code 5.
  
- Every configuration word writes a shadow table.
+ Every other configuration word is a table write: it writes a shadow table and asks for a copy, even when it writes the value already there.
 -The block computes with an active set, the rank-restriction bitmap included, which is loaded from the shadow by a copy.
 +The block computes with an active set, the rank-restriction bitmap and the index mode included, which is loaded from the shadow by a copy.
  The copy is made only while no report is open and no subband pass is waiting or running, and a report's first word is accepted only after every earlier change has been copied.
@@ -40,11 +41,11 @@
 -After reset every shadow entry is zero (beta, threshold and spectral efficiency of every CQI, and the rank-restriction bitmap) and ``nsb`` is 18, and the block copies them to the active set before it first raises ``sinr_ready``.
 +After reset every shadow entry is zero (beta, threshold and spectral efficiency of every CQI, the rank-restriction bitmap and the index mode) and ``nsb`` is 18, and the block copies them to the active set before it first raises ``sinr_ready``.
 +With the index mode clear, B2 after reset behaves as B1 until a code-5 word sets it.
-+A code-5 word is a table write and asks for a copy even when it leaves the mode as it was, so a source that still sends the code as a reserved one sees ``sinr_ready`` low for that copy.
++A source that still sends code 5 as a reserved one therefore sees ``sinr_ready`` low for the copy that each code-5 word asks for.
  
  Result words
  ------------
-@@ -168,12 +173,14 @@
+@@ -170,12 +175,14 @@
  ~~~~~~~~~~~~
  
  A hypothesis is eligible when its error bits are all clear and its rank is not restricted in the active bitmap.
@@ -59,7 +60,7 @@
  
  Subband pass
  ~~~~~~~~~~~~
-@@ -188,17 +195,18 @@
+@@ -190,17 +197,18 @@
  ================================================  =====================================================================
  Input                                             Outcome
  ================================================  =====================================================================

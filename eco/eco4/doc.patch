@@ -153,7 +153,7 @@
  
  Ports
  -----
-@@ -60,7 +61,7 @@
+@@ -61,7 +62,7 @@
  =========  ==========  ==============================================================
  63         kind        1 for a configuration word
  62:59      code        table: 0 beta, 1 threshold, 2 spectral efficiency, 3 subband count,
@@ -162,7 +162,7 @@
  58:55      cqi         CQI index, 1 to 15 (codes 0 to 2)
  54:16      reserved    ignored
  15:0       value       see below
-@@ -77,20 +78,24 @@
+@@ -78,21 +79,25 @@
                                          the CQI field is ignored
  5      index mode             0         1 lets ``e_index`` alone leave a hypothesis eligible;
                                          bits 15:1 and the CQI field are ignored
@@ -170,12 +170,13 @@
 +                                        bits 15:1 and the CQI field are ignored
  =====  =====================  ========  ===========================================================
  
--A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 6 to 15 are accepted and change nothing.
+ Value bits above a code's listed bits are ignored.
+-A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 6 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 -In the A0 revision code 4 is reserved and ignored like codes 5 to 15, and in A0 and B1 so is code 5.
-+A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 7 to 15 are accepted and change nothing.
++A word with code 0 to 2 and CQI 0, a subband count outside 1 to 18, and codes 7 to 15 are accepted and change nothing; they ask for no copy, and outside an open report ``sinr_ready`` is low for the one cycle after each.
 +In the A0 revision code 4 is reserved and ignored like codes 5 to 15, in A0 and B1 so is code 5, and in every level before B3 so is code 6.
  
- Every configuration word writes a shadow table.
+ Every other configuration word is a table write: it writes a shadow table and asks for a copy, even when it writes the value already there.
 -The block computes with an active set, the rank-restriction bitmap and the index mode included, which is loaded from the shadow by a copy.
 +The block computes with an active set, the rank-restriction bitmap and both modes included, which is loaded from the shadow by a copy.
  The copy is made only while no report is open and no subband pass is waiting or running, and a report's first word is accepted only after every earlier change has been copied.
@@ -185,14 +186,14 @@
 -After reset every shadow entry is zero (beta, threshold and spectral efficiency of every CQI, the rank-restriction bitmap and the index mode) and ``nsb`` is 18, and the block copies them to the active set before it first raises ``sinr_ready``.
 +After reset every shadow entry is zero (beta, threshold and spectral efficiency of every CQI, the rank-restriction bitmap, the index mode and the report-only mode) and ``nsb`` is 18, and the block copies them to the active set before it first raises ``sinr_ready``.
  With the index mode clear, B2 after reset behaves as B1 until a code-5 word sets it.
--A code-5 word is a table write and asks for a copy even when it leaves the mode as it was, so a source that still sends the code as a reserved one sees ``sinr_ready`` low for that copy.
+-A source that still sends code 5 as a reserved one therefore sees ``sinr_ready`` low for the copy that each code-5 word asks for.
 +With the report-only mode clear, B3 after reset behaves as B2 until a code-6 word sets it.
-+A code-5 or code-6 word is a table write and asks for a copy even when it leaves the mode as it was, so a source that still sends the code as a reserved one sees ``sinr_ready`` low for that copy.
++A source that still sends code 5 or 6 as a reserved one therefore sees ``sinr_ready`` low for the copy that each such word asks for.
 +A code-6 word stops the stream for exactly as long as a table write of any other code would at the same point.
  
  Result words
  ------------
-@@ -145,6 +150,10 @@
+@@ -147,6 +152,10 @@
  Subbands at and above ``nsb`` read 0.
  When no hypothesis was eligible, because each one was restricted or had an error bit set, the header has ``found`` clear, precoder, rank, CQI and rate zero and ``nsb`` as active for the report, and both subband words carry zero CQIs.
  
@@ -203,7 +204,7 @@
  Computation
  -----------
  
-@@ -203,7 +212,7 @@
+@@ -205,7 +214,7 @@
  no ``last`` bit where the source meant one        the next words join the same report
  more than 64 hypotheses in a report               ``e_over`` on the 65th and later; their words are not stored
  CQI 0 (codes 0 to 2), ``nsb`` out of range        accepted and ignored
@@ -212,7 +213,7 @@
  ================================================  =====================================================================
  
  A hypothesis with any error bit set is never the winner, except one whose only error bit is ``e_index`` while the index mode is set.
-@@ -224,7 +233,7 @@
+@@ -226,7 +235,7 @@
  ------
  
  The latency of a hypothesis is counted in rising edges of ``clk`` from the edge that accepts its last word to the edge that puts its result on ``res_data``.
@@ -221,7 +222,7 @@
  
  ``sinr_ready`` may be low in the cycle after any accepted word.
  A word of a hypothesis of rank ``r`` (the rank of the hypothesis's first word) takes ``ceil(r / LANE_GROUPS)`` lane slots, and ``sinr_ready`` is low for the ``ceil(r / LANE_GROUPS) - 1`` cycles after it. It is also low while a copy, a bank or FIFO room, or a subband pass slot is awaited.
-@@ -240,6 +249,7 @@
+@@ -269,6 +278,7 @@
  ``rst_n`` passes through a two-stage synchronizer, so a reset is seen at the second rising edge at which ``rst_n`` is low (edge ``a``).
  From edge ``a + 1`` ``sinr_ready`` and ``res_valid`` are low and ``res_data`` is zero, and from edge ``a + 2`` every control register holds its reset value.
  Words accepted up to edge ``a + 1`` and results not sent by then are lost, and the shadow tables return to their reset values, which the copy after reset loads into the active set.
