@@ -41,8 +41,8 @@ reason = "bit 48 of a SINR word is reserved, and the specification has the block
 [frozen]
 start = "build/eco1/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_*_flop*", "u_ingress.shadow_restrict*", "u_ingress.cfg_restrict*"]
-reason = "ECO 2 adds the bitmap decode beside the parser and its eligibility gate beside the rate search. Its eight new flops are eight spare flops, renamed to the registers of the changed RTL, which keep the place and clock leaf they had from the start, so the check sees each as a removed sink and an added one. The clock tree, outline, pins and the place of every other cell of ECO 1 stay."
+except = ["spare_parser0_flop0", "spare_parser0_flop1", "spare_parser0_flop2", "spare_parser1_flop0", "spare_rate0_flop0", "spare_rate0_flop1", "spare_rate0_flop2", "spare_rate1_flop0", "u_ingress.shadow_restrict*", "u_ingress.cfg_restrict*"]
+reason = "ECO 2 adds the bitmap decode beside the parser and its eligibility gate beside the rate search. Its eight new flops are eight spare flops, renamed to the registers of the changed RTL: spare_parser0_flop0 to flop2 and spare_parser1_flop0 to the shadow bitmap, spare_rate0_flop0 to flop2 and spare_rate1_flop0 to the active one. Each keeps the master, place and clock leaf it had from the start, so the check sees each as a removed cell and sink and an added one. The four spare flops that ECO 2 leaves unused, the clock tree, outline, pins and the place of every other cell of ECO 1 stay."
 
 [[goal]]
 figure = "eco_cells"
