@@ -32,8 +32,8 @@ Scan chains                1,025 to 1,026 flops (A0: 1,024 to 1,025)
 =========================  ==============================================
 
 The sign-off command's ``frozen`` check counts 34 cells added and 8 removed, because the eight renamed spare flops
-appear under their new names. They stand under ``except`` in ``signoff/elmvale_csi_eco2.toml`` with that reason,
-and the goal on cells added and moved (``eco_cells``, at most 200) reads 34. The project's own comparison counts 26
+appear under their new names. ``except`` in ``signoff/elmvale_csi_eco2.toml`` names these eight by name and the
+two register globs (section Frozen exception), and the goal on cells added and moved (``eco_cells``, at most 200) reads 34. The project's own comparison counts 26
 added cells and 17 spares used, and finds the outline, pins and the 528 clock-tree cells of A0 unchanged, with 8219
 sinks before and after.
 
@@ -112,6 +112,62 @@ Own checks
    pass scan chains: 8 chains of 1025 to 1026 flops, 8203 of 8203 flops chained, 2 synchronizer flops outside
    PASS levels A0 to eco2
 
+Frozen exception
+----------------
+
+ECO 1's database holds twelve spare flops, three in each of the clusters parser0, parser1, rate0 and rate1. ECO 2
+renames eight of them, and the level's ``frozen`` check sees each as a cell and sink removed and one added. The
+exception first read ``spare_*_flop*``, so the placement and clock-tree comparison also left out the four that ECO 2
+does not use, two of which B2 takes later on the grounds that they kept their master, place and clock leaf. It now
+names the eight and keeps the register globs:
+
+.. code-block:: text
+
+   except = ["spare_parser0_flop0", "spare_parser0_flop1", "spare_parser0_flop2", "spare_parser1_flop0",
+             "spare_rate0_flop0", "spare_rate0_flop1", "spare_rate0_flop2", "spare_rate1_flop0",
+             "u_ingress.shadow_restrict*", "u_ingress.cfg_restrict*"]
+
+The stage log names each new register ("``u_ingress.shadow_restrict[0]$_DFFE_PP_`` from a spare") but not the spare
+it took, so the eight come from ECO 1's and B1's routed DEF: every spare flop that is gone from B1 has a renamed
+register of the same master (SDFHx1) at its place and orientation, and the other four stand in B1 as in ECO 1.
+
+=======================  ===================================  ====================================================
+Spare flop (ECO 1)       B1                                   Place (DEF units), orientation
+=======================  ===================================  ====================================================
+spare_parser0_flop0      ``u_ingress.shadow_restrict[0]``     191052 49950 FS
+spare_parser0_flop1      ``u_ingress.shadow_restrict[1]``     190998 50490 FS
+spare_parser0_flop2      ``u_ingress.shadow_restrict[2]``     190728 50220 FN
+spare_parser1_flop0      ``u_ingress.shadow_restrict[3]``     200340 62370 S
+spare_rate0_flop0        ``u_ingress.cfg_restrict[0]``        233226 98010 FS
+spare_rate0_flop1        ``u_ingress.cfg_restrict[1]``        232524 97740 N
+spare_rate0_flop2        ``u_ingress.cfg_restrict[2]``        232686 98280 FN
+spare_rate1_flop0        ``u_ingress.cfg_restrict[3]``        243540 98010 FS
+spare_parser1_flop1      unused, unchanged                    200826 62100 N
+spare_parser1_flop2      unused, unchanged                    200772 62640 N
+spare_rate1_flop1        unused, unchanged                    242892 97740 N
+spare_rate1_flop2        unused, unchanged                    242784 98550 S
+=======================  ===================================  ====================================================
+
+The layouts were rebuilt from commit 72a032e (``make layout`` and ``make eco2-layout`` at 8 threads; commit 70eed2a
+after it changes documents only): ECO 1's DEF 88a6e8d3..., B1's DEF d9b851d7... and GDS af982283..., equal to release
+1.7's. On them, with B1's sources made again on 70eed2a and the configuration that commit e6233d3 holds (the runs
+started before that commit, on the same file), ``signoff run signoff/elmvale_csi_eco2.toml --only frozen`` and then
+the whole sign-off (``make signoff-run LEVEL=elmvale_csi_eco2``, 8 threads) gave:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 74 s
+           note: clock_tree: frozen.except allows 16 changes
+           note: placement: frozen.except allows 8 changes
+   figures: ... setup_slack_ns=0.13431 hold_slack_ns=0.008355 ... eco_cells=34
+   SIGNOFF PASS elmvale_csi_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every item of the check reads 0 changes, and its ``listed`` item finds no name in the exception that matches no
+change. The 16 allowed clock-tree changes are the eight sinks removed and eight added, the 8 placement changes the
+eight added cells, so none of the four unused spare flops moved or changed its clock leaf. The figures equal the
+record run's. The check of ECO 2 alone on A0 (``eco/eco2-alone.toml``, next section) keeps the glob; that
+configuration is no sign-off level and was not run again.
+
 ECO 2 without ECO 1
 -------------------
 
@@ -143,7 +199,9 @@ What failed on the way
   scan link through a buffer halfway, and the run above passed.
 - Before that, the new flops had joined the chain of their nearest flop, which put four of them in each of two chains
   (1,024 to 1,029 flops), and the floorplan and scan check failed on the balance. They now join the shortest chains.
-- The frozen check counted the renamed spare flops as sinks removed and added. They are listed under ``except``.
+- The frozen check counted the renamed spare flops as sinks removed and added. They were listed under ``except`` by
+  the glob ``spare_*_flop*``, which also exempted the four spare flops that ECO 2 leaves unused (section Frozen
+  exception).
 - The project's own equivalence job (``make equiv``) on the ECO 2 alone netlist ended INCONCLUSIVE after 19 minutes
   ("no relation between the registers was found"), because its synthesis hints come from the resynthesized netlist
   and not from the A0 netlist that the ECO edited. The sign-off command's check proved the same netlist in 99 s.

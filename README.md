@@ -35,7 +35,9 @@ checkout of commit bfeadd9 (176 minutes on 8 threads, exit 0, `runs/release-1.7.
 the DEF and GDS sums of the eight levels of release 1.6 unchanged, and the tall level's equal to its record run's
 (commit 1b7ffcd). Every own check passed with its failing demonstration. Nothing stands open in `signoff/pending`.
 The tall level's routed netlist is proved equal to B3's RTL (`make tall-equiv-b3`) and its hand-off views are checked
-(`runs/tall.rst`). Releases 1.0 to 1.6 are recorded in `runs/release-1.0.rst` to `runs/release-1.6.rst`, each with
+(`runs/tall.rst`). After the release, B1's frozen-layout exception names the eight spare flops that ECO 2 renames
+instead of every spare flop (commit e6233d3), and B1's whole sign-off passed with it on the released layout, figures
+unchanged (`runs/eco2.rst`, section Frozen exception). Releases 1.0 to 1.6 are recorded in `runs/release-1.0.rst` to `runs/release-1.6.rst`, each with
 its commit, verdicts, checksums and own checks.
 
 ## Targets and results
